@@ -1,0 +1,156 @@
+Trigger aligner interface
+=========================
+
+This page gives what you see at the ports and registers of ``trigger_aligner``.
+The functions behind them are described in the specification (Trigger aligner
+specification), whose cycle numbering is used here.
+
+Ports
+-----
+
+All data ports are registered inside the block at the edge they enter or
+leave. Budgets are counted from the mean clock arrival at the block's
+registers.
+
+=====  ========================  =====  ==========  =========  ===========================================
+Edge   Port                      Width  Direction   Clock      Budget and meaning
+=====  ========================  =====  ==========  =========  ===========================================
+West   ``samp_in_data``          64     in          clk_core   355 ps input delay. Lane i in bits 8i+7 to 8i, lane 0 oldest
+West   ``samp_in_valid``         1      in          clk_core   355 ps. The row is valid. Low for single cycles only
+West   ``samp_in_sync``          1      in          clk_core   355 ps. Lane 0 of this valid row is sample 0 of an acquisition
+North  ``eq_tag``                48     in          clk_core   490 ps. Index of the first input sample of a corrected block
+North  ``eq_tag_valid``          1      in          clk_core   490 ps. ``eq_tag`` holds a tag
+North  ``reg_req``               1      in          clk_reg    1.6 ns. Request
+North  ``reg_write``             1      in          clk_reg    1.6 ns. 1 write, 0 read
+North  ``reg_addr``              16     in          clk_reg    1.6 ns. Byte address
+North  ``reg_wdata``             32     in          clk_reg    1.6 ns. Write data
+North  ``reg_ack``               1      out         clk_reg    1.6 ns output delay. Acknowledge, one cycle
+North  ``reg_rdata``             32     out         clk_reg    1.6 ns. Read data, with ``reg_ack``, else 0
+North  ``clk_core``              1      in                     Core clock, 889 ps
+North  ``clk_reg``               1      in                     Register clock, 4.0 ns
+North  ``rst_core_n``            1      in          async      Core reset, active low
+North  ``rst_reg_n``             1      in          async      Register reset, active low
+North  ``scan_en``               1      in          both       Scan shift enable, 0 in functional mode
+North  ``scan_in``               10     in          both       Scan chain inputs
+North  ``scan_out``              10     out         both       Scan chain outputs (0 before stitching)
+East   ``acq_data``              64     out         clk_core   400 ps output delay. Delayed samples, lane order as the input
+East   ``acq_valid``             1      out         clk_core   400 ps. ``acq_data`` holds a delayed row
+East   ``acq_evt0_valid``        1      out         clk_core   400 ps. An event from the word's first source row
+East   ``acq_evt0_lane``         3      out         clk_core   400 ps. Lane of the event's sample in ``acq_data``
+East   ``acq_evt0_index``        48     out         clk_core   400 ps. Index of the immediate event
+East   ``acq_evt0_frac``         8      out         clk_core   400 ps. Fraction of the immediate event
+East   ``acq_evt0_slope``        9      out         clk_core   400 ps. Slope of the immediate event
+East   ``acq_evt1_*``            as 0   out         clk_core   400 ps. The same for the word's second source row
+South  ``trig_valid``            1      out         clk_core   445 ps output delay. An immediate event
+South  ``trig_lane``             3      out         clk_core   445 ps. Lane of the firing sample
+South  ``trig_index``            48     out         clk_core   445 ps. Sample index (own count plus lane)
+South  ``trig_frac``             8      out         clk_core   445 ps. Interpolated fraction, 0 to 255
+South  ``trig_slope``            9      out         clk_core   445 ps. y(m) - y(m-1), signed
+=====  ========================  =====  ==========  =========  ===========================================
+
+Every output whose valid bit is low is 0. During a core reset every ``trig_*``
+and ``acq_*`` output is 0.
+
+Sample input
+~~~~~~~~~~~~
+
+Rows are accepted in every cycle with ``samp_in_valid`` high and the core out
+of reset. The block never applies backpressure. ``samp_in_sync`` is read only
+with ``samp_in_valid``. A row is accepted from cycle 18 after ``rst_core_n`` is
+seen high, as given in the specification's Resets section.
+
+Tags
+~~~~
+
+A tag is read in each cycle with ``eq_tag_valid`` high and the core out of
+reset. Tags need no particular spacing.
+
+East and south outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+A word on ``acq_data`` holds samples P to P + 7 of the stream. Slot 0 carries an
+event from the row that holds sample P, slot 1 one from the next row. When the
+lane offset is 0 the word is a single row, and only slot 0 is used. A row and
+its immediate event leave ``trig_*`` 12 cycles after the row, or 13 with one
+invalid cycle after it.
+
+Register port
+-------------
+
+The port is a request and acknowledge slave on ``clk_reg``. You hold
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``
+is high. ``reg_ack`` is high for exactly one cycle, one cycle after the request
+is first sampled, and ``reg_rdata`` carries the read data in that cycle. A write
+takes effect at the edge that raises ``reg_ack``. A request that is still high
+in the cycle after the acknowledge is a new request, so you drop ``reg_req``
+with the acknowledge unless you want the access repeated.
+
+Addresses are byte addresses of 32-bit registers. Unlisted addresses, and
+addresses that are not multiples of 4, read 0 and ignore writes, and are still
+acknowledged. Bits not listed read 0 and ignore writes.
+
+Register map
+~~~~~~~~~~~~
+
+========  ==============  ======  ============  ==================================================
+Address   Name            Access  Reset         Fields
+========  ==============  ======  ============  ==================================================
+0x0000    ID              RO      0x5445_0001   Block identifier
+0x0004    CONTROL         RW      0             bit 0 TRACK_EN, bit 1 FALLING (polarity)
+0x0008    LEVEL           RW      0x0000_1000   bits 7:0 LEVEL (signed), bits 15:8 HYST (unsigned)
+0x000C    DELAY           RW      1024          bits 13:0 manual delay in samples, clamped in the core
+0x0010    TAP_SELECT      RW      0x0000_0100   bits 5:0 SET, bit 8 PASS. A write starts a switch
+0x0014    TAP_COMMIT      RW      0             bits 5:0 SET. A write starts a commit of the staging row
+0x0018    STATUS          RO/W1C  see below     register-domain and core status
+0x001C    DELAY_STATUS    RO      core          bits 13:0 D in force, bits 30:16 accepted M, bit 31 in reset
+0x0020    ACTIVE_SET      RO      core          bits 5:0 set in force, bit 8 PASS in force, bit 31 in reset
+0x0024    EVENT_COUNT     RO      core          bits 15:0 late events, bits 30:16 overflow events (15 bits), bit 31 in reset
+0x0028    OTHER_COUNT     RO      core          bits 15:0 unreported crossings, bits 30:16 rejected tags (15 bits), bit 31 in reset
+0x0040    STAGING0        RW      none          staging row bits 31:0
+...       ...             ...     ...           ...
+0x007C    STAGING15       RW      none          staging row bits 511:480
+========  ==============  ======  ============  ==================================================
+
+STATUS fields:
+
+=====  =================  ====================================================================
+Bit    Name               Meaning
+=====  =================  ====================================================================
+0      CORE_IN_RESET      the core is in reset now, as seen through the synchronizer
+1      CORE_RESET_SEEN    sticky, set when a core reset is seen, cleared by writing 1
+2      COMMIT_BUSY        a commit is pending
+3      SWITCH_BUSY        a switch is pending or waiting to be sent
+4      SETTINGS_BUSY      a settings transfer is pending or waiting to be sent
+5      REFUSED            sticky, a staging or commit write was refused, cleared by writing 1
+8      SYNCED             own count is synchronized (core status)
+9      LOCKED             the tracker has accepted a latency (core status)
+10     TRACKING           D in force comes from the tracker (core status)
+=====  =================  ====================================================================
+
+The core registers (0x001C to 0x0028, and STATUS bits 8 to 10) show the last
+status snapshot. While the core is in reset they read 0, with bit 31 set in
+0x001C to 0x0028. The counters wrap and are cleared only by a core reset.
+
+Staging registers have no reset. Read them back at any time.
+
+Where requests meet
+-------------------
+
+=========================================================  =====================================================================
+Case                                                       Outcome
+=========================================================  =====================================================================
+Commit and switch in the same block                        The commit slot (row 64) comes before the read slot (row 124): a switch at that read slot sees the new contents
+Commit to set k pending, switch to set k at a read slot    The next-set register loads the staging row, not the memories. The commit is written at the next commit slot
+Staging write while a commit is pending                    Refused: acknowledged, not written, REFUSED set
+TAP_COMMIT write while a commit is pending                 Refused: acknowledged, not started, REFUSED set
+TAP_SELECT write while a switch is pending                 Stored. The last value is sent when the pending switch completes
+Settings write while a settings transfer is pending        Stored. The group is sent again when the transfer completes
+Settings and switch in flight together                     Independent, order free. Each is in force from its own boundary
+A tag accepted against a boundary                          A tag in cycle c moves the delay from the first boundary row in cycle c + 3 or later
+Event arriving at a full queue                             Dropped and counted, even if an entry leaves in the same cycle
+Event on a sample skipped by a delay move                  Dropped and counted as late
+Register access while the core is in reset                 Acknowledged. Core registers read 0 with bit 31 set. Settings, switches and commits are held and carried out when the core leaves reset
+Core reset while a commit is pending                       The commit stays pending and is written after the reset
+Register reset while a commit is pending                   The commit is cancelled and never written. The staging row keeps its contents
+Core access while the register domain is in reset          The core keeps its settings and set until the register domain sends its reset values again
+=========================================================  =====================================================================

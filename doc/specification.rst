@@ -1,0 +1,412 @@
+Trigger aligner specification
+=============================
+
+The trigger aligner is the trigger-path equalizer and latency aligner of one
+channel of a four-channel 9 GS/s oscilloscope acquisition ASIC. Every core cycle
+it takes one row of eight 8-bit samples from the channel's deinterleaver. A FIR
+filter per lane corrects interleave mismatch, and an edge detector reports the
+first trigger crossing of each row to the trigger sequencer at once. In
+parallel, a delay line holds the raw samples for the measured latency of the
+acquisition path, so that the acquisition-memory writer receives each delayed
+sample together with the trigger events that belong to it.
+
+The block is one flat ASAP7 level of about 50,000 cells and 18 SRAM macros,
+clocked at 1.125 GHz. The chip places four copies. Ports and registers are
+specified in the interface description (Trigger aligner interface), and the
+results of the plan's review are kept in the design review table.
+
+Numbers and names
+-----------------
+
+=======================  ==========================================================
+Item                     Value
+=======================  ==========================================================
+Core clock               ``clk_core``, 889 ps (1.125 GHz)
+Register clock           ``clk_reg``, 4.0 ns, asynchronous to ``clk_core``
+Resets                   ``rst_core_n`` and ``rst_reg_n``, active low
+Modes                    ``func``, and ``shift`` with both clocks at 10 ns
+Row                      eight samples, lane 0 the oldest, signed two's complement
+Block                    1,024 samples (128 rows) of own count
+Taps per lane            ``TAPS`` = 5 (package ``trigger_aligner_pkg``), 4 to 6 allowed
+Centre tap               h = floor((TAPS - 1) / 2)
+Delay range              D = 9 to 16,376 samples
+Least event delay        D = 56 samples
+Fixed part of latency    K = 64 samples (8 cycles)
+Event queue              16 entries
+=======================  ==========================================================
+
+Cycles are counted at the ports. A row that is on ``samp_in_*`` in cycle 0 is
+captured by the input register at the end of cycle 0. A result "in cycle n" is
+on an output port during cycle n, launched from a register at the end of cycle
+n - 1.
+
+Own count, row count and blocks
+-------------------------------
+
+The block keeps two counts of the rows it accepts.
+
+The **own count** is the 48-bit index of the row's lane 0 in the acquisition.
+A valid row with ``samp_in_sync`` high gets index 0, and every later valid row
+gets the previous index plus 8. After a core reset the first valid row gets
+index 0 even without a marker, and own count is *unsynchronized* until the first
+``samp_in_sync`` row. The sample index of lane i of a row is its own count plus
+i. A marker in mid-stream starts a new acquisition. It changes the indices that
+events carry, and it starts a new block, but it never disturbs the delay line,
+whose addresses come from the row count.
+
+The **row count** counts valid rows since the last core reset, from 0, and is
+never reloaded. It addresses the delay banks, decides when the delay line holds
+enough samples, and places events and delayed samples on one axis. A stream
+position is eight times the row count plus the lane.
+
+A **block boundary** is a valid row whose own count is a multiple of 1,024.
+A sync row is therefore always a boundary. Settings from the register domain,
+coefficient set switches and moves of the delay all take effect at boundary
+rows, so that every block is processed with one set of values.
+
+The row's place in its block, own count bits 9 to 3, also fixes two slots for
+the tap memories: the commit slot at row 64 and the read slot at row 124. When
+samples stop, the slots must still come round, because the host may stop the
+deinterleaver to load coefficients. After two consecutive cycles without a
+valid row the block runs the slots from an idle counter instead: the second
+invalid cycle of a run has idle position 0, each further invalid cycle adds one
+(modulo 128), and idle positions 64 and 124 are commit and read slots. Idle
+positions are never boundaries. A valid row ends the idle run.
+
+Trigger path
+------------
+
+Filter
+~~~~~~
+
+Output sample m of lane i = m mod 8 is
+
+.. math::
+
+   y(m) = \mathrm{sat}\left(\left\lfloor \frac{\sum_{k=0}^{TAPS-1} c(i,k)\, x(m+h-k) + 128}{256} \right\rfloor\right)
+
+with 10-bit signed coefficients c(i,k) of 8 fraction bits, so a tap of 256
+passes a sample unchanged, and saturation to -128 to 127. The filter is centred,
+so an event index lines up with the raw sample on the east port. Taps that reach
+past a row take samples from the neighbouring rows, and samples before the first
+row after a core reset count as zero. Gaps in ``samp_in_valid`` carry no
+samples: the filter sees consecutive valid rows as one stream.
+
+Because y(m) needs x(m+h), the outputs of row n can only be formed when row
+n + 1 has arrived. Output row n is computed in the cycles after row n + 1 is
+captured.
+
+Coefficient set k lies in row k of both tap memories. Coefficient c(i,k) is
+bits [10 (TAPS (i mod 4) + k) + 9 : 10 (TAPS (i mod 4) + k)] of the row of
+memory 0 for lanes 0 to 3 and of memory 1 for lanes 4 to 7. The staging row
+seen by the host is these two rows side by side, memory 0 in bits 255 to 0.
+The set in force is kept in the 400-bit shadow register (``TAPS`` times 80
+bits). After a core reset the shadow holds the pass-through set, c(i,h) = 256
+and every other tap 0.
+
+Edge detector
+~~~~~~~~~~~~~
+
+The detector compares each output with the level L (8-bit signed) and the
+hysteresis H (8-bit unsigned) in force, for one polarity.
+
+For the rising polarity, a sample *crosses* when its predecessor is below the
+level and the sample is at or above it, y(m-1) < L <= y(m). While the detector
+is armed, the first crossing *fires* and disarms it. It arms again at the first
+output below L - H. The falling polarity mirrors this: a crossing is
+y(m-1) > L >= y(m), and re-arming needs an output above L + H. After a core
+reset the detector is disarmed, so nothing fires before the signal has been
+beyond the re-arm threshold once. The armed state carries from lane 7 of a row
+to lane 0 of the next. Settings that change at a boundary leave the armed state
+as it is.
+
+Each row reports at most its first firing lane as an immediate event. Later
+firings in the same row are counted in the unreported-crossings counter. An
+event carries:
+
+==========  ==============================================================
+Field       Value
+==========  ==============================================================
+lane        m mod 8
+index       own count of the row plus the lane (48 bits)
+slope       y(m) - y(m-1), 9 bits signed, at least 1 rising, at most -1 falling
+fraction    floor(256 (y(m) - L) / slope), 0 to 255
+==========  ==============================================================
+
+The crossing therefore lies at index m minus fraction/256. Because the sample
+at the level is part of the crossing and its predecessor is strictly beyond
+it, |y(m) - L| < |slope| and the fraction always fits 8 bits.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Output row n enters the pipeline at the edge that captures row n + 1 (edge E).
+
+=====  =================================================================
+Edge   Stage
+=====  =================================================================
+E      input register holds row n + 1, history holds rows n and n - 1
+E+1    first multiply stage (40 or 48 products of 8 by 10 bits)
+E+2    second multiply stage
+E+3    lane sums
+E+4    rounding and saturation, with the level compares made on the sums
+E+5    arm-and-fire across the eight lanes (the one-cycle loop)
+E+6    first firing lane selected, slope and numerator formed
+E+7    division, first stage (2 quotient bits)
+E+8    division, second stage (3 bits)
+E+9    division, third stage (3 bits)
+E+10   ``trig_*`` output register, and the event's copy towards the queue
+=====  =================================================================
+
+The compares are made on the unrounded sums in parallel with rounding, since
+y(m) >= L exactly when the sum plus 128 is at least 256 L (saturation keeps
+the order). The loop of the arm-and-fire stage then holds only the eight
+lanes' arm, fire and keep terms and the state flop.
+
+If row n + 1 follows row n directly, an event of row n is on ``trig_*`` 12
+cycles after row n was on ``samp_in_*``. One invalid cycle between the two rows
+makes it 13, the requirement's limit. The deinterleaver drops ``samp_in_valid``
+for single cycles only. After a longer stop an event leaves 11 cycles after the
+row that completes its filter window.
+
+When ``trig_valid`` is low, every other ``trig_*`` output is 0.
+
+Delay line
+----------
+
+Storage and write path
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen ``fakeregfile_128x64`` banks hold the last 2,048 rows (16,384 samples,
+1.82 us). Row r (row count) is written to bank r mod 16 at address
+(r / 16) mod 128, with the write mask high, since every write is a full row.
+The row captured at the end of cycle 0 passes the write bus register near the
+banks at the end of cycle 1 and is written at the end of cycle 2.
+
+Read path
+~~~~~~~~~
+
+At a valid row with row count n, the read fetches samples P to P + 7 with
+P = 8n - D. They lie in rows r = floor(P / 8) and r + 1, one of them in an even
+bank and one in an odd bank, and the lane offset is P mod 8. The read advances
+only with valid rows, so gaps in ``samp_in_valid`` reappear, delayed, in
+``acq_valid``.
+
+=====  =============================================================
+Cycle  Stage (row on ``samp_in_*`` in cycle 0)
+=====  =============================================================
+0      input register captures the row at the end of the cycle
+1      read address and lane offset launched
+2      both banks read at the end of the cycle
+3      per-bank bus register at the crossbar
+4      row select: the two rows taken from the even and odd buses and ordered
+5      rotate: eight samples taken at the lane offset
+6      event merge: queued events matched to the word
+7      east register
+8      ``acq_*`` on the east port
+=====  =============================================================
+
+Every bank goes through the same stages, so all sixteen deliver with the same
+latency: seven cycles from read-address launch to the east port, within the
+requirement's limit of seven.
+
+Delay range
+~~~~~~~~~~~
+
+A row is written at the end of the cycle two after its capture cycle, and
+the read for row n is made at the end of its own cycle two, so the newest
+readable row is n - 1, and r + 1 <= n - 1 needs D >= 9. The oldest row must not
+be overwritten at the edge that reads it: row r is overwritten by row r + 2,048,
+so r >= n - 2,047, which is ceil(D / 8) <= 2,047 and D <= 16,376. The delay in
+force is clamped to 9 to 16,376.
+
+The delay D counts samples. A sample p that entered as lane p mod 8 of its row
+leaves the east port as lane (p + D) mod 8 of the word read at the row that
+holds sample p + D, eight cycles after that row was on ``samp_in_*``.
+
+Output validity
+~~~~~~~~~~~~~~~
+
+After a core reset the delay line delivers nothing until it holds D samples
+written since the reset: the word of row n is valid only if n >= ceil(D / 8),
+with n the row count. ``acq_valid`` is high for a valid input row whose word is
+valid. When ``acq_valid`` is low, ``acq_data`` and both event slots are 0.
+
+Delay tracker
+-------------
+
+The equalizer on the acquisition path returns, with each corrected block, the
+48-bit index of that block's first input sample on ``eq_tag``. Own count and
+tags number the same samples from the same acquisition start, because the
+deinterleaver gives the same marker to both.
+
+Latency measurement
+~~~~~~~~~~~~~~~~~~~
+
+For a tag in cycle c the tracker forms M = N(c) - tag, where N(c) is the own
+count that a valid row without marker would get in cycle c (the own count of
+the last valid row plus 8). A tag is *ignored* when any of these holds:
+
+* own count is not synchronized (no sync row before cycle c since the core
+  reset), or cycle c carries a sync row
+* tracking is off
+* the tag lies before the last gap: tag < G(c), where G(c) is the value of
+  N at the latest cycle at or before c without a valid row, counted from the
+  last sync row (0 if there was none since then)
+
+The gap rule keeps an equalizer whose latency is fixed in cycles from moving
+the delay after a gap in ``samp_in_valid``: only tags whose samples all arrived
+without a gap can change the latency.
+
+A tag that is not ignored is *rejected* when D = M - K would lie outside 9 to
+16,376 (M outside 73 to 16,440). A rejected tag clears the agreement count and
+increments the rejected-tags counter. Otherwise, if M equals the candidate
+latency, the agreement count rises by one (to at most 4). If not, M becomes
+the candidate and the count is 1. When the count reaches 4, the candidate is
+*accepted* and the tracker is *locked*. A locked tracker keeps its accepted
+latency until another candidate reaches four agreeing tags.
+
+A tag in cycle c is judged at the end of cycle c + 2. A latency accepted there
+moves the delay at the first boundary row on ``samp_in_*`` in cycle c + 3 or
+later.
+
+Delay in force
+~~~~~~~~~~~~~~
+
+At every boundary row, D takes the target value:
+
+* M - K, if tracking is on and the tracker is locked
+* the host's manual delay, clamped to 9 to 16,376, otherwise
+
+K = 64 makes a sample p leave the east port in the same cycle as a tag equal
+to p reaches ``eq_tag`` when the latency stays M. D resets to the manual
+delay's reset value (1,024). Turning tracking off clears the tracker (not
+locked, count 0) at the boundary where the setting takes effect.
+
+Events on the east port
+-----------------------
+
+Every immediate event also enters a 16-entry queue, in the cycle after it is
+on ``trig_*``, with its stream position e (eight times its row count plus its
+lane). The queue is compared with the word in the event merge stage. With P the
+word's first stream position:
+
+* e < P: the sample has already left. The event is dropped and counted as
+  late.
+* P <= e <= P + 7: the event leaves with this word, in slot 0 if its row is
+  row floor(P / 8) and in slot 1 if it is the next row, with lane e - P.
+* e > P + 7: the event waits.
+
+At most two events leave in one word, because a word spans at most two rows
+and each row has at most one event. Only valid words are compared. An event
+keeps the index, fraction and slope of its immediate event, and it leaves
+beside its sample under the delay in force when that sample is read, not the
+delay at detection.
+
+An event reaches the queue 13 cycles after its row was on ``samp_in_*``, and
+the word that holds its sample is compared six cycles after the row that reads
+it. Every event therefore reaches its word when D >= 56. Below that, the events
+of the first lanes of a row arrive late and are dropped.
+
+When the delay moves at a boundary with events queued, the rule above decides.
+A shorter delay skips samples: events on skipped samples are dropped and
+counted as late. A longer delay repeats samples: an event that has already left
+is not repeated, and a queued event leaves at the first appearance of its
+sample. An event that arrives while 16 entries are queued is dropped and
+counted, even if an entry leaves in the same cycle.
+
+Register domain and crossings
+-----------------------------
+
+The register port runs on ``clk_reg``. It keeps the master copy of every core
+setting, the 512-bit staging row, and a copy of the core's status. Settings,
+set switches and commits reach the core over three four-phase request and
+acknowledge handshakes on two-flop synchronizers, and status returns over a
+fourth. The data of each handshake is held in transfer registers without reset,
+which change only while request and acknowledge are both low. Only the
+handshake control flops are reset.
+
+The settings handshake carries the whole settings group (tracking enable,
+polarity, level, hysteresis and manual delay). A write to any of them marks the
+group for sending, and the register domain sends it as soon as the handshake is
+idle, so the last values written always arrive. The core takes each transfer
+when it sees the request and puts the values in force at the next boundary row.
+A setting is therefore in force from the first boundary row that is at least
+64 core cycles after the acknowledge of the last settings write.
+
+A switch sends the set number (or pass-through). The core carries it out at
+the next read slot: it reads the set from both tap memories into the next-set
+register, or loads the pass-through set, and then acknowledges. The shadow
+register takes the next set at the next boundary row, and the set is in force
+for that row's outputs onwards. A switch waits for at most one read slot, and
+commits never delay it.
+
+A commit sends the set number, and the staging row itself is its data. At the
+next commit slot the core writes the staging row to both memories and then
+acknowledges. While a commit is pending, the register domain refuses writes
+to the staging row and further commits. If the switch at a read slot asks for
+a set whose commit is still pending, the next-set register loads the staging
+row instead of the memories, so a switch never loads the old contents of a set
+that the host has already committed. The commit itself is written at the next
+commit slot.
+
+The core sends a status snapshot (synchronization, lock, delay in force,
+accepted latency, set in force and the four event and tag counters) over the
+status handshake, over and over. The copy in the register domain is at most
+about 20 register cycles old.
+
+Resets
+------
+
+Each domain has a reset synchronizer of two plain flops on its reset pin, and
+the raw reset reaches nothing else. Registers use synchronous reset, because
+the kit's scan flops have no asynchronous reset. Reset forces every clock gate
+open, so gated registers take their reset values.
+
+Core reset
+~~~~~~~~~~
+
+The core's internal reset lasts at least 16 core cycles after ``rst_core_n``
+rises, so that the register domain always sees it, whatever the length of the
+pulse. Let cycle 0 be the first cycle that ends with ``rst_core_n`` sampled
+high. The core is out of reset from cycle 18: a row on ``samp_in_*`` in cycle 18
+is the first that can be accepted, and rows and tags before it are ignored.
+``rst_core_n`` must be low at one ``clk_core`` edge at least. If it is first
+sampled low at the end of cycle a, the core is in reset from cycle a + 3, and
+every ``trig_*`` and ``acq_*`` output is 0 from cycle a + 4. A row accepted in
+cycles a to a + 2 is lost with the rest of the core's state.
+
+A core reset alone clears the own count (unsynchronized), the row count, the
+filter history, the detector (disarmed), the tracker, the event queue and its
+counters, and all handshake state on the core side. D returns to 1,024, the
+shadow to the pass-through set, and the core settings to their reset values.
+The tap memories keep their contents. All outputs on ``trig_*`` and ``acq_*``
+are 0 during the reset, and ``acq_valid`` stays low afterwards until the delay
+line has filled. The register domain sees the reset through a synchronizer,
+sets the sticky status bit CORE_RESET_SEEN, and, once the core is out of reset,
+sends the settings group and the selected set again. A commit that was pending
+stays pending and is carried out after the reset.
+
+Register reset
+~~~~~~~~~~~~~~
+
+While ``rst_reg_n`` holds the register domain in reset, ``reg_ack`` stays low
+and no request is taken. The internal register reset ends at the second
+``clk_reg`` edge after ``rst_reg_n`` is sampled high, and a request held from
+then on is acknowledged in the normal way. A register reset alone returns every
+register to its reset value (the staging row and the handshake data keep
+theirs), cancels a pending commit before it is written, and, once over, sends
+the settings group and the selected set (pass-through after a reset) again, so
+the core returns to the reset settings at its next boundary. The core keeps
+filtering and delaying samples throughout.
+
+Test
+----
+
+Every register is on a scan chain, and chains never mix ``clk_core`` and
+``clk_reg``. Clock gates (the ``clock_gate`` wrapper around the kit's ICG cell)
+sit on the wide, rarely written registers: shadow and next-set coefficients,
+staging row, event queue entries and configuration, and on the clocks of the
+banks and tap memories. Their test enable is ``scan_en``. In ``shift`` mode both
+resets are held inactive and ``scan_en`` high. The scan ports stand in the RTL,
+with ``scan_out`` tied low, and the chains are stitched after placement.
