@@ -56,8 +56,8 @@ module delay_line
   assign next_row_address = read_row[10:4] + 7'(read_row[3:0] == 4'hF);
 
   // Check that every sample of the word was written since reset
-  // Below row 2048 the sign of the read position decides, because 8 times the row count and the
-  // delay both fit 15 bits there. From row 2048 on every delay in range is filled.
+  // Below row 2048 the sign of the read position decides, because 8n - D then lies within
+  // 16 bits with sign. From row 2048 on every delay in range is filled.
   assign filled = full_q || row_count[11] || !read_position[15];
   assign read_word = row_valid && filled;
 
