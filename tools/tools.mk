@@ -1,0 +1,20 @@
+# Commands of the installed tools, included by the Makefile
+
+# Synthesis: gatesyn, driven by tools/synth.tcl and the variables that the Makefile exports
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Place and route: laypnr, which takes OpenROAD's Tcl; a stage script follows
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_VERSION = laypnr --version
+
+# Simulation: Poppy
+SIM = poppy
+SIM_VERSION = poppy --version
+
+# Equivalence: eqcheck, through tools/equiv.sh (reference, job file, run)
+EQUIV = bash tools/equiv.sh
+EQUIV_VERSION = eqcheck --version
+
+# Layout picture and DEF reading: OpenROAD itself, since laypnr draws no picture
+VIEWER = openroad -no_splash -exit
