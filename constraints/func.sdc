@@ -1,0 +1,74 @@
+# Trigger aligner, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_core -period 889 [get_ports clk_core]
+create_clock -name clk_reg -period 4000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_clock_uncertainty -setup 100 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# Mode
+# Hold the scan enable low, since every flop then loads its functional data input.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the memories by 10 %, because their Liberty has a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+
+# Drive and load at the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# West: samples from the deinterleaver
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 355 [get_ports {samp_in_data[*] samp_in_valid samp_in_sync}]
+set_input_delay {*}$core_clock -min 0 [get_ports {samp_in_data[*] samp_in_valid samp_in_sync}]
+
+# North: equalizer tags
+set_input_delay {*}$core_clock -max 490 [get_ports {eq_tag[*] eq_tag_valid}]
+set_input_delay {*}$core_clock -min 0 [get_ports {eq_tag[*] eq_tag_valid}]
+
+# East: delayed samples and aligned events
+set east_outputs [get_ports {acq_data[*] acq_valid acq_evt0_* acq_evt1_*}]
+set_output_delay {*}$core_clock -max 400 $east_outputs
+set_output_delay {*}$core_clock -min 0 $east_outputs
+
+# South: immediate events
+set south_outputs [get_ports {trig_valid trig_lane[*] trig_index[*] trig_frac[*] trig_slope[*]}]
+set_output_delay {*}$core_clock -max 445 $south_outputs
+set_output_delay {*}$core_clock -min 0 $south_outputs
+
+# North: register port
+set register_clock [at_mean_arrival clk_reg]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_clock -max 1600 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max 1600 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Resets
+# The reset pins are asynchronous and feed only the first stage of their reset synchronizer.
+# Bound that wire to one core period, and drop hold, which the synchronizer makes harmless.
+# The zero input delays only start the bounded paths at the pins.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# Crossings between clk_core and clk_reg
+# The clocks are asynchronous. Control crosses through two-flop synchronizers and data is held
+# stable by a handshake, so each crossing is bounded to one core period and has no hold check.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
