@@ -1,0 +1,142 @@
+# Trigger aligner build: synthesis, floorplan, scan swap, placement and checks
+
+DESIGN := trigger_aligner
+THREADS ?= 8
+BUILD := build/flow
+BLOCK_DIR := flow/$(DESIGN)
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VT_FLAVORS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeregfile_128x64 fakeram7_64x256
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Cells that synthesis must not use: the kit's congested ones, flops without a scan twin, scan
+# flops and clock gates (only the scan swap and the RTL's wrapper place those), and latches
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILE := constraints/func.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+UNITS := sample_input trigger_fir tap_store edge_detector delay_line bank_crossbar lane_rotator delay_tracker register_port
+
+export DESIGN THREADS BUILD BLOCK_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SDC_FILE SHIFT_SDC_FILE \
+	SIGNOFF_SDC_DIR RTL_FILES DONT_USE_CELLS
+export SYNTH_LIBS := $(SLOW_LIBS)
+export KEEP_UNITS := $(UNITS)
+export SYNTH_DIR := $(BUILD)/1_synth
+export LOG_DIR := $(BUILD)/logs
+export REPORT_DIR := $(BUILD)/reports
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_resize 3_3_detail_place
+stage_db = $(BUILD)/$(1).odb
+
+.PHONY: all synth floorplan power_grid scan place_global resize place_detail place picture early equiv \
+	check_floorplan ci bench model signoff clean_flow versions
+
+all: place_detail
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORT_DIR)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing"; exit 1; }
+	$(SYNTH) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
+	tail -5 $(SYNTH_DIR)/results.txt
+	python3 scripts/count_cells.py $(NETLIST) $(addprefix u_,$(UNITS)) > $(REPORT_DIR)/cells_by_unit.txt
+	cat $(REPORT_DIR)/cells_by_unit.txt
+
+# Layout stages, each from the database of the one before
+$(BUILD)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/load.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl \
+		$(BLOCK_DIR)/pin_order.txt $(SDC_FILE)
+$(BUILD)/2_2_power_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power_grid.odb flow/scan_swap.tcl
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl flow/check_design.tcl
+$(BUILD)/3_2_resize.odb: $(BUILD)/3_1_global_place.odb flow/resize.tcl flow/check_design.tcl
+$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_resize.odb flow/detail_place.tcl flow/report_timing.tcl
+
+$(foreach s,$(STAGES),$(BUILD)/$(s).odb): $(BUILD)/%.odb: flow/load.tcl flow/save.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(PNR) -log $(LOG_DIR)/$*.log flow/$(stage_script) > /dev/null 2>&1 || { tail -40 $(LOG_DIR)/$*.log; exit 1; }
+	grep -h "^stage\|^check" $(LOG_DIR)/$*.log || true
+	@if grep -E "$(CONSTRAINT_FAULTS)" $(LOG_DIR)/$*.log; then \
+		echo "stage $*: a constraint matches nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
+
+# The script of a stage is its name without the step numbers: 3_1_global_place runs flow/global_place.tcl
+stage_script = $(subst $(eval) ,_,$(wordlist 3,9,$(subst _, ,$*))).tcl
+
+# Timer warnings that fail a stage: names that match nothing, exceptions left empty, unconstrained endpoints
+CONSTRAINT_FAULTS := not found\.|does nothing|unconstrained endpoints
+
+floorplan: $(call stage_db,2_1_floorplan)
+power_grid: $(call stage_db,2_2_power_grid)
+scan: $(call stage_db,2_3_scan_swap)
+place_global: $(call stage_db,3_1_global_place)
+resize: $(call stage_db,3_2_resize)
+place_detail place: $(call stage_db,3_3_detail_place)
+
+# Layout picture of the placed block
+PLACED := 3_3_detail_place
+picture: $(BUILD)/$(DESIGN).png
+$(BUILD)/$(DESIGN).png: $(BUILD)/$(PLACED).odb scripts/picture.tcl
+	DEF_FILE=$(BUILD)/$(PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
+		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Sign-off of constraints and taps on the placed DEF
+early: $(BUILD)/$(PLACED).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(PLACED).def -j $(THREADS) --out build/signoff-early
+
+# Equivalence of the placed netlist to the RTL, with scan_en held at 0
+equiv: $(BUILD)/$(PLACED).odb
+	$(EQUIV) $(BUILD)/$(PLACED).v
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(BUILD)/$(PLACED).odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.tcl
+	DEF_FILE=$(BUILD)/$(PLACED).def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def \
+		$(PNR) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+		status=$$?; grep -h "^check\|^PASS\|^FAIL\|rror" $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# Sign-off groups that others fill
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-bench
+
+model:
+	@echo "model: no protocol model is needed for this block"
+
+signoff:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+# Whole CI sequence: sign-off's source checks, the flow through placement, equivalence, the early
+# sign-off and the floorplan check. Every step runs; the sequence fails if any step failed.
+CI_STEPS := bench place_detail equiv early check_floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+versions:
+	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+clean_flow:
+	rm -rf $(BUILD)/1_synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(LOG_DIR) $(REPORT_DIR)

@@ -1,0 +1,18 @@
+# Repair after global placement: port buffers, electrical limits, setup
+
+set stage 3_2_resize
+set previous 3_1_global_place
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Give every port that switches a buffer of its own
+buffer_ports
+
+# Repair slew, capacitance and fanout (the scan enable gets its tree here), then setup
+repair_design
+repair_timing -setup -repair_tns 100
+
+source flow/check_design.tcl
+source flow/save.tcl

@@ -1,0 +1,61 @@
+# Trigger aligner settings, by stage
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.52
+set aspect_ratio 0.5
+# Core margins: x on a multiple of the site (0.054) and of three M7 tracks (0.192), y on whole rows.
+set core_margin_x 1.728
+set core_margin_y 1.08
+set pin_order_file $::env(BLOCK_DIR)/pin_order.txt
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Macros
+set bank_master fakeregfile_128x64
+set tap_master fakeram7_64x256
+set bank_channel 8.0
+set tap_channel 10.0
+set macro_halo 1.0
+
+# Reserved M7 tracks for the chip's acquisition buses: every third track from the die origin
+set reserved_layer M7
+set reserved_track_offset 0.016
+set reserved_track_pitch 0.064
+set reserved_track_period 3
+
+# Taps within 30 um of every cell along both wells
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_pin_layer M9
+
+# Power grid (straps in um); derivation in doc/
+set strap_m5_width 0.120
+set strap_m5_pitch 2.688
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m8_width 1.6
+set strap_m8_pitch 10.8
+set strap_m9_width 1.6
+set strap_m9_pitch 10.8
+
+# Scan swap: plain flip-flop to scan flip-flop, and the ports that serve it
+set scan_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+set place_seed 1
