@@ -71,7 +71,9 @@ deinterleaver to load coefficients. After two consecutive cycles without a
 valid row the block runs the slots from an idle counter instead: the second
 invalid cycle of a run has idle position 0, each further invalid cycle adds one
 (modulo 128), and idle positions 64 and 124 are commit and read slots. Idle
-positions are never boundaries. A valid row ends the idle run.
+positions are never boundaries. A valid row ends the idle run. The cycles of a
+core reset count as invalid cycles, so if no row arrives when the core leaves
+reset, cycle 18 (see Resets) has idle position 0.
 
 Trigger path
 ------------
@@ -360,8 +362,10 @@ Resets
 
 Each domain has a reset synchronizer of two plain flops on its reset pin, and
 the raw reset reaches nothing else. Registers use synchronous reset, because
-the kit's scan flops have no asynchronous reset. Reset forces every clock gate
-open, so gated registers take their reset values.
+the kit's scan flops have no asynchronous reset. Reset forces open every clock
+gate in front of registers with reset values, so that they take them. Gates in
+front of registers without reset values (the crossbar's bus registers, the
+staging row) and the macros' clock gates follow their enables alone.
 
 Core reset
 ~~~~~~~~~~
