@@ -329,21 +329,24 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    # Walk back from the enable through buffers to a port
+    # Walk back from the enable through buffers and inverter pairs to the port
     set net [$enable getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set inversions 0
+    for {set depth 0} {$net ne "NULL" && $depth < 30} {incr depth} {
         if {[llength [$net getBTerms]]} break
         set driver {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {set driver $iterm}
         }
-        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set kind [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+        if {![regexp {^(BUF|INV)} $kind]} {
             set net NULL
             break
         }
+        if {[string match INV* $kind]} {incr inversions}
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$net eq "NULL" || [lsearch -exact [$net getBTerms] $scan_port] < 0} {
+    if {$net eq "NULL" || [lsearch -exact [$net getBTerms] $scan_port] < 0 || $inversions % 2} {
         lappend problems "[$inst getName]/SE is not on $scan_enable_port"
     }
     if {$input ne "" && [$input getNet] eq "NULL"} {
