@@ -45,10 +45,10 @@ export LOG_DIR := $(BUILD)/logs
 export REPORT_DIR := $(BUILD)/reports
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_resize 3_3_detail_place
+STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_resize 3_3_detail_place 4_1_clock_tree
 stage_db = $(BUILD)/$(1).odb
 
-.PHONY: all synth floorplan power_grid scan place_global resize place_detail place picture early equiv \
+.PHONY: all synth floorplan power_grid scan place_global resize place_detail place clock_tree picture early equiv \
 	check_floorplan ci bench model signoff clean_flow versions
 
 all: place_detail
@@ -71,6 +71,7 @@ $(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power_grid.odb flow/scan_swap.tcl
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl flow/check_design.tcl
 $(BUILD)/3_2_resize.odb: $(BUILD)/3_1_global_place.odb flow/resize.tcl flow/check_design.tcl
 $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_resize.odb flow/detail_place.tcl flow/report_timing.tcl
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
 
 $(foreach s,$(STAGES),$(BUILD)/$(s).odb): $(BUILD)/%.odb: flow/load.tcl flow/save.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -91,6 +92,7 @@ scan: $(call stage_db,2_3_scan_swap)
 place_global: $(call stage_db,3_1_global_place)
 resize: $(call stage_db,3_2_resize)
 place_detail place: $(call stage_db,3_3_detail_place)
+clock_tree: $(call stage_db,4_1_clock_tree)
 
 # Layout picture of the placed block
 PLACED := 3_3_detail_place
