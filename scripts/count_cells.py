@@ -27,13 +27,13 @@ def main():
     sizes = lef_sizes(os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split())
 
     # Count each instance under the unit that its flat name begins with
-    instance = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s+\($")
+    instance = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s+\(")
     counts = {}
     for line in open(netlist):
         match = instance.match(line)
         if not match or match.group(1) not in sizes:
             continue
-        cell, name = match.groups()
+        cell, name = match.group(1), match.group(2)
         unit = name.split(".")[0] if name.split(".")[0] in units else "top"
         kind = "macros" if cell.startswith("fake") else "flops" if re.match(r"(DFF|SDF)", cell) else "logic"
         entry = counts.setdefault(unit, {"cells": 0, "flops": 0, "macros": 0, "logic": 0, "area": 0.0})
@@ -50,6 +50,17 @@ def main():
         for key in total:
             total[key] += entry[key]
     print(f"{'total':16} {total['cells']:7d} {total['flops']:7d} {total['macros']:6d} {total['area']:10.1f}")
+
+    # Share of each threshold flavour among the standard cells
+    flavours = {}
+    for line in open(netlist):
+        match = instance.match(line)
+        if match and match.group(1) in sizes and not match.group(1).startswith("fake"):
+            flavour = match.group(1).rsplit("_", 1)[-1]
+            flavours[flavour] = flavours.get(flavour, 0) + 1
+    cells = sum(flavours.values())
+    shares = ", ".join(f"{name} {100.0 * count / cells:.1f} %" for name, count in sorted(flavours.items()))
+    print(f"threshold flavours: {shares}")
 
 
 if __name__ == "__main__":
