@@ -6,8 +6,22 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Draw cells, macros, pins and the supply straps, without the reserved-track blockages
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible false
+# Leave out the supply straps and the reserved-track blockages, which cover the cells, in this
+# session only; the picture then shows macros, cells and pins
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 save_image -resolution 0.1 $::env(IMAGE)
