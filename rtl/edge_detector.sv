@@ -168,7 +168,8 @@ module edge_detector
     received.rearm_never = received.rearm_base > 10'sd126;
   end
 
-  // Received settings arrive at least 64 cycles before the boundary that takes them, so one cycle of delay here is free
+  // Register the prepared thresholds to keep the adders off the compare path. A transfer that lands in the
+  // last cycle before a boundary's compare waits for the next boundary, which the 64-cycle rule allows.
   always_ff @(posedge clk) begin
     received_q <= received;
   end

@@ -27,7 +27,7 @@ module trigger_fir
   localparam int BEHIND = TAPS - 1 - CENTER;
   localparam int WINDOW = BEHIND + 8 + CENTER;
 
-  // Lane sums stay below 7 * 2^16 in magnitude
+  // Twenty bits hold up to seven full-scale products, and the port keeps the planned 21
   localparam int SUM_BITS = 20;
 
   logic [7:0][7:0] history_q;
