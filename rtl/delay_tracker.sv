@@ -251,6 +251,8 @@ module delay_tracker
   assign queue_full = &entry_valid_q;
   assign event_accepted = event_valid && !queue_full;
 
+  assert property (@(posedge clk) disable iff (core_reset) event_accepted |-> !entry_valid_q[tail_q]);
+
   assign new_entry.index = event_data.index;
   assign new_entry.fraction = event_data.fraction;
   assign new_entry.slope = event_data.slope;
