@@ -27,8 +27,8 @@ Resets                   ``rst_core_n`` and ``rst_reg_n``, active low
 Modes                    ``func``, and ``shift`` with both clocks at 10 ns
 Row                      eight samples, lane 0 the oldest, signed two's complement
 Block                    1,024 samples (128 rows) of own count
-Taps per lane            ``TAPS`` = 5 (package ``trigger_aligner_pkg``), 4 to 6 allowed
-Centre tap               h = floor((TAPS - 1) / 2)
+Taps per lane            ``TAPS`` = 6 (package ``trigger_aligner_pkg``), 4 to 6 allowed
+Centre tap               h = floor((TAPS - 1) / 2), 2 at six taps
 Delay range              D = 9 to 16,376 samples
 Least event delay        D = 56 samples
 Fixed part of latency    K = 64 samples (8 cycles)
@@ -102,7 +102,7 @@ Coefficient set k lies in row k of both tap memories. Coefficient c(i,k) is
 bits [10 (TAPS (i mod 4) + k) + 9 : 10 (TAPS (i mod 4) + k)] of the row of
 memory 0 for lanes 0 to 3 and of memory 1 for lanes 4 to 7. The staging row
 seen by the host is these two rows side by side, memory 0 in bits 255 to 0.
-The set in force is kept in the 400-bit shadow register (``TAPS`` times 80
+The set in force is kept in the 480-bit shadow register (``TAPS`` times 80
 bits). After a core reset the shadow holds the pass-through set, c(i,h) = 256
 and every other tap 0.
 
@@ -148,7 +148,7 @@ Output row n enters the pipeline at the edge that captures row n + 1 (edge E).
 Edge   Stage
 =====  =================================================================
 E      input register holds row n + 1, history holds rows n and n - 1
-E+1    first multiply stage (40 or 48 products of 8 by 10 bits)
+E+1    first multiply stage (48 products of 8 by 10 bits at six taps)
 E+2    second multiply stage
 E+3    lane sums
 E+4    rounding and saturation, with the level compares made on the sums

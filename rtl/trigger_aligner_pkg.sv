@@ -2,7 +2,7 @@
 package trigger_aligner_pkg;
 
   // Filter size
-  localparam int TAPS = 5;
+  localparam int TAPS = 6;
   localparam int CENTER = (TAPS - 1) / 2;
   localparam int COEF_BITS = 10;
   localparam int HALF_SET_BITS = 4 * TAPS * COEF_BITS;
