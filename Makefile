@@ -48,7 +48,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_resize 3_3_detail_place 4_1_clock_tree
 stage_db = $(BUILD)/$(1).odb
 
-.PHONY: all synth floorplan power_grid scan place_global resize place_detail place clock_tree picture early equiv \
+.PHONY: all synth floorplan power_grid scan place_global resize place_detail place clock_tree congestion picture early equiv \
 	check_floorplan ci bench model signoff clean_flow versions
 
 all: place_detail
@@ -100,6 +100,11 @@ picture: $(BUILD)/$(DESIGN).png
 $(BUILD)/$(DESIGN).png: $(BUILD)/$(PLACED).odb scripts/picture.tcl
 	DEF_FILE=$(BUILD)/$(PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Congestion of the placed design, by a trial global route that is not saved
+congestion: $(BUILD)/$(PLACED).odb flow/report_congestion.tcl
+	$(PNR) -log $(LOG_DIR)/congestion.log flow/report_congestion.tcl > /dev/null 2>&1 || { tail -40 $(LOG_DIR)/congestion.log; exit 1; }
+	sed -n '/Overflow of the first/p; /Final congestion report/,/^Total/p' $(LOG_DIR)/congestion.log
 
 # Sign-off of constraints and taps on the placed DEF
 early: $(BUILD)/$(PLACED).odb
