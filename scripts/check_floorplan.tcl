@@ -339,11 +339,11 @@ foreach inst [$block getInsts] {
             if {[$iterm isOutputSignal]} {set driver $iterm}
         }
         set kind [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
-        if {![regexp {^(BUF|INV)} $kind]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} $kind]} {
             set net NULL
             break
         }
-        if {[string match INV* $kind]} {incr inversions}
+        if {[regexp {^(INV|CKINV)} $kind]} {incr inversions}
         set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$net eq "NULL" || [lsearch -exact [$net getBTerms] $scan_port] < 0 || $inversions % 2} {
