@@ -1,0 +1,45 @@
+Floorplan, scan and constraint checks on bad inputs
+===================================================
+
+Each check of ``scripts/check_floorplan.tcl`` was run on a copy of a placed DEF damaged in one way,
+and each failed on that copy alone (besides the scan check, below). The copies were made by
+editing the DEF text.
+
+==================  ====================================================  ==========================================
+Check               Damage                                                First line of the failure
+==================  ====================================================  ==========================================
+utilization         2,500 filter cells deleted from the floorplan DEF     ``floorplan 50.33 % against 52 %``
+macro_orientation   bank 1 turned from S (R180) to N (R0)                 ``bank 1 at R0``
+macro_pairs         bank 3 moved 1 um east                                ``bank 1 has no partner 8.0 um across ...``
+keepouts            one crossbar cell moved into the channel of banks     ``u_bank_crossbar._2137_``
+                    0 and 2
+reserved_tracks     the obstruction on the track at 0.208 um removed      ``track at 0.208 um not blocked``
+reserved_tracks     one V6 stack moved 0.096 um onto a reserved track     ``VDD M7 shape 189.888..189.92 um``
+pin_sides           acq_data[0] and acq_data[1] swapped                   ``acq_data[1] out of order``
+routing_layers      the pin of acq_data[0] moved to M8                    ``acq_data[0] pin on M8``
+supply              the ``( * VSS )`` connection removed                  ``PHY_EDGE_ROW_0_1_Left_169/VSS`` (13,107)
+scan                the DEF of the power grid stage, before the swap      ``... is a plain DFFHQNx2_ASAP7_75t_R``
+==================  ====================================================  ==========================================
+
+The scan check also failed on the good DEF at first, twice: repair builds the scan enable tree
+from inverter pairs, and in the six-tap netlist from a CKINVDCx16 too, and the check followed
+buffers alone. It now follows buffers and inverters of any kind and requires an even number of
+inversions.
+
+A stage fails when the timer reports a name that matches nothing, an exception left empty, or
+unconstrained endpoints. With three such lines appended to the functional SDC, the first stage
+that reads it stopped::
+
+    [WARNING STA-0366] port 'no_such_port' not found.
+    [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
+    stage 2_1_floorplan: a constraint matches nothing or an endpoint is unconstrained
+
+Before the reset pins had a zero input delay to start their bounded paths, global placement
+reported the first stages of both reset synchronizers as unconstrained::
+
+    Warning: There are 4 unconstrained endpoints.
+      u_core_reset_sync.stage$_DFF_P_/D
+
+Illegal macros and unconnected supply pins stop a stage from ``flow/check_design.tcl``; the supply
+part was seen failing after global placement, where cells are not yet on their rows, and now uses
+the grid-only check until placement is legal.
