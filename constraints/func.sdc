@@ -57,18 +57,21 @@ set_output_delay {*}$register_clock -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Resets
-# The reset pins are asynchronous and feed only the first stage of their reset synchronizer.
-# Bound that wire to one core period, and drop hold, which the synchronizer makes harmless.
-# The zero input delays only start the bounded paths at the pins.
+# Start the reset paths at the pins; the delays below bound them.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+
+# The reset pins are asynchronous and feed only the first stage of their reset synchronizer,
+# so that wire is bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# The synchronizer makes a short reset path harmless, so the pins have no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Crossings between clk_core and clk_reg
 # The clocks are asynchronous. Control crosses through two-flop synchronizers and data is held
-# stable by a handshake, so each crossing is bounded to one core period and has no hold check.
+# stable by a handshake, so each crossing is bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The synchronizers and the handshake make the crossings safe without a hold check.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

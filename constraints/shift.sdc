@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 100 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
 
 # Mode
-# Hold the scan enable high and both resets inactive for the whole shift.
+# Hold the scan enable high for the whole shift, so that every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Hold both resets inactive, so that no reset disturbs the chains while they shift.
 set_case_analysis 1 [get_ports rst_core_n]
 set_case_analysis 1 [get_ports rst_reg_n]
 
@@ -54,9 +55,10 @@ set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # Crossings between clk_core and clk_reg
-# Chains never mix the clocks, and the functional crossings keep the bound of the functional
-# mode: one core period and no hold check, since the clocks stay asynchronous.
+# Chains never mix the clocks, and the functional crossings keep the functional bound of one
+# core period, since the clocks stay asynchronous.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The synchronizers and the handshake make the crossings safe without a hold check.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
