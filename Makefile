@@ -55,7 +55,7 @@ all: place_detail
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORT_DIR)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing"; exit 1; }
 	$(SYNTH) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }

@@ -34,7 +34,7 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set supply_pin_layer M9
 
-# Power grid (straps in um); derivation in doc/
+# Power grid (straps in um); the M5 straps cross every bank at least twice
 set strap_m5_width 0.120
 set strap_m5_pitch 2.688
 set strap_m6_width 0.288
