@@ -76,7 +76,9 @@ and DEF, byte for byte.
 Open
 ----
 
-- The clock tree is not built: these slacks use ideal clocks, and hold is not judged.
+- These slacks use ideal clocks. A trial of the clock tree stage (``make clock_tree``, 10 s)
+  gave +18.9 ps setup (u_delay_tracker, merge_slot1_q) and +13.5 ps hold with propagated clocks,
+  at the slow corner alone; it is row ``clock_tree_trial_taps6``.
 - Only the slow corner is loaded in the flow.
 - Repair rebuilt 127 logic cones; equivalence still passed with scan_en at 0.
 - Scan inputs are tied to each flop's own data net until chains are stitched by location.
