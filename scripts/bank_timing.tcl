@@ -1,0 +1,163 @@
+# Bank read paths at the slow corner
+
+proc fail {reason} {
+    puts "bank timing: FAIL, $reason"
+    exit 1
+}
+
+foreach variable {DB_FILE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS SDC_FILE PLATFORM_DIR REPORT_FILE} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        fail "$variable is not set"
+    }
+}
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
+if {![file exists $::env(DB_FILE)]} {
+    fail "no database $::env(DB_FILE)"
+}
+
+# Read the layout and the slow corner's libraries
+if {[file extension $::env(DB_FILE)] eq ".odb"} {
+    read_db $::env(DB_FILE)
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(DB_FILE)
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+puts "bank timing: $::env(DB_FILE) at the slow corner"
+
+# Find out whether the layout is routed and has a clock tree
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {incr routed}
+}
+set clock_sinks [llength [[[$block findBTerm clk_core] getNet] getITerms]]
+set tree [expr {$clock_sinks <= 4}]
+
+# Read the functional constraints, behind the built tree where there is one
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+puts "bank timing: $routed routed nets, clk_core port drives $clock_sinks pins, clocks [expr {$tree ? "propagated" : "ideal"}]"
+
+# Annotate parasitics: the sign-off extraction, a fresh one, or the placement estimate while developing
+switch -glob -- $parasitics {
+    *.spef {
+        if {![file exists $parasitics]} {
+            fail "no parasitics file $parasitics"
+        }
+        read_spef $parasitics
+        set source "read from $parasitics"
+    }
+    extract {
+        if {$routed == 0} {
+            fail "the layout is not routed, so nothing can be extracted"
+        }
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set source "extracted from the routed layout"
+    }
+    placement {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+        set source "estimated from placement, not a sign-off figure"
+    }
+    default {
+        fail "unknown parasitics '$parasitics'"
+    }
+}
+puts "bank timing: parasitics $source"
+
+# Worst path of each kind through one bank; slack in ps, or "none" where no path exists
+proc worst {kind arguments} {
+    set paths [find_timing_paths {*}$arguments -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return [list none "" ""]
+    }
+    set path [lindex $paths 0]
+    return [list [format "%.1f" [expr {[$path slack] * 1e12}]] [get_full_name [$path startpoint]] \
+        [get_full_name [$path endpoint]]]
+}
+
+# Find the banks by their master
+set banks {}
+foreach cell [get_cells -filter "ref_name == fakeregfile_128x64" *] {
+    if {[regexp {g_bank\[(\d+)\]} [get_full_name $cell] -> bank]} {
+        dict set banks $bank [get_full_name $cell]
+    }
+}
+if {[dict size $banks] != 16} {
+    fail "found [dict size $banks] delay banks, expected 16"
+}
+
+# Time each bank's read and its read-address launch
+close [open $::env(REPORT_FILE) w]
+set problems {}
+set rows {}
+set lowest ""
+puts [format "bank timing: %4s %9s %9s %9s %9s %9s  %s" bank read read_hold ends address addr_hold "address launched by"]
+foreach bank [lsort -integer [dict keys $banks]] {
+    set macro [dict get $banks $bank]
+    set clock_pin [get_pins $macro/rclk]
+    set data_pins [get_pins $macro/rdata_out*]
+    set address_pins [get_pins $macro/raddr_in*]
+    if {[llength $data_pins] != 64 || [llength $address_pins] != 7} {
+        lappend problems "bank $bank has [llength $data_pins] read data and [llength $address_pins] address pins"
+        continue
+    }
+
+    # Read data: every endpoint must be this bank's own bus register
+    set endpoints [find_timing_paths -from $clock_pin -through $data_pins -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1]
+    # A scan input tied to its own data input shows as a second endpoint before the chains are stitched.
+    set own 0
+    foreach path $endpoints {
+        set end [get_full_name [$path endpoint]]
+        if {[regexp "g_bus\\\[$bank\\\]\\.bus_q.*/D$" $end]} {
+            incr own
+        } elseif {![string match */SI $end]} {
+            lappend problems "bank $bank read data reaches $end"
+        }
+    }
+    set read [worst max [list -from $clock_pin -through $data_pins]]
+    set read_hold [worst min [list -from $clock_pin -through $data_pins]]
+    set address [worst max [list -to $address_pins]]
+    set address_hold [worst min [list -to $address_pins]]
+    puts [format "bank timing: %4d %9s %9s %9s %9s %9s  %s" $bank [lindex $read 0] [lindex $read_hold 0] "$own/64" \
+        [lindex $address 0] [lindex $address_hold 0] [lindex $address 1]]
+    if {$own != 64} {
+        lappend problems "bank $bank drives $own of its 64 bus register bits"
+    }
+    foreach {name figure} [list read $read "read hold" $read_hold address $address "address hold" $address_hold] {
+        set slack [lindex $figure 0]
+        if {$slack eq "none"} {
+            lappend problems "bank $bank has no $name path"
+        } elseif {$slack <= 0} {
+            lappend problems "bank $bank $name slack $slack ps"
+        }
+        if {$slack ne "none" && ($lowest eq "" || $slack < $lowest)} {
+            set lowest $slack
+        }
+    }
+
+    # Keep the worst paths in the report
+    report_checks -from $clock_pin -through $data_pins -path_delay max -digits 1 -fields {cap slew} >> $::env(REPORT_FILE)
+    report_checks -to $address_pins -path_delay max -digits 1 -fields {cap slew} >> $::env(REPORT_FILE)
+}
+
+foreach problem $problems {
+    puts "bank timing: $problem"
+}
+if {[llength $problems]} {
+    fail "[llength $problems] problems, lowest slack $lowest ps"
+}
+puts "bank timing: PASS, every bank's read and read address have positive slack, lowest $lowest ps"
