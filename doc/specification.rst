@@ -137,7 +137,8 @@ fraction    floor(256 (y(m) - L) / slope), 0 to 255
 
 The crossing therefore lies at index m minus fraction/256. Because the sample
 at the level is part of the crossing and its predecessor is strictly beyond
-it, |y(m) - L| < |slope| and the fraction always fits 8 bits.
+it, the distance from y(m) to L is less than the size of the slope, and the
+fraction always fits 8 bits.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,67 @@
+Trigger aligner design review
+=============================
+
+The plan of the trigger aligner was reviewed against the requirements before
+the RTL was written, and a second reading of the plan followed. Each finding
+below is a case that failed on the plan as written. The table gives its fix in
+the specification and the testbench run or layout run that covers it.
+Testbench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+=====  ========  ============================================================  ==============================================================  ========================================
+ID     Severity  Failing case                                                  Fix                                                             Covered by
+=====  ========  ============================================================  ==============================================================  ========================================
+DR-1   serious   Level 20, predecessor 19, sample 20: the fraction 256 does    Fire only when the predecessor is below the level and the       ``test=detector``
+                 not fit 8 bits, and a level moved while armed could give a    sample at or above it, and measure the fraction back from the
+                 slope of 0                                                    firing sample (0 to 255)
+DR-2   serious   D mod 8 = 4 and a period of 6 samples put two events beside   Two event slots on the east port, one for each source row of a  ``test=events``
+                 one east word, which had one event slot                       word, and a queue that retires two events a cycle
+DR-3   serious   Reset synchronizers released a cycle apart shift own count    ``samp_in_sync`` marks sample 0 of an acquisition, and tags     ``test=tracker``
+                 by 8, and a core reset alone put every later tag out of       are ignored until the first marker after a core reset
+                 range
+DR-4   serious   A register reset shortly before the commit slot wrote a       Only handshake control flops are reset. Transfer data has no    ``test=reg_reset``
+                 cleared staging row into set 0                                reset and changes only while request and acknowledge are low
+DR-5   serious   A core reset of 3 cycles fell between two register-clock      The internal core reset lasts at least 16 cycles, the register  ``test=core_reset``
+                 edges and the register domain never learned that the core     domain sets CORE_RESET_SEEN and sends every setting again
+                 lost its settings
+DR-6   serious   Ungated macro clocks at 1.345 pJ per edge came to about 146   Per-bank read and write clock gates and per-memory gates on     power and IR run after routing, not run yet
+                 mW against the 42 mW that the grid was sized for              the tap memories, and a strap pitch derived from the
+                                                                               workload's power
+DR-7   minor     The first rows read after a core reset were stale but marked  ``acq_valid`` stays low until D samples have been written       ``test=core_reset``
+                 valid                                                         since the reset, and reset opens every clock gate
+DR-8   minor     A commit and a switch to the same set in one block loaded     The commit slot comes before the read slot, and a switch that   ``test=taps``
+                 the old coefficients                                          meets a pending commit of its set loads the staging row
+DR-9   minor     Late events were dropped in one part of the plan and sent     An event that reaches the queue after its sample has left is    ``test=events``
+                 late in another                                               dropped and counted, and every event arrives in time from D =
+                                                                               56
+DR-10  minor     The bank read bus was one bus a row in one place and one a    Every bank drives its own 64-bit bus to a register at the       congestion at global route and the bank read-path report
+                 bank in another                                               crossbar
+DR-11  minor     A step through a pass-through set gave an event index two     The filter is centred: y(m) uses x(m + h - TAPS + 1) to x(m +   ``test=detector``
+                 samples after the raw crossing                                h)
+DR-12  minor     The south bank row at R0 or MY put its read pins at the       North row at R0 or MY, south row at MX or R180, never turned    floorplan check in CI
+                 block edge                                                    by 90
+=====  ========  ============================================================  ==============================================================  ========================================
+
+Second review
+-------------
+
+=====  ========  ============================================================  ==============================================================  ========================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by
+=====  ========  ============================================================  ==============================================================  ========================================
+1      serious   The centred filter must wait for the next row, so an event    Rounding moves into the compare stage and the division takes    ``test=banks``
+                 of lane 7 left after 14 cycles, 15 with one gap cycle,        three cycles, so an event leaves after 12 cycles, 13 with one
+                 against 13                                                    gap cycle
+2      serious   A sync row in mid-stream reloaded the count that addressed    Bank addresses, the fill level and event positions come from a  `test=tracker``
+                 the banks, so wrong samples left and queued events were       row count   ` that the marker never reloads
+                 stranded
+3      serious   One gap in ``samp_in_valid`` lowered M by 8 for the           Tags for samples before the last gap are ignored                ``test=tracker``
+                 following tags and moved the delay by 8 samples although the
+                 latency was unchanged
+4      serious   With samples stopped, the commit and read slots never came    After two invalid cycles an idle counter runs the commit and    `test=taps``
+                 round and a waiting driver hung                               read slots    `
+5      serious   Settings without reset values were sent after power-up, and   Settings have reset values, transfers use separate reset-free   `test=reg_reset``, ``test=core_reset``
+                 a register reset lost a selected set                          registers,   ` and every setting is sent again after a reset
+                                                                               of either domain
+=====  ========  ============================================================  ==============================================================  ========================================
