@@ -30,7 +30,7 @@ DR-6   serious   Ungated macro clocks at 1.345 pJ per edge came to about 146   P
                  mW against the 42 mW that the grid was sized for              the tap memories, and a strap pitch derived from the
                                                                                workload's power
 DR-7   minor     The first rows read after a core reset were stale but marked  ``acq_valid`` stays low until D samples have been written       ``test=core_reset``
-                 valid                                                         since the reset, and reset opens every clock gate
+                 valid                                                        since the reset, and reset opens the gates of reset registers
 DR-8   minor     A commit and a switch to the same set in one block loaded     The commit slot comes before the read slot, and a switch that   ``test=taps``
                  the old coefficients                                          meets a pending commit of its set loads the staging row
 DR-9   minor     Late events were dropped in one part of the plan and sent     An event that reaches the queue after its sample has left is    ``test=events``
@@ -53,15 +53,15 @@ Case   Severity  Failing case                                                  F
 1      serious   The centred filter must wait for the next row, so an event    Rounding moves into the compare stage and the division takes    ``test=banks``
                  of lane 7 left after 14 cycles, 15 with one gap cycle,        three cycles, so an event leaves after 12 cycles, 13 with one
                  against 13                                                    gap cycle
-2      serious   A sync row in mid-stream reloaded the count that addressed    Bank addresses, the fill level and event positions come from a  `test=tracker``
-                 the banks, so wrong samples left and queued events were       row count   ` that the marker never reloads
+2      serious   A sync row in mid-stream reloaded the count that addressed    Bank addresses, the fill level and event positions come from a  ``test=tracker``
+                 the banks, so wrong samples left and queued events were       row count that the marker never reloads
                  stranded
 3      serious   One gap in ``samp_in_valid`` lowered M by 8 for the           Tags for samples before the last gap are ignored                ``test=tracker``
                  following tags and moved the delay by 8 samples although the
                  latency was unchanged
-4      serious   With samples stopped, the commit and read slots never came    After two invalid cycles an idle counter runs the commit and    `test=taps``
-                 round and a waiting driver hung                               read slots    `
-5      serious   Settings without reset values were sent after power-up, and   Settings have reset values, transfers use separate reset-free   `test=reg_reset``, ``test=core_reset``
-                 a register reset lost a selected set                          registers,   ` and every setting is sent again after a reset
-                                                                               of either domain
+4      serious   With samples stopped, the commit and read slots never came    After two invalid cycles an idle counter runs the commit and    ``test=taps``
+                 round and a waiting driver hung                               read slots
+5      serious   Settings without reset values were sent after power-up, and   Settings have reset values, transfers use separate reset-free   ``test=reg_reset``, ``test=core_reset``
+                 a register reset lost a selected set                          registers, and every setting is sent again after a reset of
+                                                                               either domain
 =====  ========  ============================================================  ==============================================================  ========================================
