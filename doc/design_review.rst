@@ -30,7 +30,7 @@ DR-6   serious   Ungated macro clocks at 1.345 pJ per edge came to about 146   P
                  mW against the 42 mW that the grid was sized for              the tap memories, and a strap pitch derived from the
                                                                                workload's power
 DR-7   minor     The first rows read after a core reset were stale but marked  ``acq_valid`` stays low until D samples have been written       ``test=core_reset``
-                 valid                                                        since the reset, and reset opens the gates of reset registers
+                 valid                                                         since the reset, and reset opens the gates of reset registers
 DR-8   minor     A commit and a switch to the same set in one block loaded     The commit slot comes before the read slot, and a switch that   ``test=taps``
                  the old coefficients                                          meets a pending commit of its set loads the staging row
 DR-9   minor     Late events were dropped in one part of the plan and sent     An event that reaches the queue after its sample has left is    ``test=events``
