@@ -56,6 +56,19 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
+# North: scan ports, which carry data only in the shift mode. Here they get the budgets of the
+# ports of their chain's clock (chains 0 to 8 on clk_core, 9 on clk_reg).
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_clock -max 490 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 400 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$register_clock -max 1600 [get_ports {scan_in[9]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$register_clock -max 1600 [get_ports {scan_out[9]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[9]}]
+
 # Resets
 # Start the reset paths at the pins; the delays below bound them.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]

@@ -1,7 +1,7 @@
 # Detailed placement
 
-set stage 3_3_detail_place
-set previous 3_2_resize
+set stage 3_4_detail_place
+set previous 3_3_resize
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,7 +1,7 @@
 # Congestion of the placed design: a trial global route, not saved
 
-set stage 3_3_detail_place
-set previous 3_3_detail_place
+set stage 3_4_detail_place
+set previous 3_4_detail_place
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,7 +1,7 @@
 # Repair after global placement: port buffers, electrical limits, setup
 
-set stage 3_2_resize
-set previous 3_1_global_place
+set stage 3_3_resize
+set previous 3_2_scan_chains
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

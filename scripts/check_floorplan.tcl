@@ -358,6 +358,104 @@ if {$flops == 0} {
 }
 verdict scan $problems "$flops scan flip-flops, $gates clock gates"
 
+# Returns the scan loads reached from a net through buffers and inverters: SI pins and scan outputs.
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net 0]
+    for {set depth 0} {[llength $queue] && $depth < 2000} {incr depth} {
+        set queue [lassign $queue net inversions]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {lappend found [list port [$bterm getName] $inversions]}
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found [list flop $inst $inversions]
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+                set output [$inst findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {$inversions + [string match INV* $master]}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Returns the clock port behind a flop's clock pin, through gates, buffers and inverters.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {set driver [$iterm getInst]}
+        }
+        if {$driver eq ""} break
+        set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $pin] eq "NULL"} break
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return ""
+}
+
+# Chains: trace each chain from its scan input to its scan output; each holds at most the limit of
+# flops of one clock, ends on no synchronizer's first stage, and every scan flop is on one chain
+set problems {}
+set on_chain {}
+set chain 0
+set lengths {}
+dict for {clock count} $scan_chains {
+    for {set index 0} {$index < $count} {incr index} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set loads [expr {$bterm eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
+        set length 0
+        set last ""
+        while {1} {
+            if {[llength $loads] != 1} {
+                lappend problems "chain $chain breaks after $length flops at $last: [llength $loads] loads [lmap load $loads {expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [[lindex $load 1] getName]}}]"
+                break
+            }
+            lassign [lindex $loads 0] kind item inversions
+            if {$inversions % 2} {
+                lappend problems "chain $chain inverts between stages after $length flops"
+            }
+            if {$kind eq "port"} {
+                if {$item ne "scan_out\[$chain\]"} {lappend problems "chain $chain ends on $item"}
+                break
+            }
+            if {[dict exists $on_chain [$item getName]]} {
+                lappend problems "chain $chain meets [$item getName] a second time"
+                break
+            }
+            dict set on_chain [$item getName] $chain
+            if {[clock_port $item] ne $clock} {
+                lappend problems "chain $chain on $clock holds [$item getName] of [clock_port $item]"
+            }
+            incr length
+            set last [$item getName]
+            set loads [scan_loads [[$item findITerm QN] getNet]]
+        }
+        if {$length > $scan_chain_limit} {
+            lappend problems "chain $chain holds $length flops, over $scan_chain_limit"
+        }
+        if {[string match {*.meta_q$*} $last]} {
+            lappend problems "chain $chain ends on the first stage $last"
+        }
+        lappend lengths $length
+        incr chain
+    }
+}
+if {[dict size $on_chain] != $flops} {
+    lappend problems "[expr {$flops - [dict size $on_chain]}] of $flops scan flip-flops are on no chain"
+}
+verdict chains $problems "$chain chains of [join $lengths {, }] flops"
+
 if {$failures} {
     puts "FAIL: $failures checks failed"
     exit 1
