@@ -1,4 +1,4 @@
-# Trigger aligner build: synthesis, floorplan, scan swap, placement and checks
+# Trigger aligner build: synthesis, layout to GDS, hand-off views and checks
 
 DESIGN := trigger_aligner
 THREADS ?= 8
@@ -18,6 +18,14 @@ SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VT_FLAVORS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MACROS := fakeregfile_128x64 fakeram7_64x256
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
@@ -37,21 +45,25 @@ SIGNOFF_SDC_DIR := /opt/signoff
 UNITS := sample_input trigger_fir tap_store edge_detector delay_line bank_crossbar lane_rotator delay_tracker register_port
 
 export DESIGN THREADS BUILD BLOCK_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SDC_FILE SHIFT_SDC_FILE \
-	SIGNOFF_SDC_DIR RTL_FILES DONT_USE_CELLS
+	SIGNOFF_SDC_DIR RTL_FILES DONT_USE_CELLS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export KEEP_UNITS := $(UNITS)
 export SYNTH_DIR := $(BUILD)/1_synth
 export LOG_DIR := $(BUILD)/logs
 export REPORT_DIR := $(BUILD)/reports
+export SCAN_DIR := $(BUILD)/scan
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_resize 3_3_detail_place 4_1_clock_tree
+STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_scan_chains 3_3_resize 3_4_detail_place \
+	4_1_clock_tree 5_1_global_route 5_2_detail_route 6_1_fill
+FINAL := 6_1_fill
 stage_db = $(BUILD)/$(1).odb
 
-.PHONY: all synth floorplan power_grid scan place_global resize place_detail place clock_tree congestion picture early equiv \
-	check_floorplan ci bench model signoff clean_flow versions
+.PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
+	route_detail fill final gds views congestion picture picture_routed early equiv check_floorplan ci bench model signoff \
+	signoff_run clean_flow versions
 
-all: place_detail
+all: gds views
 
 # Synthesis
 synth: $(NETLIST)
@@ -64,14 +76,17 @@ $(NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) tools/synth.tcl
 	cat $(REPORT_DIR)/cells_by_unit.txt
 
 # Layout stages, each from the database of the one before
-$(BUILD)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/load.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl \
-		$(BLOCK_DIR)/pin_order.txt $(SDC_FILE)
+$(BUILD)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.txt
 $(BUILD)/2_2_power_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl
 $(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power_grid.odb flow/scan_swap.tcl
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl flow/check_design.tcl
-$(BUILD)/3_2_resize.odb: $(BUILD)/3_1_global_place.odb flow/resize.tcl flow/check_design.tcl
-$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_resize.odb flow/detail_place.tcl flow/report_timing.tcl
-$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
+$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/scan_chains.tcl flow/check_design.tcl
+$(BUILD)/3_3_resize.odb: $(BUILD)/3_2_scan_chains.odb flow/resize.tcl flow/check_design.tcl
+$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_clock_tree.odb flow/global_route.tcl flow/report_timing.tcl
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_detail_route.odb flow/fill.tcl
 
 $(foreach s,$(STAGES),$(BUILD)/$(s).odb): $(BUILD)/%.odb: flow/load.tcl flow/save.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -90,16 +105,55 @@ floorplan: $(call stage_db,2_1_floorplan)
 power_grid: $(call stage_db,2_2_power_grid)
 scan: $(call stage_db,2_3_scan_swap)
 place_global: $(call stage_db,3_1_global_place)
-resize: $(call stage_db,3_2_resize)
-place_detail place: $(call stage_db,3_3_detail_place)
+scan_chains: $(call stage_db,3_2_scan_chains)
+resize: $(call stage_db,3_3_resize)
+place_detail place: $(call stage_db,3_4_detail_place)
 clock_tree: $(call stage_db,4_1_clock_tree)
+route_global: $(call stage_db,5_1_global_route)
+route_detail: $(call stage_db,5_2_detail_route)
+fill: $(call stage_db,6_1_fill)
 
-# Layout picture of the placed block
-PLACED := 3_3_detail_place
+# Final database, DEF and netlist under fixed names, and the GDS with the kit's cell layouts
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/$(FINAL).odb
+	cp $(BUILD)/$(FINAL).odb $(BUILD)/final.odb
+	cp $(BUILD)/$(FINAL).v $(BUILD)/final.v
+	cp $(BUILD)/$(FINAL).def $@
+
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	DEF_FILE=$(BUILD)/final.def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		EMPTY_CELLS="$(MACROS)" klayout -zz -r scripts/merge_gds.py > $(LOG_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	tail -3 $(LOG_DIR)/gds.log
+
+# Hand-off views: abstract, timing model of each corner (each in a session of its own, from the
+# constraints without their driving cells, which the models would count into every arc), netlist,
+# parasitics and constraints
+VIEW_DIR := build/views
+VIEW_CORNERS := slow typical fast
+views: $(BUILD)/final.def flow/views.tcl flow/view_timing.tcl
+	mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(PNR) -log $(LOG_DIR)/views.log flow/views.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(LOG_DIR)/views.log; exit 1; }
+	grep -v "^set_driving_cell" $(SDC_FILE) > $(VIEW_DIR)/func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+		SDC_FILE=$(VIEW_DIR)/func_undriven.sdc VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR) -log $(LOG_DIR)/views_$$corner.log flow/view_timing.tcl \
+			> /dev/null 2>&1 || { tail -30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	grep -h "^view" $(LOG_DIR)/views.log $(addprefix $(LOG_DIR)/views_,$(addsuffix .log,$(VIEW_CORNERS)))
+
+# Layout pictures of the placed and the routed block
+PLACED := 3_4_detail_place
 picture: $(BUILD)/$(DESIGN).png
 $(BUILD)/$(DESIGN).png: $(BUILD)/$(PLACED).odb scripts/picture.tcl
 	DEF_FILE=$(BUILD)/$(PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+picture_routed: $(BUILD)/$(DESIGN)_routed.png
+$(BUILD)/$(DESIGN)_routed.png: $(BUILD)/final.def scripts/picture.tcl
+	DEF_FILE=$(BUILD)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
+		> $(LOG_DIR)/picture_routed.log 2>&1 || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
 # Congestion of the placed design, by a trial global route that is not saved
 congestion: $(BUILD)/$(PLACED).odb flow/report_congestion.tcl
@@ -122,13 +176,20 @@ check_floorplan: $(BUILD)/$(PLACED).odb $(BUILD)/2_1_floorplan.odb scripts/check
 
 # Sign-off groups that others fill
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-bench
 
 model:
 	@echo "model: no protocol model is needed for this block"
 
-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+# Sign-off of the final layout, then the project's own checks of signoff.mk; both always run
+signoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	if [ -z "$(SIGNOFF_OWN_CHECKS)" ]; then echo "signoff: signoff.mk lists no own checks"; status=1; \
+	else $(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; fi; \
+	exit $$status
+signoff_run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
 
 # Whole CI sequence: sign-off's source checks, the flow through placement, equivalence, the early
 # sign-off and the floorplan check. Every step runs; the sequence fails if any step failed.
@@ -146,4 +207,8 @@ versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 clean_flow:
-	rm -rf $(BUILD)/1_synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(BUILD)/1_synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(LOG_DIR) $(REPORT_DIR) $(SCAN_DIR)
+
+# The project's own sign-off scripts
+SIGNOFF_OWN_CHECKS ?=
+-include signoff.mk

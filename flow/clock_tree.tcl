@@ -1,7 +1,7 @@
 # Clock tree synthesis, with the block's clock settings
 
 set stage 4_1_clock_tree
-set previous 3_3_detail_place
+set previous 3_4_detail_place
 source flow/load.tcl
 
 source $::env(BLOCK_DIR)/clock.tcl

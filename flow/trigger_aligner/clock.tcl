@@ -1,29 +1,51 @@
 # Trigger aligner clock trees
 
-# Both clocks enter on the north edge. clk_core gets one balanced tree, whose sinks include the
-# sixteen banks' read and write gates and the two tap-memory gates, so the macros' clock pins hang
-# behind their own clock gates on the register tree and never form a tree of their own.
+set block [ord::get_db_block]
+
+# Take the macros' clock pins off their gates while the trees are built, so that the builder makes
+# no macro tree of its own; each pin goes back on its gate after, one gate below the registers.
+# The gates get a stronger size, because the macros' clock pins lie up to 50 um from them, at the
+# far end of the pin channels that no cell may enter.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lappend macro_clocks $iterm $net
+        $iterm disconnect
+        foreach gate_pin [$net getITerms] {
+            set gate [$gate_pin getInst]
+            if {[$gate_pin isOutputSignal] && [regexp {^ICG\w+_(ASAP7_75t_\w+)$} [[$gate getMaster] getName] -> flavour]} {
+                $gate swapMaster [[ord::get_db] findMaster ${macro_clock_gate}_$flavour]
+            }
+        }
+    }
+}
+puts "stage clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their gates"
 
 # Estimate clock wires on M5 (19 ohm/um) rather than the kit's 51 ohm/um average
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Build both trees from strong buffers; keep skew within the port-register rule (5 % of 889 ps, or
-# 30 ps), with margin for routing
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root BUFx24_ASAP7_75t_R
-set clock_max_skew 25
+# Build both trees from strong buffers; the skew bound leaves room for routing within the port
+# register rule (30 ps of the mean)
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only
 
-# Time the port budgets against the built tree: the helper then gives each budget its reference pin
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Hang the macro clock pins back on their gates
+foreach {iterm net} $macro_clocks {
+    $iterm connect $net
+}
+
+# Time the port budgets against the built tree, then repair setup and hold at both corners
 estimate_parasitics -placement
-
-# Repair setup, then hold (at the slow corner until the fast one is loaded), and legalize the new cells
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

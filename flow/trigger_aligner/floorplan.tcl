@@ -81,6 +81,42 @@ foreach inst [concat [dict values $banks] [dict values $taps]] {
     $inst setPlacementStatus FIRM
 }
 
+# Tie each bank's 64 write-mask pins high from one cell at the mouth of its pin channel. The net is
+# kept whole (dont_touch), because one tie cell a pin, as repair makes them, crowds the channel with
+# 64 nets a bank that the router could not finish at the pins.
+set tie_master [[ord::get_db] findMaster $mask_tie_cell]
+dict for {number bank} $banks {
+    set name "u_delay_line.g_bank\[$number\].mask_tie"
+    set tie [$block findInst $name]
+    if {$tie eq "NULL"} {
+        set net [odb::dbNet_create $block "u_delay_line.g_bank\[$number\].mask_high"]
+        set tie [odb::dbInst_create $block $tie_master $name]
+        [$tie findITerm H] connect $net
+        foreach iterm [$bank getITerms] {
+            if {[string match {wmask_in*} [[$iterm getMTerm] getName]]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $net setDoNotTouch 1
+    }
+    set box [$bank getBBox]
+    set pins_east [expr {[$bank getOrient] in {MY R180}}]
+    set tie_x [expr {$pins_east ? [$box xMax] + round(($bank_channel / 2) * $dbu) : [$box xMin] - round(($bank_channel / 2) * $dbu)}]
+    set tie_y [expr {[$bank getOrient] in {R0 MY} ? [$box yMin] - round($macro_halo * $dbu) : [$box yMax] + round($macro_halo * $dbu)}]
+    $tie setLocation $tie_x $tie_y
+    $tie setPlacementStatus PLACED
+}
+
+# Remove the synthesized tie cells that now drive nothing
+foreach inst [$block getInsts] {
+    if {![string match TIEHI* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm H] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 # Place the pins in the team's order, evenly over each group's span of its edge
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]

@@ -14,9 +14,10 @@ set pin_layer_vertical M5
 # Macros
 set bank_master fakeregfile_128x64
 set tap_master fakeram7_64x256
-set bank_channel 8.0
+set bank_channel 10.16
 set tap_channel 10.0
 set macro_halo 1.0
+set mask_tie_cell TIEHIx1_ASAP7_75t_R
 
 # Reserved M7 tracks for the chip's acquisition buses: every third track from the die origin
 set reserved_layer M7
@@ -54,11 +55,37 @@ set scan_map {
     DFFLQNx3 SDFLx3
 }
 set scan_enable_port scan_en
+set scan_enable_clock clk_core
+
+# Scan chains: chains per clock (numbered in this order), longest chain, band height of the order
+set scan_chains {clk_core 9 clk_reg 1}
+set scan_chain_limit 1000
+set scan_band_height 2.16
 
 # Placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
 set place_seed 1
 
-# Fill
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Clock trees (ps, um)
+set macro_clock_pins {rclk wclk clk}
+set macro_clock_gate ICGx4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root BUFx24_ASAP7_75t_R
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set hold_margin 5
+
+# Routing: share of each layer's tracks held back in global routing, and its rounds against overflow
+set bottom_routing_layer M2
+set routing_adjustment 0.25
+set routing_iterations 100
+set pin_keepout_layer M5
+set pin_keepout {0.1 0.04}
+
+# Hand-off abstract: how far its shapes grow to merge (a factor of the spacing)
+set abstract_bloat 1
+
+# Fill with plain fillers, since the decap cells carry M1 that can break spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
