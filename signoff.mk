@@ -42,8 +42,8 @@ four_state:
 four_state_rtl:
 	scripts/four_state.sh rtl $(CHECK_DIR)/four_state_rtl
 
-# Bank read paths at the slow corner, on sign-off's parasitics where they exist
-BANK_PARASITICS ?= $(or $(firstword $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)),extract)
+# Bank read paths at the slow corner, on sign-off's slow-corner parasitics where they exist
+BANK_PARASITICS ?= $(or $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef),extract)
 bank_timing:
 	@mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	DB_FILE=$(FINAL_DB) PARASITICS=$(BANK_PARASITICS) REPORT_FILE=$(CHECK_DIR)/bank_timing.txt \

@@ -62,9 +62,13 @@ switch -glob -- $parasitics {
         if {$routed == 0} {
             fail "the layout is not routed, so nothing can be extracted"
         }
+        # Extraction alone leaves the timer unannotated, so the result goes through a SPEF file.
         source $::env(PLATFORM_DIR)/setRC.tcl
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set source "extracted from the routed layout"
+        set spef [file rootname $::env(REPORT_FILE)].spef
+        write_spef $spef
+        read_spef $spef
+        set source "extracted from the routed layout into $spef"
     }
     placement {
         source $::env(PLATFORM_DIR)/setRC.tcl
@@ -77,13 +81,32 @@ switch -glob -- $parasitics {
 }
 puts "bank timing: parasitics $source"
 
+# List the drivers without parasitics; no bank path may pass one
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    if {[string match " *" $line]} {
+        dict set unannotated [string map {\\ ""} [string trim $line]] 1
+    }
+}
+puts "bank timing: [lindex [split $annotation "\n"] 0]"
+
 # Worst path of each kind through one bank; slack in ps, or "none" where no path exists
 proc worst {kind arguments} {
+    global unannotated problems
     set paths [find_timing_paths {*}$arguments -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
         return [list none "" ""]
     }
     set path [lindex $paths 0]
+    foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {[dict exists $unannotated $pin]} {
+            lappend problems "$pin on a bank path has no parasitics"
+        }
+    }
     return [list [format "%.1f" [expr {[$path slack] * 1e12}]] [get_full_name [$path startpoint]] \
         [get_full_name [$path endpoint]]]
 }
