@@ -2,6 +2,12 @@
 include = "signoff/trigger_aligner.limits.toml"
 design = "design.json"
 
+# Layout: the synthesized netlist, and the routed DEF and GDS of make gds
+[files]
+synth = "build/flow/1_synth/trigger_aligner.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
 # Functional and scan shift modes
 [[mode]]
 name = "func"
@@ -29,3 +35,59 @@ reason = "scan chains are stitched by location after global placement, and scan_
 
 [power]
 workload = "test=workload"
+
+# Scan ports in the functional mode, where they carry no data: the budgets of the north inputs and
+# the east outputs, which the scan ports of both clocks meet or exceed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+# Clock-domain crossings: resets, handshake controls, and the data that the handshakes hold
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "the core reset pin reaches only the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.meta_q"]
+reason = "the register reset pin reaches only the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.settings_request_q", "u_register_port.switch_request_q", "u_register_port.commit_request_q", "u_register_port.status_acknowledge_q", "u_register_port.settings_acknowledge_q", "u_register_port.switch_acknowledge_q", "u_register_port.commit_acknowledge_q", "u_register_port.status_request_q", "u_sample_input.core_reset_q"]
+reason = "four-phase request and acknowledge flops of the four handshakes, and the core reset state for the register domain, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.settings_transfer_q"]
+to = ["u_register_port.received_q"]
+gated_by = ["u_register_port.u_settings_request_sync.sync_q"]
+reason = "the settings group is held while its request is up and taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.switch_set_transfer_q", "u_register_port.switch_pass_transfer_q"]
+gated_by = ["u_register_port.u_switch_request_sync.sync_q"]
+reason = "the set number of a switch is held while its request is up and read by the core in the read slot while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.commit_set_transfer_q", "u_register_port.g_staging[*].staging_q"]
+gated_by = ["u_register_port.u_commit_request_sync.sync_q"]
+reason = "the staging row and its set number are held while the commit request is up and written by the core in the commit slot while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.status_transfer_q"]
+to = ["u_register_port.status_copy_q"]
+gated_by = ["u_register_port.u_status_request_sync.sync_q"]
+reason = "the status snapshot is held while its request is up and copied by the register domain when the synchronized request rises"
