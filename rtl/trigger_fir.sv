@@ -52,8 +52,14 @@ module trigger_fir
 
   logic [4:1] valid_q;
   logic [3:1] boundary_q;
-  logic [47:3] index_q [4:1];
-  logic [12:0] count_q [4:1];
+  logic [47:3] index_1_q;
+  logic [47:3] index_2_q;
+  logic [47:3] index_3_q;
+  logic [47:3] index_4_q;
+  logic [12:0] count_1_q;
+  logic [12:0] count_2_q;
+  logic [12:0] count_3_q;
+  logic [12:0] count_4_q;
 
   // Keep the current row and the tail of the row before it
   always_ff @(posedge clk) begin
@@ -174,12 +180,14 @@ module trigger_fir
   end
 
   always_ff @(posedge clk) begin
-    index_q[1] <= history_index_q;
-    count_q[1] <= history_count_q;
-    for (int stage = 2; stage <= 4; stage++) begin
-      index_q[stage] <= index_q[stage - 1];
-      count_q[stage] <= count_q[stage - 1];
-    end
+    index_1_q <= history_index_q;
+    index_2_q <= index_1_q;
+    index_3_q <= index_2_q;
+    index_4_q <= index_3_q;
+    count_1_q <= history_count_q;
+    count_2_q <= count_1_q;
+    count_3_q <= count_2_q;
+    count_4_q <= count_3_q;
   end
 
   always_comb begin
@@ -192,7 +200,7 @@ module trigger_fir
   assign sum_boundary = boundary_q[3];
   assign filtered_valid = valid_q[4];
   assign filtered_data = filtered_q;
-  assign filtered_index = index_q[4];
-  assign filtered_count = count_q[4];
+  assign filtered_index = index_4_q;
+  assign filtered_count = count_4_q;
 
 endmodule
