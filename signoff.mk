@@ -17,7 +17,7 @@ UTILIZATION_TOLERANCE_PCT := 0.5
 export SIM_GATES := bash tools/simulate.sh
 export PYTHONDONTWRITEBYTECODE := 1
 
-OWN_CHECKS := scan_shift four_state four_state_rtl bank_timing utilization slvt_share reserved_tracks
+OWN_CHECKS := scan_shift four_state four_state_rtl bank_timing utilization slvt_share reserved_tracks power_ir
 SIGNOFF_OWN_CHECKS := own_checks
 
 .PHONY: own_checks $(OWN_CHECKS)
@@ -66,3 +66,7 @@ slvt_share:
 # No block metal on the reserved M7 tracks, in the final GDS
 reserved_tracks:
 	python3 scripts/reserved_tracks.py --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+# Workload power by macro and the static drop by rail, from the sign-off run
+power_ir:
+	python3 scripts/power_ir.py $(SIGNOFF_DIR)
