@@ -42,8 +42,10 @@ four_state:
 four_state_rtl:
 	scripts/four_state.sh rtl $(CHECK_DIR)/four_state_rtl
 
-# Bank read paths at the slow corner, on sign-off's slow-corner parasitics where they exist
-BANK_PARASITICS ?= $(or $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef),extract)
+# Bank read paths at the slow corner, on sign-off's slow-corner parasitics where they are newer than
+# the database, else on a fresh extraction
+SIGNOFF_SPEF := $(SIGNOFF_DIR)/parasitics/SS.spef
+BANK_PARASITICS ?= $(if $(shell test $(SIGNOFF_SPEF) -nt $(FINAL_DB) && echo newer),$(SIGNOFF_SPEF),extract)
 bank_timing:
 	@mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	DB_FILE=$(FINAL_DB) PARASITICS=$(BANK_PARASITICS) REPORT_FILE=$(CHECK_DIR)/bank_timing.txt \

@@ -60,6 +60,8 @@ def main():
     for path in [arguments.def_file] + ([arguments.gds] if arguments.gds else []):
         if not os.path.isfile(path):
             fail(f"no file {path}")
+    if arguments.gds and os.path.getmtime(arguments.gds) < os.path.getmtime(arguments.def_file):
+        fail(f"{arguments.gds} is older than {arguments.def_file}, so it may not hold the final layout")
     for variable in ("TECH_LEF", "CELL_LEFS", "MACRO_LEFS"):
         if not os.environ.get(variable):
             fail(f"{variable} is not set")
