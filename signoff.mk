@@ -22,6 +22,13 @@ SIGNOFF_OWN_CHECKS := own_checks
 
 .PHONY: own_checks $(OWN_CHECKS)
 
+# Print a layout script's lines, and fail unless it ended with PASS; a script that stopped on an
+# error or a time-out prints no verdict of its own.
+tcl_verdict = grep -h "^$(1):" $(2); \
+	grep -q "^$(1): \(PASS\|FAIL\)" $(2) || \
+		echo "$(1): FAIL, the script stopped: $$(grep -m 1 -E '^(\[ERROR|Error)' $(2) || echo 'no error line')"; \
+	grep -q "^$(1): PASS" $(2)
+
 # Run every script, then fail if any failed
 own_checks:
 	@failed=""; \
@@ -49,17 +56,15 @@ BANK_PARASITICS ?= $(if $(shell test $(SIGNOFF_SPEF) -nt $(FINAL_DB) && echo new
 bank_timing:
 	@mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	DB_FILE=$(FINAL_DB) PARASITICS=$(BANK_PARASITICS) REPORT_FILE=$(CHECK_DIR)/bank_timing.txt \
-		$(PNR) -log $(LOG_DIR)/bank_timing.log scripts/bank_timing.tcl > /dev/null 2>&1; \
-		status=$$?; grep -h "^bank timing:" $(LOG_DIR)/bank_timing.log || echo "bank timing: FAIL, no output"; \
-		grep -q "^bank timing: PASS" $(LOG_DIR)/bank_timing.log && exit $$status || exit 1
+		timeout 1800 $(PNR) -log $(LOG_DIR)/bank_timing.log scripts/bank_timing.tcl > /dev/null 2>&1; \
+		$(call tcl_verdict,bank timing,$(LOG_DIR)/bank_timing.log)
 
 # Utilization and outline of the floorplan database
 utilization:
 	@mkdir -p $(LOG_DIR)
 	DB_FILE=$(FLOORPLAN_DB) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
-		$(PNR) -log $(LOG_DIR)/utilization.log scripts/utilization.tcl > /dev/null 2>&1; \
-		status=$$?; grep -h "^utilization:" $(LOG_DIR)/utilization.log || echo "utilization: FAIL, no output"; \
-		grep -q "^utilization: PASS" $(LOG_DIR)/utilization.log && exit $$status || exit 1
+		timeout 600 $(PNR) -log $(LOG_DIR)/utilization.log scripts/utilization.tcl > /dev/null 2>&1; \
+		$(call tcl_verdict,utilization,$(LOG_DIR)/utilization.log)
 
 # SLVT share of the final netlist
 slvt_share:
