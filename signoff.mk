@@ -56,15 +56,15 @@ BANK_PARASITICS ?= $(if $(shell test $(SIGNOFF_SPEF) -nt $(FINAL_DB) && echo new
 bank_timing:
 	@mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	DB_FILE=$(FINAL_DB) PARASITICS=$(BANK_PARASITICS) REPORT_FILE=$(CHECK_DIR)/bank_timing.txt \
-		timeout 1800 $(PNR) -log $(LOG_DIR)/bank_timing.log scripts/bank_timing.tcl > /dev/null 2>&1; \
-		$(call tcl_verdict,bank timing,$(LOG_DIR)/bank_timing.log)
+		timeout 1800 $(PNR) -log $(LOG_DIR)/bank_timing.log scripts/bank_timing.tcl > /dev/null 2>&1 || true
+	@$(call tcl_verdict,bank timing,$(LOG_DIR)/bank_timing.log)
 
 # Utilization and outline of the floorplan database
 utilization:
 	@mkdir -p $(LOG_DIR)
 	DB_FILE=$(FLOORPLAN_DB) TARGET_PCT=$(START_UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
-		timeout 600 $(PNR) -log $(LOG_DIR)/utilization.log scripts/utilization.tcl > /dev/null 2>&1; \
-		$(call tcl_verdict,utilization,$(LOG_DIR)/utilization.log)
+		timeout 600 $(PNR) -log $(LOG_DIR)/utilization.log scripts/utilization.tcl > /dev/null 2>&1 || true
+	@$(call tcl_verdict,utilization,$(LOG_DIR)/utilization.log)
 
 # SLVT share of the final netlist
 slvt_share:
