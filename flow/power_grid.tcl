@@ -33,8 +33,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Stack M5 to M8 where an M5 strap crosses an M8 strap, in one column of cuts on the strap's centre,
-# so that the M7 pad stays inside the free window; V6 and V7 cuts need 0.045 um apart.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_columns 1
+# so that the M7 pad stays inside the free window; V6 and V7 cuts need 0.045 um apart. Six rows at
+# most keep the stack's M6 pad, which runs across the M6 direction, within the deck's 0.64 um (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_columns 1 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: the M5 straps cross the macros' M4 supply stripes

@@ -83,13 +83,14 @@ foreach inst [concat [dict values $banks] [dict values $taps]] {
 
 # Tie each bank's 64 write-mask pins high from one cell at the mouth of its pin channel. The net is
 # kept whole (dont_touch), because one tie cell a pin, as repair makes them, crowds the channel with
-# 64 nets a bank that the router could not finish at the pins.
+# 64 nets a bank that the router could not finish at the pins. The names escape their brackets as
+# the netlist's own flat names do, so that no reader takes them for bus bits.
 set tie_master [[ord::get_db] findMaster $mask_tie_cell]
 dict for {number bank} $banks {
-    set name "u_delay_line.g_bank\[$number\].mask_tie"
+    set name "u_delay_line.g_bank\\\[$number\\\].mask_tie"
     set tie [$block findInst $name]
     if {$tie eq "NULL"} {
-        set net [odb::dbNet_create $block "u_delay_line.g_bank\[$number\].mask_high"]
+        set net [odb::dbNet_create $block "u_delay_line.g_bank\\\[$number\\\].mask_high"]
         set tie [odb::dbInst_create $block $tie_master $name]
         [$tie findITerm H] connect $net
         foreach iterm [$bank getITerms] {

@@ -44,6 +44,7 @@ set strap_m8_width 1.6
 set strap_m8_pitch 10.8
 set strap_m9_width 1.6
 set strap_m9_pitch 10.8
+set stack_rows 6
 
 # Scan swap: plain flip-flop to scan flip-flop, and the ports that serve it
 set scan_map {
@@ -84,8 +85,8 @@ set routing_iterations 100
 set pin_keepout_layer M5
 set pin_keepout {0.1 0.04}
 
-# Hand-off abstract: how far its shapes grow to merge (a factor of the spacing)
-set abstract_bloat 1
+# Hand-off abstract: shapes kept as drawn, since grown shapes merge across the reserved M7 tracks
+set abstract_bloat 0
 
 # Fill with plain fillers, since the decap cells carry M1 that can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
