@@ -19,12 +19,18 @@ pin_sides           acq_data[0] and acq_data[1] swapped                   ``acq_
 routing_layers      the pin of acq_data[0] moved to M8                    ``acq_data[0] pin on M8``
 supply              the ``( * VSS )`` connection removed                  ``PHY_EDGE_ROW_0_1_Left_169/VSS`` (13,107)
 scan                the DEF of the power grid stage, before the swap      ``... is a plain DFFHQNx2_ASAP7_75t_R``
+chains              the port buffers of scan_in[0] and scan_in[9]         ``chain 0 on clk_core holds u_register_port.``
+                    swapped, so that chain 0 enters the clk_reg flops     ``g_staging\[15\].staging_q\[21\]$_DFF_P_ of clk_reg``
 ==================  ====================================================  ==========================================
 
 The scan check also failed on the good DEF at first, twice: repair builds the scan enable tree
 from inverter pairs, and in the six-tap netlist from a CKINVDCx16 too, and the check followed
 buffers alone. It now follows buffers and inverters of any kind and requires an even number of
 inversions.
+
+The chains check failed on the good DEF at first too: it took every output port that a chain's
+flop drives through buffers (``trig_*``, ``acq_*``) for a second scan load, and cut five chains
+short. It now follows a flop's output only to SI pins and scan outputs.
 
 A stage fails when the timer reports a name that matches nothing, an exception left empty, or
 unconstrained endpoints. With three such lines appended to the functional SDC, the first stage

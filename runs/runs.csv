@@ -3,3 +3,11 @@ grid_stacks,2026-12-20,power grid,,,,,,,
 first_placement_taps5,2026-12-20,detailed placement,32.0,0.0,18.5,0,,13152.9,33855
 first_placement_taps6,2026-12-20,detailed placement,44.4,0.0,24.2,0,,13618.5,37118
 clock_tree_trial_taps6,2026-12-20,clock tree,18.9,0.0,13.5,,,,
+first_route_start,2026-12-20,detailed route,,,,0,394,,
+first_route_ties,2026-12-20,detailed route,,,,0,226,,
+first_route_channel10,2026-12-20,detailed route,,,,0,1536,,
+first_route_channel,2026-12-20,detailed route,,,,0,266,,
+first_route_adjust,2026-12-20,detailed route,,,,0,274,,
+first_route_pins_east,2026-12-20,detailed route,,,,0,323,,
+first_route_strips,2026-12-20,detailed route,1.9,0.0,9.7,0,0,,
+signoff_first,2026-12-20,sign-off,16.9,0.0,7.5,0,389,13875.6,37254
