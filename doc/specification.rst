@@ -390,7 +390,10 @@ are 0 during the reset, and ``acq_valid`` stays low afterwards until the delay
 line has filled. The register domain sees the reset through a synchronizer,
 sets the sticky status bit CORE_RESET_SEEN, and, once the core is out of reset,
 sends the settings group and the selected set again. A commit that was pending
-stays pending and is carried out after the reset.
+stays pending and is carried out after the reset. Likewise a settings
+transfer or a switch whose request is still up when the core leaves reset is
+taken at once, so the values last written by the host can be in force from the
+first boundary after the reset, ahead of the transfer that is sent again.
 
 Register reset
 ~~~~~~~~~~~~~~
