@@ -55,12 +55,12 @@ export SCAN_DIR := $(BUILD)/scan
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAGES := 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_scan_chains 3_3_resize 3_4_detail_place \
-	4_1_clock_tree 5_1_global_route 5_2_detail_route 6_1_fill
+	4_1_clock_tree 5_1_global_route 5_2_detail_route 5_3_eco 6_1_fill
 FINAL := 6_1_fill
 stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
-	route_detail fill final gds views congestion picture picture_routed early equiv check_floorplan ci bench model signoff \
+	route_detail eco fill final gds views congestion picture picture_routed early equiv check_floorplan ci bench model signoff \
 	signoff_run clean_flow versions
 
 all: gds views
@@ -85,8 +85,9 @@ $(BUILD)/3_3_resize.odb: $(BUILD)/3_2_scan_chains.odb flow/resize.tcl flow/check
 $(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl
 $(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_clock_tree.odb flow/global_route.tcl flow/report_timing.tcl
-$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_detail_route.odb flow/fill.tcl
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/route_nets.tcl
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(BLOCK_DIR)/eco.tcl flow/route_nets.tcl
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl
 
 $(foreach s,$(STAGES),$(BUILD)/$(s).odb): $(BUILD)/%.odb: flow/load.tcl flow/save.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILE)
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -111,6 +112,7 @@ place_detail place: $(call stage_db,3_4_detail_place)
 clock_tree: $(call stage_db,4_1_clock_tree)
 route_global: $(call stage_db,5_1_global_route)
 route_detail: $(call stage_db,5_2_detail_route)
+eco: $(call stage_db,5_3_eco)
 fill: $(call stage_db,6_1_fill)
 
 # Final database, DEF and netlist under fixed names, and the GDS with the kit's cell layouts

@@ -1,7 +1,7 @@
 # Fill and the final database
 
 set stage 6_1_fill
-set previous 5_2_detail_route
+set previous 5_3_eco
 set clock_tree_built 1
 source flow/load.tcl
 
