@@ -22,7 +22,7 @@ SIGNOFF_OWN_CHECKS := own_checks
 
 .PHONY: own_checks $(OWN_CHECKS)
 
-# Print a layout script's lines, and fail unless it ended with PASS; a script that stopped on an
+# Print a layout script's lines, and fail unless it ended with PASS. A script that stopped on an
 # error or a time-out prints no verdict of its own.
 tcl_verdict = grep -h "^$(1):" $(2); \
 	grep -q "^$(1): \(PASS\|FAIL\)" $(2) || \

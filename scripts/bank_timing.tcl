@@ -81,7 +81,7 @@ switch -glob -- $parasitics {
 }
 puts "bank timing: parasitics $source"
 
-# List the drivers without parasitics; no bank path may pass one
+# List the drivers without parasitics, which no bank path may pass
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -93,7 +93,7 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 }
 puts "bank timing: [lindex [split $annotation "\n"] 0]"
 
-# Worst path of each kind through one bank; slack in ps, or "none" where no path exists
+# Find the worst path of one kind, with its slack in ps
 proc worst {kind arguments} {
     global unannotated problems
     set paths [find_timing_paths {*}$arguments -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
@@ -138,7 +138,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
         continue
     }
 
-    # Read data: every endpoint must be this bank's own bus register
+    # Check that every read bit ends at this bank's own bus register
     set endpoints [find_timing_paths -from $clock_pin -through $data_pins -path_delay max \
         -group_path_count 1000 -endpoint_path_count 1]
     # A scan input tied to its own data input shows as a second endpoint before the chains are stitched.

@@ -87,7 +87,7 @@ def main():
             os.environ["MACRO_LEFS"].split()
         layout.read(arguments.def_file, options)
         source = arguments.def_file
-        # Blockages and labels are not metal; the reserved tracks carry blockages on purpose
+        # Leave out blockages and labels, since the reserved tracks carry blockages on purpose
         layers = [index for index in layout.layer_indexes()
                   if re.fullmatch(rf"{LAYER}(\.(PIN|VIA|OBS|FILL))?", layout.get_info(index).name or "")]
     names = ", ".join(str(layout.get_info(index)) for index in layers)

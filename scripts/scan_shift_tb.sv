@@ -14,7 +14,7 @@ module scan_shift_tb;
   logic [31:0] reg_rdata;
   logic [63:0] acq_data;
 
-  // Functional inputs stay at 0; only the chains move
+  // Hold the functional inputs at 0
   trigger_aligner dut (
     .samp_in_data('0),
     .samp_in_valid(1'b0),

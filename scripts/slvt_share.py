@@ -23,7 +23,7 @@ def main():
         return 1
     print(f"slvt share: {path}, {len(netlist.instances)} instances")
 
-    # Count the functional cells of each flavour; taps, fillers and decaps have no function
+    # Count the cells of each flavour, leaving out taps, fillers and decaps, which have no function
     counts = {"SL": 0, "L": 0, "R": 0}
     physical = 0
     macros = 0
