@@ -150,11 +150,11 @@ views: $(BUILD)/final.def flow/views.tcl flow/view_timing.tcl
 PLACED := 3_4_detail_place
 picture: $(BUILD)/$(DESIGN).png
 $(BUILD)/$(DESIGN).png: $(BUILD)/$(PLACED).odb scripts/picture.tcl
-	DEF_FILE=$(BUILD)/$(PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
+	DEF_FILE=$(BUILD)/$(PLACED).def IMAGE=$@ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 picture_routed: $(BUILD)/$(DESIGN)_routed.png
 $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/final.def scripts/picture.tcl
-	DEF_FILE=$(BUILD)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
+	DEF_FILE=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl \
 		> $(LOG_DIR)/picture_routed.log 2>&1 || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
 # Congestion of the placed design, by a trial global route that is not saved

@@ -24,4 +24,4 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
