@@ -21,7 +21,13 @@ supply              the ``( * VSS )`` connection removed                  ``PHY_
 scan                the DEF of the power grid stage, before the swap      ``... is a plain DFFHQNx2_ASAP7_75t_R``
 chains              the port buffers of scan_in[0] and scan_in[9]         ``chain 0 on clk_core holds u_register_port.``
                     swapped, so that chain 0 enters the clk_reg flops     ``g_staging\[15\].staging_q\[21\]$_DFF_P_ of clk_reg``
+abstract (views)    the hand-off LEF written with shapes grown by the     ``view abstract: 2626 of 7258 M7 obstructions``
+                    spacing (bloat factor 1)                              ``cover reserved tracks``
 ==================  ====================================================  ==========================================
+
+The abstract check belongs to the hand-off views (``flow/views.tcl``), not to the floorplan
+check. It failed on the first abstract of the routed block, whose grown M7 shapes merged wires
+on both sides of reserved tracks, and passes since the shapes are kept as drawn.
 
 The scan check also failed on the good DEF at first, twice: repair builds the scan enable tree
 from inverter pairs, and in the six-tap netlist from a CKINVDCx16 too, and the check followed

@@ -11,3 +11,5 @@ first_route_adjust,2026-12-20,detailed route,,,,0,274,,
 first_route_pins_east,2026-12-20,detailed route,,,,0,323,,
 first_route_strips,2026-12-20,detailed route,1.9,0.0,9.7,0,0,,
 signoff_first,2026-12-20,sign-off,16.9,0.0,7.5,0,389,13875.6,37254
+signoff_second,2026-12-20,sign-off,24.3,0.0,8.1,0,0,13876.2,37508
+signoff_eco,2026-12-20,sign-off,24.2,0.0,8.1,0,0,13920.6,38114
