@@ -1,0 +1,152 @@
+Trigger aligner layout
+======================
+
+The trigger aligner is laid out as one flat ASAP7 block with a core of 221.184 by 110.700 um,
+sized so that the synthesized cells, taps and macros fill 52 % of it. This page describes the
+floorplan, supply, clocks, scan chains and routing as the flow builds them, and the views that
+you take to the chip. Every figure names the run in ``runs/`` that measured it.
+
+.. image:: layout_routed.png
+
+Floorplan
+---------
+
+The samples enter on the west edge and the filter and edge detector take the west third. The two
+tap memories stand in the north-west corner, mirrored about a 10 um pin channel. The sixteen
+delay banks stand in two rows, even banks against the north edge and odd banks against the south
+edge, with the crossbar and rotator in the strip between the rows and the tracker and east
+output registers at the east end.
+
+Banks are placed in mirrored pairs whose pin edges face a shared channel. The read-data pins,
+in the lowest 9 um of a bank's pin edge, face the crossbar strip: the north row stands at R0 or
+MY and the south row at MX or R180. Macros are never turned by 90 degrees.
+
+==============================  ==============  ==============================================
+Item                            Value           Reason
+==============================  ==============  ==============================================
+Bank pin channel                10.16 um        A pair then spans 26.88 um, ten M5 strap pitches
+                                                and a whole number of M5 tracks, so that every
+                                                pair meets the grid alike
+Bank rows                       x 88.4 to       The row starts one channel east of the tap
+                                195.9 um        memories
+Macro halo                      1 um            Placement keep-out around every macro
+Pin channels                    blocked         No cell is placed in a pin channel
+==============================  ==============  ==============================================
+
+Every bank's 64 write-mask pins are tied high by one TIEHI cell at the mouth of its pin channel,
+on a net that repair must leave whole. With one tie cell a pin, as repair builds them, the
+router could not finish the pins (run ``first_route``).
+
+The pins follow the team's pin order (``flow/trigger_aligner/pin_order.txt``): sample input on
+the west edge, tags, register port, clocks, resets and scan ports on the north edge, delayed
+samples and events on the east edge, and immediate events on the south edge.
+
+Supply
+------
+
+Signals use M2 to M7, and M8 and M9 carry only supply. Every third M7 track over the whole die,
+counted from the die origin (the track at 0.016 um and every 0.192 um after it), is kept free for
+the chip's acquisition buses. Routing obstructions cover these 1,170 tracks, and no supply metal
+or via touches them.
+
+==========  =========  ========  ===================================================
+Layer       Width      Pitch     Note
+==========  =========  ========  ===================================================
+M1, M2      rails                Along every row
+M5          0.120 um   2.688 um  Centred between reserved M7 tracks; crosses the
+                                 banks' M4 supply stripes
+M6          0.288 um   5.4 um
+M8          1.6 um     10.8 um   Stacks from M5 hold one column and six rows of cuts
+M9          1.6 um     10.8 um   Supply pins
+==========  =========  ========  ===================================================
+
+The static IR drop was 0.73 % (5.1 mV) with the workload's 75.1 mW, 2.5 mW a bank and 1 mW a tap
+memory added (run ``signoff_eco``). It is an estimate, since the macros' power rests on their
+typical-only Liberty.
+
+Clocks
+------
+
+``clk_core`` has one tree from a root buffer at the centre of the block, and ``clk_reg`` has its
+own. Both are built with a skew bound of 25 ps. While the trees are built, the macros' clock pins
+are taken off their clock gates, so that no separate macro tree forms, and they are put back on
+their gates afterwards. Those sixteen bank read gates, sixteen bank write gates and two tap
+memory gates are ICGx4 cells, because the macros' clock pins lie up to 50 um from them at the far
+end of the pin channels.
+
+==============================  ==========  ==================
+Figure (run ``signoff_eco``)    Value       Limit
+==============================  ==========  ==================
+Clock latency                   296 ps
+Clock skew                      26.8 ps
+Port register skew              11.1 ps     30 ps of the mean
+Clock-pin slew at TT            30.4 ps     60 ps
+==============================  ==========  ==================
+
+Scan chains
+-----------
+
+After global placement every scan flop is stitched into one of ten chains by location. Each
+clock's flops are split into stripes by x, one stripe a chain, and each chain runs as a U down
+the west half of its stripe and up the east half, so that both ends lie near the scan pins on
+the north edge. A synchronizer's first stage is always followed by its own second stage. Every
+flop loads SI and drives QN, so each stage inverts the shifted bit.
+
+=========  ==========  =========
+Chain      Clock       Flops
+=========  ==========  =========
+0 to 8     clk_core    911 or 912
+9          clk_reg     757
+=========  ==========  =========
+
+The order of each chain, from ``scan_in[N]`` to ``scan_out[N]``, is written to
+``build/flow/scan/chain_N.txt``. ``scan_en`` reaches the flops and the clock gates through a
+buffer tree. The floorplan check traces every chain in the placed design.
+
+Routing
+-------
+
+While detailed routing runs, a 0.14 um M5 obstruction stands along each macro's pin edge, so that
+every M4 pin is entered by a stub and its via stands in the channel. A via on the pin would put
+its M4 pad within spacing of the macro's own supply stripes. The strips are removed before the
+database is saved. After routing, the ECO stage repairs slew, load, setup and hold on the
+extracted wires and routes what changed.
+
+Timing
+------
+
+===================  =========  =========  =========
+Slack (signoff_eco)  SS         TT         FF
+===================  =========  =========  =========
+Setup, func          +24.2 ps   +150 ps    +210 ps
+Hold, func           +26.2 ps   +17.2 ps   +8.1 ps
+Setup, shift         +396 ps    +573 ps    +669 ps
+Hold, shift          +26.2 ps   +17.2 ps   +8.1 ps
+===================  =========  =========  =========
+
+Paths to and from the memories rest on their typical-only Liberty, derated by 10 %, and are
+estimates.
+
+Views for the chip
+------------------
+
+``make gds views`` writes these, from the routed database of ``make fill``:
+
+=====================================  ================================================
+File                                   Content
+=====================================  ================================================
+``build/flow/final.gds``               Layout merged with the kit's cell layouts; the
+                                       macros stay empty cells, since the kit has no
+                                       layout for them
+``build/views/trigger_aligner.lef``    Abstract with the team's pin order; its M7
+                                       obstructions leave the reserved tracks free
+``build/views/trigger_aligner_*.lib``  Timing model of the slow, typical and fast
+                                       corner, each written in a session of its own
+``build/views/trigger_aligner.v``      Netlist
+``build/views/trigger_aligner.spef``   Parasitics
+``build/views/trigger_aligner.sdc``    Constraints as read on the routed block
+=====================================  ================================================
+
+The timing models are written from the functional constraints without their driving cells, so
+that no arc counts the port's driver. The chip's top level must route its acquisition buses only
+on the reserved M7 tracks over the block.

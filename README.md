@@ -16,15 +16,15 @@ clocked at 1.125 GHz.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 27 ps setup uncertainty, 5% OCV | +44.4 ps worst setup slack after detailed placement, ideal clocks | `first_placement_taps6` |
+| Core clock | 889 ps at SS, 27 ps setup uncertainty, 5% OCV | +24.2 ps setup at SS and +8.1 ps hold at FF, routed and extracted, both modes | `signoff_eco` |
 | Throughput | 8 samples per cycle | 8.000 | bench `test=workload` |
 | Sample input to immediate event | at most 13 cycles | 12, and 13 with one gap cycle | bench `test=banks` |
 | Read-address launch to east port | at most 7 cycles, equal for all 16 banks | 7 for every bank at D = 9 and 16,376 | bench `test=banks` |
 | Starting utilization | 52% | 51.99% (core 221.184 x 110.700 um) | `first_placement_taps6` |
 | SLVT share | at most 32% of cells | 9.5% of placed cells | `first_placement_taps6` |
 | Cells | about 50,000 (estimate) | 31,931 at synthesis | `first_placement_taps6` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off in both modes | SIGNOFF PASS | not run yet | |
+| Static IR drop | 3% per rail | 0.73% (5.1 mV), an estimate on the macros' typical Liberty | `signoff_eco` |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: every check passes but the gate-level simulation, which stands in `signoff/pending` | `signoff_eco` |
 
 Runs are recorded in `runs/` (`runs.csv` and one record per run). The cell
 count stays well below the requirements' estimate even at the largest tap
@@ -35,6 +35,7 @@ count allowed; see `runs/first_synthesis.rst`.
 - `doc/specification.rst`: function, pipeline, floorplan and clocking, resets.
 - `doc/interface.rst`: ports, register map and the outcome where requests meet.
 - `doc/design_review.rst`: the review findings and the run that covers each.
+- `doc/layout.rst`: floorplan, supply, clocks, scan chains, routing and the views for the chip.
 
 ## Building and testing
 
