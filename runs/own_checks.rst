@@ -45,6 +45,31 @@ The power and ir checks of ``signoff_first`` stopped on parasitics that did not 
 ``power_ir`` therefore fails. The run's instance table, which sign-off wrote before it stopped,
 sums to 33.11 mW, and each bank draws 0.67 mW of it. That is no sign-off figure.
 
+Latest database
+---------------
+
+Run ``own_checks_eco``: each target of ``make own_checks`` on the final database written at 15:52
+after the ECO stage (DEF ``dccc595d``, GDS ``5c574c72``), with the whole sign-off run in
+``build/signoff-full`` that judged the same DEF and GDS. That run failed only ``gatesim``. Every
+script passed.
+
+===================  ======  =====================================================================
+Target               Time    Figure
+===================  ======  =====================================================================
+``scan_shift``       4 s     10 chains of 911, 912 and 757 flops return 64 bits each, in the
+                             layout's order
+``four_state``       2 s     no unknown control output after reset
+``four_state_rtl``   1 s     the same on the RTL
+``bank_timing``      4 s     sign-off's SPEF; lowest read setup +477.8 ps (bank 4), read hold
+                             +177.3 ps (bank 13), address setup +228.0 ps (bank 15), address
+                             hold +132.7 ps (bank 11)
+``utilization``      0.5 s   51.99 %, core 221.184 x 110.700 um, die 224.640 x 112.860 um
+``slvt_share``       4 s     6.7 % SLVT (2,543 of 38,114 cells)
+``reserved_tracks``  4 s     no M7 metal on the 1,170 reserved tracks
+``power_ir``         2 s     33.09 mW of workload, 75.09 mW with the macro adders, worst drop
+                             0.73 % (5.09 mV, VSS) against 3 %
+===================  ======  =====================================================================
+
 Bank report without parasitics
 ------------------------------
 
