@@ -60,9 +60,11 @@ M8          1.6 um     10.8 um   Stacks from M5 hold one column and six rows of 
 M9          1.6 um     10.8 um   Supply pins
 ==========  =========  ========  ===================================================
 
-The static IR drop was 0.73 % (5.1 mV) with the workload's 75.1 mW, 2.5 mW a bank and 1 mW a tap
-memory added (run ``signoff_eco``). It is an estimate, since the macros' power rests on their
-typical-only Liberty.
+The grid is held to the power that sign-off applies: the workload's 75.1 mW, of which 53.0 mW is
+in the macros with their clock-pin energy, 2.5 mW a bank and 1 mW a tap memory included. At the
+typical 0.7 V that is 107 mA a rail, and the static IR drop was 0.73 % (5.1 mV), which leaves
+16 mV of the 21 mV budget to the chip's own grid (run ``signoff_eco``). It is an estimate, since
+the macros' power rests on their typical-only Liberty.
 
 Clocks
 ------
@@ -111,6 +113,10 @@ every M4 pin is entered by a stub and its via stands in the channel. A via on th
 its M4 pad within spacing of the macro's own supply stripes. The strips are removed before the
 database is saved. After routing, the ECO stage repairs slew, load, setup and hold on the
 extracted wires and routes what changed.
+
+Global routing uses 21 % of the tracks of M2 to M7, with M4 and M6 the busiest at 30 % and M7,
+less its reserved tracks, at 9 %. No gcell edge exceeds its real capacity, and 481 tracks on 456
+edges exceed the 25 % held back for detailed routing. Detailed routing ends with no violation.
 
 Timing
 ------
