@@ -25,6 +25,10 @@ abstract (views)    the hand-off LEF written with shapes grown by the     ``view
                     spacing (bloat factor 1)                              ``cover reserved tracks``
 ==================  ====================================================  ==========================================
 
+The route check of the detailed routing and ECO stages (``flow/route_nets.tcl``) counted 223
+violations, the first a corner spacing on M2, on a copy of the routed database in which 20 of the
+crossbar's bus registers were moved 0.216 um east under their wires; the stage fails on any.
+
 The abstract check belongs to the hand-off views (``flow/views.tcl``), not to the floorplan
 check. It failed on the first abstract of the routed block, whose grown M7 shapes merged wires
 on both sides of reserved tracks, and passes since the shapes are kept as drawn.
