@@ -178,7 +178,7 @@ check_floorplan: $(BUILD)/$(PLACED).odb $(BUILD)/2_1_floorplan.odb scripts/check
 
 # Sign-off groups that others fill
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
 model:
 	@echo "model: no protocol model is needed for this block"
