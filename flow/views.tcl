@@ -55,6 +55,9 @@ while {[gets $lef line] >= 0} {
     }
 }
 close $lef
+if {$rectangles == 0} {
+    error "view abstract: no M7 obstruction read from the abstract, so the reserved tracks went unchecked"
+}
 if {[llength $blocked]} {
     error "view abstract: [llength $blocked] of $rectangles M7 obstructions cover reserved tracks, first [lrange $blocked 0 2]"
 }
