@@ -24,7 +24,7 @@ clocked at 1.125 GHz.
 | SLVT share | at most 32% of cells | 9.5% of placed cells | `first_placement_taps6` |
 | Cells | about 50,000 (estimate) | 31,931 at synthesis | `first_placement_taps6` |
 | Static IR drop | 3% per rail | 0.73% (5.1 mV), an estimate on the macros' typical Liberty | `signoff_eco` |
-| Sign-off in both modes | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but the gate-level simulation, which stands in `signoff/pending` | `signoff_clean` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS from a clean checkout, own scripts passing | `signoff_pass` |
 
 Runs are recorded in `runs/` (`runs.csv` and one record per run). The cell
 count stays well below the requirements' estimate even at the largest tap
