@@ -393,7 +393,11 @@ sends the settings group and the selected set again. A commit that was pending
 stays pending and is carried out after the reset. Likewise a settings
 transfer or a switch whose request is still up when the core leaves reset is
 taken at once, so the values last written by the host can be in force from the
-first boundary after the reset, ahead of the transfer that is sent again.
+first boundary after the reset, ahead of the transfer that is sent again. If
+that boundary is the row of cycle 18 itself, the detector and tracking settings
+of the transfer are in force from it, while the delay keeps its reset value of
+1,024 until the next boundary, because the delay target is registered one cycle
+after the settings are taken.
 
 Register reset
 ~~~~~~~~~~~~~~
