@@ -15,6 +15,10 @@ figure matched ``runs/signoff.csv``. The whole target took 16 minutes 46 seconds
     reserved tracks: PASS, no block metal on the 1170 reserved M7 tracks
     own checks: PASS, 8 scripts
 
+The DRC deck samples 56 of the die's 276 windows. A second draw in the working tree
+(``signoff run ... --only drc --seed 2``, 6 minutes) passed on 56 other windows as well, so up to 112
+windows in all were checked (the draws may overlap) and the rest were not.
+
 The lock check was not applicable in the clone, which had no locked files beside it; in the
 working tree it passed in every whole run. The timing, clock, drop and power figures are those of
 ``signoff_eco``, and memory paths and the drop rest on the macros' typical-only Liberty, so they
