@@ -18,3 +18,4 @@ clock_tree_icgx1,2026-12-20,clock tree,5.4,0.0,7.7,,,,
 clock_tree_gates,2026-12-20,clock tree,15.0,0.0,5.1,,,,
 signoff_clean,2026-12-20,sign-off,24.2,0.0,8.1,0,0,13920.6,38114
 signoff_pass,2026-12-20,sign-off,24.2,0.0,8.1,0,0,13920.6,38114
+signoff_release_check,2026-12-20,sign-off,24.2,0.0,8.1,0,0,13920.6,38114
