@@ -95,7 +95,7 @@ Register map
 ========  ==============  ======  ============  ==================================================
 Address   Name            Access  Reset         Fields
 ========  ==============  ======  ============  ==================================================
-0x0000    ID              RO      0x5445_0001   Block identifier
+0x0000    ID              RO      0x5445_0002   Block identifier (0x5445_0001 in release 1.0)
 0x0004    CONTROL         RW      0             bit 0 TRACK_EN, bit 1 FALLING (polarity)
 0x0008    LEVEL           RW      0x0000_1000   bits 7:0 LEVEL (signed), bits 15:8 HYST (unsigned)
 0x000C    DELAY           RW      1024          bits 13:0 manual delay in samples, clamped in the core
@@ -106,6 +106,7 @@ Address   Name            Access  Reset         Fields
 0x0020    ACTIVE_SET      RO      core          bits 5:0 set in force, bit 8 PASS in force, bit 31 in reset
 0x0024    EVENT_COUNT     RO      core          bits 15:0 late events, bits 30:16 overflow events (15 bits), bit 31 in reset
 0x0028    OTHER_COUNT     RO      core          bits 15:0 unreported crossings, bits 30:16 rejected tags (15 bits), bit 31 in reset
+0x002C    HOLDOFF         RW      0             bits 15:0 hold-off length N in rows (release 1.1)
 0x0040    STAGING0        RW      none          staging row bits 31:0
 ...       ...             ...     ...           ...
 0x007C    STAGING15       RW      none          staging row bits 511:480
@@ -131,6 +132,15 @@ The core registers (0x001C to 0x0028, and STATUS bits 8 to 10) show the last
 status snapshot. While the core is in reset they read 0, with bit 31 set in
 0x001C to 0x0028. The counters wrap and are cleared only by a core reset.
 
+CONTROL, LEVEL, DELAY and HOLDOFF form the settings group. A write to any of
+them sends the whole group to the core. Each setting is in force from the
+first boundary row at least 64 core cycles after the acknowledge of the last
+settings write, as the specification's Register domain and crossings section
+gives. HOLDOFF always comes into force at the same boundary row as LEVEL and
+the polarity.
+HOLDOFF and the hold-off itself are new in release 1.1. Release 1.0 reads 0 at
+0x002C, ignores writes there and has no hold-off.
+
 Staging registers have no reset. Read them back at any time.
 
 Where requests meet
@@ -153,4 +163,10 @@ Register access while the core is in reset                 Acknowledged. Core re
 Core reset while a commit is pending                       The commit stays pending and is written after the reset
 Register reset while a commit is pending                   The commit is cancelled and never written. The staging row keeps its contents
 Core access while the register domain is in reset          The core keeps its settings and set until the register domain sends its reset values again
+HOLDOFF written during a hold-off                          The hold-off in progress keeps the length of its event row. The new N is in force from its boundary row and applies to events from that row on
+A hold-off ending on a boundary row                        The boundary row is held and puts the new settings in force. The next row is the first that can arm the detector, under those settings
+Polarity and HOLDOFF changed in one transfer               Both are in force from the same boundary row. An event on that row or later has the new polarity and the new length. A hold-off started before it keeps the old length, and re-arming after it uses the new polarity
+Core reset during a hold-off                               The hold-off ends and the detector is disarmed. N in force is 0 until the first boundary row after the core takes the settings group again
+Register reset during a hold-off                           The hold-off in progress runs to its end. HOLDOFF reads 0, and N = 0 is in force from the first boundary after the group is sent again
+Event row followed by a gap in ``samp_in_valid``           Cycles without a row do not count. The hold-off covers the next N accepted rows whenever they arrive
 =========================================================  =====================================================================

@@ -143,6 +143,78 @@ at the level is part of the crossing and its predecessor is strictly beyond
 it, the distance from y(m) to L is less than the size of the slope, and the
 fraction always fits 8 bits.
 
+Event hold-off
+~~~~~~~~~~~~~~
+
+Release 1.1 adds an event hold-off, so that a noisy input that crosses the
+level on many consecutive rows gives one event rather than a burst. Release
+1.0 has no hold-off. While HOLDOFF keeps its reset value of 0 and is not
+written, release 1.1 behaves as 1.0 cycle for cycle at every port, and only
+the ID register reads differently. A write to HOLDOFF, even of 0, sends the
+settings group, as any settings write does, so STATUS bit 4 and the timing of
+later settings transfers follow the write.
+
+The hold-off length N is the HOLDOFF register (16 bits, 0 to 65,535 rows). It
+belongs to the settings group and is taken into force at a boundary row
+together with the level, hysteresis and polarity, under the same rule. The
+length of a hold-off is the N in force for the row of its event.
+
+A row whose immediate event leaves on ``trig_*`` (the *event row*) starts a
+hold-off when N is not 0. The next N rows that the detector processes, which
+are the next N accepted input rows, are *held*:
+
+* no lane of a held row fires, so a held row gives no event on ``trig_*``,
+  nothing for the queue and nothing for the unreported-crossings counter
+* no output of a held row arms the detector, and the detector is disarmed at
+  the end of every held row
+
+The event row itself is processed as in release 1.0, and firings after its
+first firing lane are counted as unreported crossings. Whatever arming it
+leaves is cleared by the first held row. After the last held row the detector
+is therefore disarmed, and the next event needs an output beyond the re-arm
+threshold (L - H rising, L + H falling, with the settings in force for that
+output) and then a crossing. Cycles without a valid row do not count, so a
+hold-off lasts until N rows have arrived, however long the input stops.
+
+Settings that come into force during a hold-off do not change its length. A
+held boundary row still puts the new settings in force for itself and for the
+rows after it, so the first event after the hold-off is judged with them. A
+new N applies to events from its boundary row onwards. A core reset ends a
+hold-off in progress, disarms the detector and returns N in force to 0. N
+stays 0 until the first boundary row after the core takes the settings group
+again, which is about 128 rows after the reset unless a transfer was still
+pending when the core left reset (see Resets).
+
+The hold-off changes no latency: an event that is not held leaves ``trig_*``
+12 or 13 cycles after its row, as before.
+
+N travels with the level, hysteresis and polarity. It is held in the
+detector's prepared-threshold register and in the register of settings in
+force, which is loaded at a boundary row's compare, so N can never come into
+force at a different boundary from the detector's other settings. While the
+arm-and-fire stage processes a row, that register holds exactly the settings
+in force for the row.
+
+Two registers beside the arm-and-fire stage keep the hold-off: a 16-bit count
+and a hold flag. The fire register shows one cycle later that a row has fired,
+so the held condition comes from registers alone:
+
+* held = flag, or (fire register not 0 and count not 0)
+* held and a valid row: count - 1 into the count, and (count not 1) into the
+  flag
+* held and no valid row: the count is kept, and 1 goes into the flag
+* not held: the N in force for the row in the stage into the count, and 0
+  into the flag
+* core reset: 0 into the flag (the fire register is cleared too)
+
+Whatever the gaps between rows, exactly the N rows after the event row are
+held, and the count of a running hold-off is never reloaded. The held
+condition clears the fire and arm results in front of their registers, one
+AND term each, so the one-cycle loop gains one gate and its state needs
+nothing from the loop. In release 1.0 these paths had 170.8 ps (fire) and
+134.6 ps (armed state) of setup slack at the slow corner on sign-off's
+parasitics (run ``release_1_0``).
+
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -333,7 +405,8 @@ which change only while request and acknowledge are both low. Only the
 handshake control flops are reset.
 
 The settings handshake carries the whole settings group (tracking enable,
-polarity, level, hysteresis and manual delay). A write to any of them marks the
+polarity, level, hysteresis, manual delay and, from release 1.1, the hold-off
+length). A write to any of them marks the
 group for sending, and the register domain sends it as soon as the handshake is
 idle, so the last values written always arrive. The core takes each transfer
 when it sees the request and puts the values in force at the next boundary row.
