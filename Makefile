@@ -60,7 +60,7 @@ FINAL := 6_1_fill
 stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
-	route_detail eco fill final gds views views_commit congestion picture picture_routed early equiv check_floorplan ci bench model signoff \
+	route_detail eco fill final gds views views_commit congestion picture picture_routed early equiv check_floorplan ci bench signoff \
 	clock_arrival hold_correlation hold_buffers \
 	signoff_run clean_flow versions
 
@@ -311,9 +311,6 @@ bench_random:
 	if [ $$total -eq 0 ]; then echo "bench random: FAIL, no seed or no run"; exit 1; fi; \
 	if [ $$failures -gt 0 ]; then echo "bench random: FAIL, $$failures of $$total runs$$failed"; exit 1; fi; \
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
-
-model:
-	@echo "model: no protocol model is needed for this block"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk; both always run
 signoff: gds views

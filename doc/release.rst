@@ -1,7 +1,7 @@
 Trigger aligner release 1.0
 ===========================
 
-Release 1.0 of the trigger aligner is commit df96136 of this repository, tagged ``v1.0``. It is
+Release 1.0 of the trigger aligner is commit df96136 of this repository. It is
 the block of one channel at full size: six taps a lane, 31,913 cells at synthesis and 18 SRAM
 macros in a die of 224.640 x 112.860 um, signed off at 1.125 GHz in the functional and the scan
 shift mode.
