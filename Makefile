@@ -263,9 +263,16 @@ check_floorplan: $(BUILD)/$(PLACED).odb $(BUILD)/2_1_floorplan.odb scripts/check
 		$(PNR) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 		status=$$?; grep -h "^check\|^PASS\|^FAIL\|rror" $(LOG_DIR)/check_floorplan.log; exit $$status
 
-# Sign-off groups that others fill
+# Sign-off groups that others fill, for release 1.0 and for the ECO's patched copy
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
+eco_bench: eco_sources
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out build/signoff-bench-$(ECO)
+
+# The ECO with HOLDOFF at 0 against release 1.0, port by port and cycle by cycle
+holdoff_compare: eco_sources
+	scripts/holdoff_compare.sh
 
 # The bench on the RTL from random starts: each run of design.json from each seed, with the design's
 # registers and memories drawn at random until reset, where sign-off starts them at zero. Every run
@@ -312,20 +319,43 @@ bench_random:
 	if [ $$failures -gt 0 ]; then echo "bench random: FAIL, $$failures of $$total runs$$failed"; exit 1; fi; \
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
-# Sign-off of the final layout, then the project's own checks of signoff.mk; both always run
+# Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
+# ECO's layout; every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	if [ -z "$(SIGNOFF_OWN_CHECKS)" ]; then echo "signoff: signoff.mk lists no own checks"; status=1; \
 	else $(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; fi; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
 
-# Whole CI sequence: sign-off's source checks, the bench from random starts, the flow through
+# Sign-off of the ECO's layout under its own configuration, then the own checks on its layout,
+# views and patched RTL
+ECO_SIGNOFF_DIR = build/signoff-$(ECO)
+ECO_CHECK_VARIABLES = FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_DB=$(ECO_DIR)/final.odb FINAL_DEF=$(ECO_DIR)/final.def \
+	FINAL_GDS=$(ECO_DIR)/final.gds VIEW_DIR=$(ECO_DIR)/views SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_DIR=build/checks-$(ECO) \
+	SCAN_DIR=$(ECO_DIR)/scan DESIGN_FILE=$(ECO_DIR)/design.json
+.PHONY: eco_views eco_views_commit eco_signoff eco_signoff_run
+eco_views: eco_gds
+	$(MAKE) --no-print-directory views $(ECO_CHECK_VARIABLES)
+eco_views_commit:
+	mkdir -p views/$(ECO)
+	cp $(subst $(VIEW_DIR),$(ECO_DIR)/views,$(COMMITTED_VIEWS)) views/$(ECO)/
+eco_signoff: eco_sources eco_synth eco_gds eco_views
+	@status=0; \
+	$(MAKE) --no-print-directory eco_signoff_run || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES) || status=1; \
+	exit $$status
+eco_signoff_run:
+	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
+
+# Whole CI sequence: sign-off's source checks of release 1.0 and of the ECO's patched copy, the ECO at
+# HOLDOFF 0 against release 1.0, the bench from random starts, the flow through
 # placement, equivalence, the early sign-off and the floorplan check. Every step runs; the sequence
 # fails if any step failed.
-CI_STEPS := bench bench_random place_detail equiv early check_floorplan
+CI_STEPS := bench eco_bench holdoff_compare bench_random place_detail equiv early check_floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -340,6 +370,69 @@ versions:
 
 clean_flow:
 	rm -rf $(BUILD)/1_synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(LOG_DIR) $(REPORT_DIR) $(SCAN_DIR)
+
+# Functional ECOs on the final database of release 1.0. Each ECO applies its patches to a copy of
+# the sources, synthesizes the copy for the proof of its netlist, and runs its layout steps on a
+# copy of the final database. Its netlist edits follow the patch by hand; sign-off proves them
+# against the resynthesized copy.
+ECO ?= holdoff
+ECO_DIR = build/eco/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SCRIPTS = $(wildcard eco/$(ECO)/*.tcl)
+ECO_COPIED := rtl model tb macros design.json
+ECO_ENV = BUILD=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORT_DIR=$(ECO_DIR)/reports SCAN_DIR=$(ECO_DIR)/scan \
+	START_SCAN_DIR=$(SCAN_DIR)
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
+.PHONY: eco_sources eco_synth eco_layout eco_gds eco_bench holdoff_compare
+
+# Patched copy of the sources and its design file
+eco_sources: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/* tb/* macros/*) design.json scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/$(ECO) holds no patch"; exit 1; }
+	set -e; for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+# Resynthesis of the patched copy, which sign-off takes as the netlist that the ECO must equal
+eco_synth: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/flow RTL_FILES="$(ECO_RTL)"
+
+# Layout steps on a copy of the final database: netlist edits, placement and global routes in one
+# session, detailed routes, repair, fill
+ECO_STEPS := layout:e3_global_route route:e4_detail_route repair:e5_eco fill:e6_fill
+eco_step_db = $(ECO_DIR)/$(lastword $(subst :, ,$(filter $(1):%,$(ECO_STEPS)))).odb
+$(ECO_DIR)/start.odb: $(BUILD)/final.odb
+	mkdir -p $(ECO_DIR)
+	cp $< $@
+$(call eco_step_db,layout): $(ECO_DIR)/start.odb $(ECO_DIR)/design.json
+$(call eco_step_db,route): $(call eco_step_db,layout)
+$(call eco_step_db,repair): $(call eco_step_db,route)
+$(call eco_step_db,fill): $(call eco_step_db,repair)
+$(foreach step,$(ECO_STEPS),$(call eco_step_db,$(firstword $(subst :, ,$(step))))): $(ECO_SCRIPTS) flow/load.tcl \
+		flow/save.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl $(SDC_FILE)
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(ECO_ENV) $(PNR) -log $(ECO_DIR)/logs/$(notdir $(basename $@)).log \
+		eco/$(ECO)/$(firstword $(subst :, ,$(filter %:$(notdir $(basename $@)),$(ECO_STEPS)))).tcl > /dev/null 2>&1 \
+		|| { tail -40 $(ECO_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }
+	grep -h "^eco\|^stage\|^check" $(ECO_DIR)/logs/$(notdir $(basename $@)).log || true
+	@if grep -E "$(CONSTRAINT_FAULTS)" $(ECO_DIR)/logs/$(notdir $(basename $@)).log; then \
+		echo "eco: a constraint matches nothing or an endpoint is unconstrained"; rm -f $@; exit 1; fi
+eco_layout: $(call eco_step_db,fill)
+
+# Final database, DEF, netlist and GDS of the ECO
+eco_gds: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.def: $(call eco_step_db,fill)
+	cp $(ECO_DIR)/e6_fill.odb $(ECO_DIR)/final.odb
+	cp $(ECO_DIR)/e6_fill.v $(ECO_DIR)/final.v
+	cp $(ECO_DIR)/e6_fill.def $@
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
+	DEF_FILE=$(ECO_DIR)/final.def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		EMPTY_CELLS="$(MACROS)" klayout -zz -r scripts/merge_gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -3 $(ECO_DIR)/logs/gds.log
 
 # The project's own sign-off scripts
 SIGNOFF_OWN_CHECKS ?=

@@ -46,8 +46,9 @@ scan_shift:
 # No unknown control output after reset, on the final netlist and on the RTL
 four_state:
 	scripts/four_state.sh $(FINAL_NETLIST) $(CHECK_DIR)/four_state_netlist
+DESIGN_FILE ?= design.json
 four_state_rtl:
-	scripts/four_state.sh rtl $(CHECK_DIR)/four_state_rtl
+	DESIGN_FILE=$(DESIGN_FILE) scripts/four_state.sh rtl $(CHECK_DIR)/four_state_rtl
 
 # Bank read paths at the slow corner, on sign-off's slow-corner parasitics where they are newer than
 # the database, else on a fresh extraction

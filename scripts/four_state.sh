@@ -17,8 +17,9 @@ for variable in PLATFORM_DIR SIM_GATES; do
 done
 mkdir -p "$work"
 if [ "$design" = rtl ]; then
-    sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-        || fail "design.json lists no RTL"
+    design_file=${DESIGN_FILE:-design.json}
+    sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+        || fail "$design_file lists no RTL"
 else
     [ -s "$design" ] || fail "no netlist $design"
     sources=$design
