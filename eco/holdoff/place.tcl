@@ -230,6 +230,7 @@ proc shift_source {net} {
 }
 
 # Read the start chains
+set joined_on_leaf 0
 set chain_members {}
 set chain_clock {}
 foreach path [lsort -dictionary [glob $::env(START_SCAN_DIR)/chain_*.txt]] {
@@ -250,23 +251,27 @@ foreach path [lsort -dictionary [glob $::env(START_SCAN_DIR)/chain_*.txt]] {
     dict set chain_members $chain $members
 }
 
-# Join each new flip-flop after the nearest chain member of its clock, right in front of the
-# member's successor, so that any hold buffers of the link now lead to the new flip-flop. The member
-# must have a successor and must not be a synchronizer's first stage, which feeds nothing else.
+# Join each new flip-flop into the chain of its clock, right in front of a member on its own clock
+# leaf where there is one, else in front of the nearest member. The link's hold buffers then lead
+# to the new flip-flop, whose shift into the member shares one leaf and needs none. The member
+# must not follow a synchronizer's first stage, which feeds nothing but the second.
 foreach inst $new_insts {
     if {[$inst findITerm SI] eq "NULL"} continue
     set clock [clock_port [$inst findITerm CLK]]
+    set leaf [[$inst findITerm CLK] getNet]
     lassign [placed_point $inst] x y
     set best ""
     dict for {chain members} $chain_members {
         if {[dict get $chain_clock $chain] ne $clock} continue
-        for {set position 0} {$position < [llength $members] - 1} {incr position} {
+        for {set position 1} {$position < [llength $members]} {incr position} {
             set member [lindex $members $position]
-            if {[string match {*.meta_q*} [$member getName]]} continue
+            if {[string match {*.meta_q*} [[lindex $members [expr {$position - 1}]] getName]]} continue
             lassign [placed_point $member] member_x member_y
+            set shared [expr {[[$member findITerm CLK] getNet] eq $leaf}]
             set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            if {$best eq "" || $shared > $best_shared || ($shared == $best_shared && $distance < $best_distance)} {
                 set best [list $chain $position]
+                set best_shared $shared
                 set best_distance $distance
             }
         }
@@ -276,8 +281,8 @@ foreach inst $new_insts {
     }
     lassign $best chain position
     set members [dict get $chain_members $chain]
-    set before [lindex $members $position]
-    set after [lindex $members [expr {$position + 1}]]
+    set before [lindex $members [expr {$position - 1}]]
+    set after [lindex $members $position]
     set link [[$after findITerm SI] getNet]
     if {[shift_source $link] ne $before} {
         error "eco scan: [$after getName] does not shift from [$before getName]"
@@ -285,8 +290,10 @@ foreach inst $new_insts {
     [$after findITerm SI] disconnect
     connect $inst SI $link
     connect $after SI [[$inst findITerm QN] getNet]
-    dict set chain_members $chain [linsert $members [expr {$position + 1}] $inst]
+    dict set chain_members $chain [linsert $members $position $inst]
+    incr joined_on_leaf $best_shared
 }
+puts "eco scan: $joined_on_leaf new flip-flops joined in front of a member on their own clock leaf"
 
 # Write the chains in the layout's order files
 file mkdir $::env(SCAN_DIR)
