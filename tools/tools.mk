@@ -15,6 +15,9 @@ SIM_VERSION = poppy --version
 # Testbench from a random start: seed, testbench top, design top and file list, then plusargs
 SIM_RANDOM = bash tools/simulate_random.sh
 
+# Testbench from a zero start: testbench top, design top and file list, then plusargs
+SIM_ZERO = bash tools/simulate_zero.sh
+
 # Equivalence: eqcheck, through tools/equiv.sh (reference, job file, run)
 EQUIV = bash tools/equiv.sh
 EQUIV_VERSION = eqcheck --version
