@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Returns the nets of a clock branch that feed flip-flops, from the branch's root net through its
-# buffers, without entering clock gates
-proc branch_leaves {root} {
+# Returns the nets of a clock branch that feed sinks of the given kind (flip-flops or clock
+# gates), from the branch's root net through its buffers, without entering clock gates
+proc branch_leaves {root {kind flop}} {
     set leaves {}
     set pending [list $root]
     while {[llength $pending]} {
@@ -38,7 +38,9 @@ proc branch_leaves {root} {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[$inst findITerm SI] ne "NULL"} {
+            } elseif {$kind eq "flop" && [$inst findITerm SI] ne "NULL"} {
+                incr sinks
+            } elseif {$kind eq "gate" && [string match ICG* [[$inst getMaster] getName]]} {
                 incr sinks
             }
         }
@@ -116,8 +118,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
             }
         }
         foreach point [gated_leaf_points $inst] {
-            lappend xs {*}[lrepeat 4 [lindex $point 0]]
-            lappend ys {*}[lrepeat 4 [lindex $point 1]]
+            lappend xs {*}[lrepeat 12 [lindex $point 0]]
+            lappend ys {*}[lrepeat 12 [lindex $point 1]]
         }
         if {[llength $xs] == 0} continue
         set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
@@ -158,18 +160,21 @@ foreach inst $locked {
 }
 puts "eco place: [llength $new_insts] new cells legalized, [llength $locked] start cells held"
 
-# Move each new clock pin from its branch's root to the nearest leaf of that branch
+# Move each new clock pin from its branch's root to the nearest leaf of that branch that feeds
+# sinks of its kind: a flip-flop goes where flip-flops are clocked, and a clock gate where the tree
+# clocks the other gates, ahead of the flip-flops by the gate's own delay
 set leaves_of {}
 foreach inst $new_insts {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "flop"}]
     set root [$clock_pin getNet]
-    if {![dict exists $leaves_of [$root getName]]} {
-        dict set leaves_of [$root getName] [branch_leaves $root]
+    if {![dict exists $leaves_of "[$root getName] $kind"]} {
+        dict set leaves_of "[$root getName] $kind" [branch_leaves $root $kind]
     }
     lassign [placed_point $inst] x y
     set best ""
-    foreach leaf [dict get $leaves_of [$root getName]] {
+    foreach leaf [dict get $leaves_of "[$root getName] $kind"] {
         lassign [net_driver_point $leaf] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
