@@ -2,6 +2,10 @@
 include = "signoff/trigger_aligner.limits.toml"
 design = "design.json"
 
+# Time-outs at three times the tool's own: the register-by-register proof of the filter's
+# arithmetic needs about two minutes in a pass whose limit is two minutes
+patience = 3
+
 # Layout: the synthesized netlist, and the routed DEF and GDS of make gds
 [files]
 synth = "build/flow/1_synth/trigger_aligner.v"
