@@ -331,12 +331,19 @@ signoff: gds views
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
 
+# Picture of the ECO's placed cells, with the cells of its netlist edits in red, drawn by KLayout's
+# Python module (PYTHON_EXE is the interpreter that has it)
+.PHONY: eco_picture
+eco_picture:
+	$(or $(PYTHON_EXE),python3) scripts/picture_eco.py $(ECO_DIR)/final.def $(ECO_DIR)/new_cells.txt \
+		$(ECO_DIR)/$(DESIGN)_$(ECO).png $(CELL_LEFS) $(MACRO_LEFS)
+
 # Sign-off of the ECO's layout under its own configuration, then the own checks on its layout,
 # views and patched RTL
 ECO_SIGNOFF_DIR = build/signoff-$(ECO)
 ECO_CHECK_VARIABLES = FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_DB=$(ECO_DIR)/final.odb FINAL_DEF=$(ECO_DIR)/final.def \
 	FINAL_GDS=$(ECO_DIR)/final.gds VIEW_DIR=$(ECO_DIR)/views SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_DIR=build/checks-$(ECO) \
-	SCAN_DIR=$(ECO_DIR)/scan DESIGN_FILE=$(ECO_DIR)/design.json
+	SCAN_DIR=$(ECO_DIR)/scan DESIGN_FILE=$(ECO_DIR)/design.json LOG_DIR=$(ECO_DIR)/logs
 .PHONY: eco_views eco_views_commit eco_signoff eco_signoff_run
 eco_views: eco_gds
 	$(MAKE) --no-print-directory views $(ECO_CHECK_VARIABLES)
