@@ -14,3 +14,18 @@ trigger_aligner,setup_slack_ns,0.033015
 trigger_aligner,synth_cells,31913
 trigger_aligner,timed_endpoints,40270
 trigger_aligner,wire_length_um,318872
+trigger_aligner-holdoff,bench_cycles,9819
+trigger_aligner-holdoff,bench_samples_per_cycle,8
+trigger_aligner-holdoff,cell_area_um2,6185.13
+trigger_aligner-holdoff,core_area_um2,24485.1
+trigger_aligner-holdoff,die_area_um2,25352.9
+trigger_aligner-holdoff,excepted_endpoints,4668
+trigger_aligner-holdoff,exceptions,14
+trigger_aligner-holdoff,hold_slack_ns,0.007216
+trigger_aligner-holdoff,max_delays_ns,0.889
+trigger_aligner-holdoff,period_ns,0.889
+trigger_aligner-holdoff,power_mw,74.9933
+trigger_aligner-holdoff,setup_slack_ns,0.032899
+trigger_aligner-holdoff,synth_cells,31966
+trigger_aligner-holdoff,timed_endpoints,40660
+trigger_aligner-holdoff,wire_length_um,323387
