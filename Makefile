@@ -272,7 +272,7 @@ eco_bench: eco_sources
 
 # The ECO with HOLDOFF at 0 against release 1.0, port by port and cycle by cycle
 holdoff_compare: eco_sources
-	scripts/holdoff_compare.sh
+	SIM_ZERO="$(SIM_ZERO)" scripts/holdoff_compare.sh
 
 # The bench on the RTL from random starts: each run of design.json from each seed, with the design's
 # registers and memories drawn at random until reset, where sign-off starts them at zero. Every run

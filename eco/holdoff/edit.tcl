@@ -1,10 +1,5 @@
 # Event hold-off netlist edits
 
-# The edits follow the hold-off patch to the RTL, gate by gate, on the routed release 1.0 netlist.
-# New registers get their logic here, and changed registers keep their old next-state logic with
-# one gate in front of their D pin. Clock pins go to the root of their branch, and the placement
-# step moves them to the nearest leaf. Scan pins are joined there too.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set new_cells {}
@@ -28,14 +23,6 @@ proc flop {register} {
 # Scan flip-flops have QN alone, so a register's own net carries its complement
 proc complement {register} {
     return [[[flop $register] findITerm QN] getNet]
-}
-
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: no net $name"
-    }
-    return $net
 }
 
 # Take an input port's net behind its input buffer
@@ -73,8 +60,8 @@ proc flop_name {register bit suffix} {
     return "$register\\\[$bit\\\]\$$suffix"
 }
 
-# Add a scan flip-flop on a clock net, driving a new net of the given name from QN; its SI stays
-# open until the chain is joined
+# Add a scan flip-flop on the root of its clock branch, driving a new net of the given name from
+# QN. The placement step moves its clock pin to the nearest leaf and joins SI into a chain.
 proc register {name output clock data} {
     set inst [odb::dbInst_create $::block [$::db findMaster SDFHx1_ASAP7_75t_R] $name]
     lappend ::new_cells $name
@@ -90,7 +77,7 @@ proc register {name output clock data} {
     return [$::block findNet $output]
 }
 
-# Put a gate between a register and its old next-state logic
+# Put a gate between a changed register and its old next-state logic
 proc patch_data {register master name pin_old args} {
     set data [[flop $register] findITerm D]
     set old [$data getNet]
