@@ -103,14 +103,14 @@ with the hold-off gate in it, cycle by cycle. The plan was then fixed as below.
 =====  ========  ============================================================  ==============================================================  ========================================
 Case   Severity  Failing case                                                  Fix                                                             Covered by
 =====  ========  ============================================================  ==============================================================  ========================================
-H1     serious   With N = 2 and rows back to back, the plan's hold flag was    The specification gives the next-state rules: a held valid row  ``test=holdoff_cases`` (N = 2 and 3,
+H1     serious   With N = 2 and rows back to back, the plan's hold flag was    The specification gives the next-state rules: a held valid row  ``test=holdoff`` (N = 2 and 3,
                  set only in a cycle without a row, so the fire register held  loads (count not 1) into the flag, a held cycle without a row   back to back and with gaps)
                  the first row and nothing held the second; with a gap after   loads 1, and the count is never reloaded while held
                  the event row two rows were held
 H2     minor     "1.1 with HOLDOFF = 0 behaves as 1.0" fails at the register   The specification limits the cycle-for-cycle match to HOLDOFF   ``make holdoff_compare``
                  port: a write of 0 to HOLDOFF sends the settings group, so    at its reset value and not written, apart from the ID read
                  STATUS bit 4 and the timing of a following transfer differ
-H3     minor     The plan did not say how N reaches the count. Taken straight  N travels in the detector's prepared-threshold and in-force     ``test=holdoff_cases`` (polarity and
+H3     minor     The plan did not say how N reaches the count. Taken straight  N travels in the detector's prepared-threshold and in-force     ``test=holdoff`` (polarity and
                  from the settings like the delay, a transfer in the last      registers with the level and polarity, and the count loads the  HOLDOFF in one transfer)
                  cycle before a boundary's compare puts the new N in force     in-force N
                  one boundary before the new polarity
@@ -118,7 +118,7 @@ H4     minor     The new interface text said that the whole settings group is  T
                  in force from one boundary row, but the delay and tracking    HOLDOFF's boundary only relative to LEVEL and the polarity.
                  settings are sampled up to four cycles before the             The sampling of 1.0 is unchanged
                  detector's, so a transfer in that window splits the group
-H5     minor     After a core reset, N in force stays 0 until the first        The specification and the interface say so                      ``test=holdoff_cases`` (core reset
+H5     minor     After a core reset, N in force stays 0 until the first        The specification and the interface say so                      ``test=holdoff`` (core reset
                  boundary after the group is taken again, about 128 rows, not                                                                  during a hold-off)
                  until the group arrives
 =====  ========  ============================================================  ==============================================================  ========================================
