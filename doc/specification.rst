@@ -213,7 +213,9 @@ condition clears the fire and arm results in front of their registers, one
 AND term each, so the one-cycle loop gains one gate and its state needs
 nothing from the loop. In release 1.0 these paths had 170.8 ps (fire) and
 134.6 ps (armed state) of setup slack at the slow corner on sign-off's
-parasitics (run ``release_1_0``).
+parasitics (run ``release_1_0``), and in release 1.1 they have 109.5 ps and
+78.8 ps (run ``eco_record``). The new gates stand in free sites beside the
+loop, and their wires cost more than the gate itself.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
