@@ -39,3 +39,13 @@ drc_seed9,2026-12-20,sign-off drc,,,,,0,,
 drc_seed10,2026-12-20,sign-off drc,,,,,0,,
 drc_seed11,2026-12-20,sign-off drc,,,,,0,,
 drc_seed12,2026-12-20,sign-off drc,,,,,0,,
+eco_first_layout,2026-12-20,eco repair,-63.9,,7.7,,0,,35858
+eco_trial_1,2026-12-20,sign-off eco,33.0,,-1.8,,0,6189.3,35858
+eco_trial_2,2026-12-20,sign-off eco,33.0,,7.2,,0,6189.3,35858
+eco_trial_3,2026-12-20,sign-off eco,32.9,,7.2,,0,6195.1,35919
+eco_trial_4,2026-12-20,sign-off eco,32.9,,7.2,,0,6190.5,35866
+eco_trial_5,2026-12-20,sign-off eco,32.9,,7.2,,0,6185.1,35808
+eco_record,2026-12-20,sign-off eco,32.9,,7.2,,0,6185.1,35808
+eco_gatesim,2026-12-20,sign-off gatesim,,,,,,,35808
+release_1_1,2026-12-20,sign-off release,32.9,,7.2,,0,6185.1,35808
+ci_1_1,2026-12-20,ci,,,,,,,
