@@ -9,6 +9,41 @@ given in the Trigger aligner interface. Every figure names the run in ``runs/`` 
 ``signoff_clock_hold`` is the whole sign-off of the final database, and run ``view_check_resets``
 is ``make view_check`` on the views written from that database.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the event hold-off (register HOLDOFF) as an ECO on the layout of release 1.0.
+Nothing changes at the block's edge: the outline, the pins and their order, the reserved tracks,
+the port budgets and the constraints are those of release 1.0, and the abstract of release 1.1
+is byte-equal to that of release 1.0. Use the views in ``views/holdoff/`` for release 1.1 and
+those in ``views/`` for release 1.0. These are the changes that you see:
+
+- Software reads ID 0x5445_0002 from release 1.1 and 0x5445_0001 from release 1.0, and writes
+  the hold-off length to HOLDOFF at 0x002C (Trigger aligner interface).
+- The timing models and constraint files are rewritten from the ECO's database. The constraint
+  files differ from those of release 1.0 only in the register that gives the mean clock arrival.
+  In the models the address pins change most: at SS the hold constraint of ``reg_addr[12]``
+  rises from -26 ps to +62 ps at the block's clock pin, since the HOLDOFF decode gives the
+  address a short path into the new clock gate's enable, and the register clock's minimum period
+  rises from 1.20 ns to 1.30 ns. The ports' budgets, counted from the mean register clock arrival,
+  are unchanged and met in both releases.
+- Chains 3, 4 and 9 are longer, and chain 3 now returns its pattern inverted (table below).
+- Workload power rises by 0.1 mW. The figures of the sections below are those of release 1.0.
+
+The table gives both releases as run ``release_1_1`` measured them.
+
+===========================  ======================  ======================
+Figure                       Release 1.0             Release 1.1
+===========================  ======================  ======================
+Chain 3                      912 flops, as shifted   969 flops, inverted
+Chain 4                      911 flops, inverted     919 flops, inverted
+Chain 9                      757 flops, inverted     789 flops, inverted
+Other chains                 unchanged               unchanged
+Workload power               32.89 mW                32.99 mW
+Power for the drop analysis  74.89 mW                74.99 mW
+Worst static drop            0.76 % (VSS)            0.76 % (VSS)
+===========================  ======================  ======================
+
 Outline and placement
 ---------------------
 

@@ -1,5 +1,106 @@
-Trigger aligner release 1.0
-===========================
+Trigger aligner releases
+========================
+
+Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout.
+Release 1.0 stays buildable as it was: its RTL, bench, model, constraints and flow rebuild the
+same database, and ``make signoff`` signs off both.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8be3489 of this repository. Its RTL is release 1.0's with the patch
+``eco/holdoff/rtl.patch``, its bench and model carry ``eco/holdoff/bench.patch``, and its layout is
+release 1.0's final database with the ECO of ``eco/holdoff`` (runs/eco_holdoff.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Register HOLDOFF (0x002C) holds the hold-off length N in rows. It travels in the settings
+  group, and after each event the detector stays disarmed for the next N accepted rows
+  (Trigger aligner specification, Event hold-off). ID reads 0x5445_0002.
+- With HOLDOFF at its reset value of 0 and not written, the block behaves as release 1.0 cycle
+  for cycle at every port but the ID read (``make holdoff_compare``).
+- The layout gains 342 cells (97 flip-flops, one clock gate, a clock buffer, 229 gates and 14
+  repair buffers) in free sites. No start cell moved, changed size or was removed, and the pins,
+  outline and abstract are those of release 1.0.
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_1`` rebuilt everything from a clean clone of that commit, placed beside the
+locked limits, with an empty build folder and 8 threads. ``make signoff`` built release 1.0 to
+GDS and its views, signed it off and ran its own checks, then applied the ECO's patches to a copy
+of the sources, synthesized the copy, ran the ECO on release 1.0's final database, wrote its
+views, signed it off under ``signoff/trigger_aligner_holdoff.toml`` and ran the own checks on
+its layout, views and patched RTL. It took 33 minutes, and
+``signoff run signoff/trigger_aligner_holdoff.toml --release`` followed on the same build
+(runs/release_1_1.rst).
+
+===============================================  ==============================================
+Exit criterion                                   Result in run ``release_1_1``
+===============================================  ==============================================
+Sign-off of both releases in both modes          SIGNOFF PASS for release 1.0 (31 checks) and
+                                                 for the ECO (31 checks), and SIGNOFF PASS of
+                                                 the ECO with ``--release``; every own script
+                                                 passed on both layouts
+The ECO keeps release 1.0's pins, pin order,     ``frozen`` passed: 342 cells added, none
+outline and placement, within its own targets    removed, resized or moved, 598 nets rerouted,
+                                                 against at most 420, 0, 0, 0 and 1,600
+HOLDOFF at 0 behaves as release 1.0              ``make holdoff_compare`` passed in CI (three
+                                                 runs, one ID read differing in each)
+The hold-off at N = 1, 37, 1000 and 65,535 and   bench ``test=holdoff`` passed on the RTL and
+in every case of the interface and the review    on both gate-level netlists from four starts
+Both fixed latencies are unchanged               bench ``test=banks``: 12 and 13 cycles to
+                                                 ``trig_*``, 7 cycles from every bank
+===============================================  ==============================================
+
+The figures of release 1.1 are setup +32.9 ps at SS, hold +15.3 ps at SS and +7.2 ps at FF, port
+register skew at most 9.9 ps (clk_core) and 7.1 ps (clk_reg), clock-pin slew 50.4 ps at TT,
+74.99 mW on the workload with the macro adders (32.99 mW without) and a worst static drop of
+0.76 % (VSS). ``make bank_timing`` gave positive slack on every bank, lowest +75.8 ps. The chains
+hold 911 to 969 flip-flops, 647 hold buffers stand in the netlist, and 7.0 % of the cells are
+SLVT.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make eco_views`` writes these into ``build/eco/holdoff/views``. The sizes and SHA-256 sums are
+those of run ``release_1_1``. The LEF, the timing models and the constraints are also committed in
+``views/holdoff/``, and the ``rebuilt`` check of the ECO's configuration found them equal to the
+ones built. The LEF is byte-equal to release 1.0's.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             69,427,028   c9d83efe299be5bdd761d1bba2f20d79e37ce5bb3a26ffbd64c4edb64c087417
+``trigger_aligner.v``               16,465,933   ae98ecb9c2e17b86fa29bc433778d6b156da4b640a3de538e60458947659f2b4
+``trigger_aligner.lef``             156,237      feaf9aabab4fac4e4fa22bb0cc702fabb10b2bac64a76d506b4d40be731673bd
+``trigger_aligner_slow.lib``        1,327,494    1da810e6cb8bc21530014eea26a902acc592633c24f33b446a5d4e1c08d51b80
+``trigger_aligner_typical.lib``     1,305,215    c8d9c7cf1cc5212bbb0eb7c45ace96d72289bd765de197da00d01033b9510077
+``trigger_aligner_fast.lib``        1,332,067    9361834e3e13b297a763f5fff5d907af34ab43db419f9d2bb987a6e29145239e
+``trigger_aligner_SS.spef``         64,475,330   57c16413308c01a33997caddedf9b9cb9b6627c9db661e60ab44786bf8386395
+``trigger_aligner_TT.spef``         64,475,330   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         64,475,330   the same as SS
+``trigger_aligner_func.sdc``        223,089      0e1bfffedd2ccb9e9b080001592353be1546d3bd19ac0dcea205c31da10fb9b0
+``trigger_aligner_shift.sdc``       223,532      8ce7646c64efc0c631a5f9a530b25fc89db438e23a9e2d8eef252d77a93ccd1d
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.0's limits below hold for release 1.1 too. In addition:
+
+- Sign-off's ``rtl`` check left 14 of the 30,373 compare points of release 1.1 on 64
+  random runs of 20,000 cycles, the same counters and arithmetic as in release 1.0
+  (runs/rtl_points.rst).
+- The new HOLDOFF and settings flip-flops behind the core's settings gate sit up to 38 um from the
+  leaf of that gate's tree, and their clock pins see 50.4 ps of slew at TT, against 25.7 ps in
+  release 1.0 and the limit of 60 ps.
+- The hold-off cases that depend on a settings transfer landing within 64 core cycles of a
+  boundary are judged by their events alone, since the model does not predict that window.
+
+Release 1.0
+-----------
 
 Release 1.0 of the trigger aligner is commit df96136 of this repository. It is
 the block of one channel at full size: six taps a lane, 31,913 cells at synthesis and 18 SRAM
@@ -7,7 +108,7 @@ macros in a die of 224.640 x 112.860 um, signed off at 1.125 GHz in the function
 shift mode.
 
 Release run
------------
+~~~~~~~~~~~
 
 Run ``release_1_0`` rebuilt everything from a clean clone of that commit, placed beside the
 locked limits, with an empty build folder and 8 threads. ``make signoff`` (synthesis, layout to
@@ -36,7 +137,7 @@ TT, 74.89 mW with the macro adders and a worst static drop of 0.76 % (VSS). Cove
 lines and 99.2 % of branches, and every mutant was caught. ``signoff/pending`` is empty.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes these into ``build/views``. The sizes and SHA-256 sums are those of run
 ``release_1_0``. The LEF, the timing models and the constraints are also committed in ``views/``,
@@ -61,7 +162,7 @@ File                                Bytes        SHA-256
 The integration notes tell you how to place the block and use these views.
 
 What changed since the first sign-off
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The macros' clock pins stay on their gates while the clock tree is built, so they arrive with
   the registers that launch into them, and hold repair follows the flow's measured agreement with
@@ -75,7 +176,7 @@ What changed since the first sign-off
 - Further DRC draws over the die (runs/drc_windows.rst).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The memories have typical-only Liberty views, so their timing, power and drop are estimates,
   and they have no layout in the kit. The GDS holds them as empty cells.
@@ -87,3 +188,7 @@ Known limits
   constraints' port conditions in the functional mode.
 - The four-state simulation of the RTL misses a register that is cleared only under a condition
   (runs/faults.rst).
+- Sign-off's ``rtl`` check proved 29,138 of the 30,082 compare points in run ``release_1_0``. The
+  other 944, the filter's restructured arithmetic and three counters, rested on 64 random runs of
+  20,000 cycles, because the solver's second pass ran out of time (runs/rtl_points.rst). With
+  three times the time-outs, run ``release_1_1`` left 14 of them on the random runs.
