@@ -195,9 +195,10 @@ views: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_SCRIPTS) $(PIN_ORDER) $(call after_colon
 	grep -h "^view" $(VIEW_LOG_DIR)/views.log $(VIEW_LOG_DIR)/view_*.log
 
 # Copy the views that the repository keeps, once make views has written them
+VIEW_COMMIT_DIR ?= views
 views_commit:
-	mkdir -p views
-	cp $(COMMITTED_VIEWS) views/
+	mkdir -p $(VIEW_COMMIT_DIR)
+	cp $(COMMITTED_VIEWS) $(VIEW_COMMIT_DIR)/
 
 # Layout pictures of the placed and the routed block
 PLACED := 3_4_detail_place
@@ -250,8 +251,10 @@ congestion: $(BUILD)/$(PLACED).odb flow/report_congestion.tcl
 	sed -n '/Overflow of the first/p; /Final congestion report/,/^Total/p' $(LOG_DIR)/congestion.log
 
 # Sign-off of constraints and taps on the placed DEF
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_DIR ?= build/signoff-early
 early: $(BUILD)/$(PLACED).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(PLACED).def -j $(THREADS) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(PLACED).def -j $(THREADS) --out $(EARLY_DIR)
 
 # Equivalence of the placed netlist to the RTL, with scan_en held at 0
 equiv: $(BUILD)/$(PLACED).odb
@@ -320,13 +323,14 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout; every part always runs
+# ECO's layout and for the 1.2 GHz grade's; every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	if [ -z "$(SIGNOFF_OWN_CHECKS)" ]; then echo "signoff: signoff.mk lists no own checks"; status=1; \
 	else $(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; fi; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	$(MAKE) --no-print-directory grade_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
@@ -359,10 +363,11 @@ eco_signoff_run:
 	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
 
 # Whole CI sequence: sign-off's source checks of release 1.0 and of the ECO's patched copy, the ECO at
-# HOLDOFF 0 against release 1.0, the bench from random starts, the flow through
-# placement, equivalence, the early sign-off and the floorplan check. Every step runs; the sequence
-# fails if any step failed.
-CI_STEPS := bench eco_bench holdoff_compare bench_random place_detail equiv early check_floorplan
+# HOLDOFF 0 against release 1.0, the bench from random starts, the flow through placement,
+# equivalence, the early sign-off and the floorplan check, and the 1.2 GHz grade through placement,
+# equivalence and its early sign-off. Every step runs; the sequence fails if any step failed.
+CI_STEPS := bench eco_bench holdoff_compare bench_random place_detail equiv early check_floorplan \
+	grade_place_detail grade_equiv grade_early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -444,3 +449,47 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 # The project's own sign-off scripts
 SIGNOFF_OWN_CHECKS ?=
 -include signoff.mk
+
+# The 1.2 GHz grade (release 1.2): release 1.1's patched sources laid out afresh at an 833 ps core
+# period, with the grade's own constraints, settings and build folder. Every layout target of the
+# flow runs for the grade as grade_TARGET.
+GRADE := 1200mhz
+GRADE_DIR := build/$(GRADE)
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_PERIOD_NS := 0.833
+GRADE_SDC := constraints/$(GRADE)/func.sdc
+GRADE_SHIFT_SDC := constraints/$(GRADE)/shift.sdc
+GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+GRADE_SIGNOFF_DIR := build/signoff-$(GRADE)
+GRADE_VARIABLES = BUILD=$(GRADE_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(GRADE) SDC_FILE=$(GRADE_SDC) \
+	SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) RTL_FILES="$(ECO_RTL)" VIEW_DIR=$(GRADE_DIR)/views \
+	VIEW_COMMIT_DIR=views/$(GRADE) SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_DIR=build/signoff-early-$(GRADE)
+GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_DIR=build/checks-$(GRADE) \
+	DESIGN_FILE=$(GRADE_DESIGN)
+GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
+	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion early equiv \
+	check_floorplan clock_arrival hold_correlation hold_buffers
+.PHONY: grade_sources grade_signoff grade_signoff_run grade_bench $(addprefix grade_,$(GRADE_TARGETS))
+
+# Design file of the grade, from that of the patched copy
+grade_sources: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(ECO_DIR)/design.json scripts/grade_design.py
+	mkdir -p $(GRADE_DIR)
+	python3 scripts/grade_design.py $< clk_core $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
+
+$(addprefix grade_,$(GRADE_TARGETS)): grade_%: grade_sources
+	$(MAKE) --no-print-directory $* $(GRADE_VARIABLES)
+
+# Sign-off's source checks of the grade
+grade_bench: grade_sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench-$(GRADE)
+
+# Sign-off of the grade's layout under its own configuration, then the own checks on its layout,
+# views and sources
+grade_signoff: grade_gds grade_views
+	@status=0; \
+	$(MAKE) --no-print-directory grade_signoff_run || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(GRADE_CHECK_VARIABLES) || status=1; \
+	exit $$status
+grade_signoff_run:
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(GRADE_SIGNOFF_DIR)

@@ -20,6 +20,11 @@ foreach pass {trial final} {
     set core_area [expr {($design_area + $tap_area) / $utilization}]
     set core_width [expr {round(sqrt($core_area / $aspect_ratio) / 1.728) * 1.728}]
     set core_height [expr {round($core_area / $core_width / 0.27) * 0.27}]
+
+    # Keep the core of an earlier release, where the settings fix it
+    if {[info exists core_size]} {
+        lassign $core_size core_width core_height
+    }
     set die_width [expr {$core_width + 2 * $core_margin_x}]
     set die_height [expr {$core_height + 2 * $core_margin_y}]
     initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

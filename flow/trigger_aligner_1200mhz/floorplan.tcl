@@ -1,0 +1,1 @@
+../trigger_aligner/floorplan.tcl
