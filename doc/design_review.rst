@@ -122,3 +122,31 @@ H5     minor     After a core reset, N in force stays 0 until the first        T
                  boundary after the group is taken again, about 128 rows, not                                                                  during a hold-off)
                  until the group arrives
 =====  ========  ============================================================  ==============================================================  ========================================
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (specification and layout description, The 1.2 GHz grade) was
+reviewed against the requirements and the request for the grade before its first layout run. The
+reviewer recomputed the budgets at 833 ps and worked release 1.1's sign-off paths (run
+``release_1_1``) through them. The plan was then fixed as below.
+
+=====  ========  ============================================================  ==============================================================  ========================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by
+=====  ========  ============================================================  ==============================================================  ========================================
+G1     serious   The plan gave the +75.8 ps hold at SS as the lowest bank      The specification gives the FF figures and requires positive    Sign-off's hold check at FF, run
+                 figure and asked for positive slack at SS only, but bank 8's  setup and hold at SS and FF on every bank's paths. The macros'   ``release_1_2``; the missing check
+                 read address had +8.0 ps of hold at FF, with 30 of 56         check times carry no derate, which stays a known limit          derate in the known limits
+                 read-address ends under +20 ps, and SLVT on the shared
+                 address fan-out shortens exactly these paths
+G2     minor     The grade's hold correlation and clock arrival targets read   The grade's targets read the grade's sign-off and write to      ``make grade_hold_correlation``
+                 release 1.0's sign-off parasitics and wrote over release      their own folder. The first routed run uses 1.0's allowance,
+                 1.0's files, so the measured margin would have paired the     and the grade's measurement then sets it
+                 grade's flow slack with 1.0's sign-off slack by name
+G3     minor     The failing classes left out the tracker's tag comparison     The specification lists every failing stage of the filter,      The grade's placement runs
+                 (``latency_short_q`` -9.5 ps, ``tag_used_q`` -4.3 ps at 833   the tag comparison and the numerator, with endpoint counts, and
+                 ps), the filter's later stages and the numerator fed from     notes that repairs on the fire register's fan-out load the loop
+                 the fire register
+G4     minor     The loop figures named run ``release_1_1`` but came from      Figures from run ``release_1_1`` (+109.7 and +79.0 ps), and the documentation, no run
+                 ``eco_record``, and the SLVT share was release 1.0's          SLVT share of release 1.1 (7.0 %)
+=====  ========  ============================================================  ==============================================================  ========================================

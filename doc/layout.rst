@@ -163,3 +163,35 @@ The timing models are written from the functional constraints without their driv
 that no arc counts the port's driver, and the two asynchronous reset pins carry no arc. The
 views and their checks are recorded in runs/views.rst, ``make view_check`` reads them as the
 chip's top level does (runs/view_check.rst), and the integration notes give their use.
+
+The 1.2 GHz grade
+-----------------
+
+``make grade_fill grade_gds grade_views`` lays out the 1.2 GHz grade (release 1.2) in
+``build/1200mhz``, from synthesis of release 1.1's patched sources, with the constraints in
+``constraints/1200mhz`` and the settings in ``flow/trigger_aligner_1200mhz``. The flow scripts are
+those of release 1.0, and every layout target runs for the grade as ``grade_TARGET``.
+
+The grade keeps the floorplan of release 1.1. Its settings fix the core at 221.184 by 110.700 um,
+so the outline does not follow the grade's own cell area, and the macros, pins, pin channels,
+reserved M7 tracks and power grid come from the same scripts and settings as in release 1.1. The
+placement, the clock trees and the routes are the grade's own.
+
+The specification (The 1.2 GHz grade) derives the budgets at 833 ps and shows which of release
+1.1's paths would miss. The grade closes them with these levers, each judged at placement:
+
+==============================  ================================================================
+Lever                           Use
+==============================  ================================================================
+Synthesis                       Built for the 833 ps clock
+Threshold voltage               SLVT cells where the repairs need them, within 32 % of the cells
+Sizing and buffering            The repairs after placement, after the tree and after routing
+Placement                       Inside the frozen outline; macros and pins stay where they are
+Clock tree                      Built afresh, so every register, the hold-off's included, takes
+                                its clock from a leaf near it
+==============================  ================================================================
+
+The hold margin and allowance of the repairs are measured again on the grade's routed database
+(``make grade_hold_correlation``, against the grade's own sign-off), since a faster clock tree and
+more SLVT cells change the correlation that release 1.0 measured. The first routed run of the
+grade uses release 1.0's allowance of 6 ps, and the grade's measurement then sets it.

@@ -500,3 +500,126 @@ staging row, event queue entries and configuration, and on the clocks of the
 banks and tap memories. Their test enable is ``scan_en``. In ``shift`` mode both
 resets are held inactive and ``scan_en`` high. The scan ports stand in the RTL,
 with ``scan_out`` tied low, and the chains are stitched after placement.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 is a second speed grade of the block for a 9.6 GS/s model of the
+instrument, in which the deinterleaver and ``clk_core`` run at 1.2 GHz (833 ps).
+It takes release 1.1's sources, the event hold-off included, and is laid out
+afresh from synthesis. Its function, its latencies in cycles, its pins and their
+order, its outline, the register clock, the uncertainties, the 5 % OCV, every
+port budget in picoseconds and the shift mode are those of release 1.1, so the
+chip's floorplan takes its views in place of release 1.1's. In time, the
+latency limit of 13 cycles from sample input to immediate event is 10.83 ns
+at this grade.
+
+Clocking
+~~~~~~~~
+
+=========================  =====================  =====================
+Item                       1.125 GHz (1.0, 1.1)   1.2 GHz (1.2)
+=========================  =====================  =====================
+``clk_core`` period        889 ps                 833 ps
+Setup, hold uncertainty    27 ps, 8 ps            27 ps, 8 ps
+Register to register       862 ps                 806 ps
+``clk_reg`` period         4.0 ns                 4.0 ns
+Crossing and reset bound   889 ps                 833 ps
+=========================  =====================  =====================
+
+"Register to register" is the period less the setup uncertainty, from which
+the launching register's clock-to-output, the logic, the wires and the
+capturing register's setup time are paid at SS with the 5 % OCV.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+as in release 1.1, and stay the same in picoseconds, so every internal share
+at a ``clk_core`` port loses the whole 56 ps. The last column works release
+1.1's worst path of each class, from its sign-off at SS (run
+``release_1_1``), through the shorter period: an implementation that only
+repeated release 1.1 would miss on the negative rows.
+
+==================================  ===========  =====================  ===========  ==========
+Path                                Budget       Internal share         1.1 at       1.1 worst
+                                                 at 833 ps (889 ps)     889 ps       at 833 ps
+==================================  ===========  =====================  ===========  ==========
+West input to first register        355 ps in    451 ps (507 ps)        +57.9 ps     +1.9 ps
+North tag input to first register   490 ps in    316 ps (372 ps)        +157.1 ps    +101.1 ps
+Scan inputs of ``clk_core``, func   490 ps in    316 ps (372 ps)        +98.4 ps     +42.4 ps
+East output from its register       400 ps out   406 ps (462 ps)        +264.5 ps    +208.5 ps
+South output from its register      445 ps out   361 ps (417 ps)        +108.8 ps    +52.8 ps
+Register port (``clk_reg``)         1.6 ns       unchanged              +1,163 ps    +1,163 ps
+FIR, coefficients to first product  806 ps       806 ps (862 ps)        +32.9 ps     -23.1 ps
+FIR, products to lane sums          806 ps       806 ps (862 ps)        +35.0 ps     -21.0 ps
+Delay tracker merge                 806 ps       806 ps (862 ps)        +38.8 ps     -17.2 ps
+Delay tracker tag comparison        806 ps       806 ps (862 ps)        +46.5 ps     -9.5 ps
+Edge detector divider               806 ps       806 ps (862 ps)        +46.8 ps     -9.2 ps
+Edge detector numerator             806 ps       806 ps (862 ps)        +49.2 ps     -6.8 ps
+Delay-line read control             806 ps       806 ps (862 ps)        +64.9 ps     +8.9 ps
+Arm-and-fire loop, fire register    806 ps       806 ps (862 ps)        +109.7 ps    +53.7 ps
+Arm-and-fire loop, armed state      806 ps       806 ps (862 ps)        +79.0 ps     +23.0 ps
+Bank write data                     806 ps       806 ps (862 ps)        +161.3 ps    +105.3 ps
+Clock gate enables                  806 ps       806 ps (862 ps)        +329.2 ps    +273.2 ps
+Crossings, both directions          833 ps       833 ps (889 ps)        +390.5 ps    +334.5 ps
+Reset pins to first stage           833 ps       833 ps (889 ps)        +811.0 ps    +755.0 ps
+==================================  ===========  =====================  ===========  ==========
+
+The internal share of an input is the period less the input delay and the
+setup uncertainty, and holds the input buffer, the wire, any logic and the
+register's setup time. That of an output is the period less the output delay
+and the setup uncertainty, and holds the register's clock-to-output, the
+output buffer and the wire to the pin. The west input's worst path in release
+1.1 runs from ``samp_in_sync`` into the own count's next-index register. At
+833 ps, 117 of release 1.1's endpoints would miss: 71 in the filter, where
+every multiply stage and the lane sums fall short, 39 in the tracker, in the
+merge and in the tag comparison (a 48-bit subtraction and a 33-bit zero test
+from the own count into ``latency_short_q``, and the 48-bit compare into
+``tag_used_q``), and 7 in the edge detector, in the divider and in the
+numerator, which is loaded from the fire register.
+
+The arm-and-fire loop still closes in one cycle: its two registers keep 54 and
+23 ps at 833 ps if the loop is laid out as in release 1.1. A repair that
+buffers or sizes the fire register's fan-out into the numerator also loads
+the loop, so the loop's own slack is read after each repair.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+The read path keeps its cycles (table in Read path): the read address is
+launched at the end of cycle 1, both banks are read at the end of cycle 2, and
+the per-bank bus register captures the read data at the end of cycle 3. Each
+of the two macro paths therefore has one core period: 806 ps at 833 ps less
+the macro's setup or clock-to-output time and the wire to or from the bank.
+In release 1.1 the lowest setup slack of any bank's read path was above
++305 ps at SS, so 249 ps remain at 833 ps. Hold does not follow the period.
+The lowest hold slack at SS was +75.8 ps, and at FF bank 8's read address had
++8.0 ps, with 30 of the 56 read-address ends under +20 ps. Every bank must keep
+positive setup and hold slack at SS, as the project's bank check reads it, and
+at FF, where sign-off's hold check covers the macro pins. The macros' setup and
+hold times come from their typical-only Liberty and carry no derate (the 10 %
+derate reaches only their clock-to-output), so repairs that speed up the
+shared read-address fan-out with SLVT or larger cells are checked for hold at
+FF after each stage.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between ``clk_core`` and ``clk_reg`` and each reset pin's wire
+into its synchronizer is bounded to one core period, 833 ps. The handshakes
+hold their data for several core cycles, so the shorter bound changes no
+protocol. The copy of the status in the register domain is at most about 20
+register cycles old, as before.
+
+Where the margin comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register classes that miss at 833 ps (the filter, the tracker's merge and
+tag comparison, and the divider and numerator), the west input and the
+delay-line control are closed in this
+order of levers: synthesis for the 833 ps clock, faster cells (SLVT at most
+32 % of the cells, against 7.0 % in release 1.1, run ``release_1_1``), sizing, placement inside the
+frozen outline, and the clock tree. A path that none of these can close gets
+a retiming patch on the grade's copy of the sources that keeps every port
+cycle for cycle, with the path as its reason.
