@@ -215,11 +215,11 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/final.def scripts/picture.tcl
 # sign-off's parasitics of that corner
 ARRIVAL_CORNERS := slow:SS typical:TT fast:FF
 clock_arrival:
-	mkdir -p build/checks $(LOG_DIR)
+	mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	@set -e; for pair in $(ARRIVAL_CORNERS); do \
 		corner=$${pair%:*}; \
 		DB_FILE=$(FINAL_DB) CORNER=$$corner PARASITICS=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
-			REPORT_FILE=build/checks/clock_arrival_$$corner.txt \
+			REPORT_FILE=$(CHECK_DIR)/clock_arrival_$$corner.txt \
 			$(PNR) -log $(LOG_DIR)/clock_arrival_$$corner.log scripts/clock_arrival.tcl > /dev/null 2>&1 \
 			|| { tail -5 $(LOG_DIR)/clock_arrival_$$corner.log; exit 1; }; \
 		grep -h "^clock arrival" $(LOG_DIR)/clock_arrival_$$corner.log; \
@@ -229,10 +229,10 @@ clock_arrival:
 # against sign-off's at the fast and the slow corner
 CORRELATION_CORNERS := fast:FF slow:SS
 hold_correlation:
-	mkdir -p build/checks $(LOG_DIR)
+	mkdir -p $(CHECK_DIR) $(LOG_DIR)
 	@set -e; for pair in $(CORRELATION_CORNERS); do \
 		for parasitics in estimate extract; do \
-			slack=build/checks/hold_slack_$${pair%:*}_$$parasitics.tsv; \
+			slack=$(CHECK_DIR)/hold_slack_$${pair%:*}_$$parasitics.tsv; \
 			DB_FILE=$(FINAL_DB) CORNER=$${pair%:*} PARASITICS=$$parasitics SLACK_FILE=$$slack \
 				$(PNR) -log $(LOG_DIR)/hold_slack_$${pair%:*}_$$parasitics.log scripts/hold_slack.tcl > /dev/null 2>&1 \
 				|| { tail -5 $(LOG_DIR)/hold_slack_$${pair%:*}_$$parasitics.log; exit 1; }; \
@@ -463,9 +463,9 @@ GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 GRADE_SIGNOFF_DIR := build/signoff-$(GRADE)
 GRADE_VARIABLES = BUILD=$(GRADE_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(GRADE) SDC_FILE=$(GRADE_SDC) \
 	SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) RTL_FILES="$(ECO_RTL)" VIEW_DIR=$(GRADE_DIR)/views \
-	VIEW_COMMIT_DIR=views/$(GRADE) SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_DIR=build/signoff-early-$(GRADE)
-GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_DIR=build/checks-$(GRADE) \
-	DESIGN_FILE=$(GRADE_DESIGN)
+	VIEW_COMMIT_DIR=views/$(GRADE) SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_DIR=build/signoff-early-$(GRADE) \
+	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_DIR=build/checks-$(GRADE)
+GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) DESIGN_FILE=$(GRADE_DESIGN)
 GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
 	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion early equiv \
 	check_floorplan clock_arrival hold_correlation hold_buffers
