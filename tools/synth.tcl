@@ -30,7 +30,17 @@ set_keep_hierarchy {*}$env(KEEP_UNITS)
 read_rtl -top $top {*}$env(RTL_FILES)
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FILE)
 
-synthesize -stages $out/stages
+# Synthesis target of a speed grade on top of its constraints, where the Makefile gives one
+if {[info exists env(SYNTH_TARGET_SDC)] && $env(SYNTH_TARGET_SDC) ne ""} {
+    read_sdc $env(SYNTH_TARGET_SDC)
+}
+
+# Options of a speed grade, where the Makefile gives them
+set options {}
+if {[info exists env(SYNTH_OPTIONS)]} {
+    set options $env(SYNTH_OPTIONS)
+}
+synthesize -stages $out/stages {*}$options
 
 # Write the flat netlist and its reports
 write_netlist -flat -paths $out/$top.v

@@ -24,3 +24,6 @@ EQUIV_VERSION = eqcheck --version
 
 # Layout picture and DEF reading: OpenROAD itself, since laypnr draws no picture
 VIEWER = openroad -no_splash -exit
+
+# Synthesis options of the 1.2 GHz grade: the longer search, which keeps the better of two builds
+GRADE_SYNTH_OPTIONS = -effort high
