@@ -41,11 +41,14 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILE := constraints/func.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
+# Synthesis target and options of a speed grade, read on top of the constraints
+SYNTH_TARGET_SDC ?=
+SYNTH_OPTIONS ?=
 SIGNOFF_SDC_DIR := /opt/signoff
 UNITS := sample_input trigger_fir tap_store edge_detector delay_line bank_crossbar lane_rotator delay_tracker register_port
 
 export DESIGN THREADS BUILD BLOCK_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SDC_FILE SHIFT_SDC_FILE \
-	SIGNOFF_SDC_DIR RTL_FILES DONT_USE_CELLS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
+	SIGNOFF_SDC_DIR RTL_FILES DONT_USE_CELLS SLOW_LIBS TYPICAL_LIBS FAST_LIBS SYNTH_TARGET_SDC SYNTH_OPTIONS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export KEEP_UNITS := $(UNITS)
 export SYNTH_DIR := $(BUILD)/1_synth
@@ -68,7 +71,7 @@ all: gds views
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) $(SYNTH_TARGET_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORT_DIR)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing"; exit 1; }
 	$(SYNTH) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
@@ -464,7 +467,8 @@ GRADE_SIGNOFF_DIR := build/signoff-$(GRADE)
 GRADE_VARIABLES = BUILD=$(GRADE_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(GRADE) SDC_FILE=$(GRADE_SDC) \
 	SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) RTL_FILES="$(ECO_RTL)" VIEW_DIR=$(GRADE_DIR)/views \
 	VIEW_COMMIT_DIR=views/$(GRADE) SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_DIR=build/signoff-early-$(GRADE) \
-	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_DIR=build/checks-$(GRADE)
+	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_DIR=build/checks-$(GRADE) SYNTH_TARGET_SDC=constraints/$(GRADE)/synth.sdc \
+	SYNTH_OPTIONS="$(GRADE_SYNTH_OPTIONS)"
 GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) DESIGN_FILE=$(GRADE_DESIGN)
 GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
 	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion early equiv \
