@@ -17,7 +17,11 @@ puts "stage global route: first route done"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+set setup_options {}
+if {[info exists setup_margin]} {
+    lappend setup_options -setup_margin $setup_margin
+}
+repair_timing -setup -repair_tns 100 {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

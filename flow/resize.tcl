@@ -12,7 +12,11 @@ buffer_ports
 
 # Repair slew, capacitance and fanout (the scan enable gets its tree here), then setup
 repair_design
-repair_timing -setup -repair_tns 100
+set setup_options {}
+if {[info exists setup_margin]} {
+    lappend setup_options -setup_margin $setup_margin
+}
+repair_timing -setup -repair_tns 100 {*}$setup_options
 
 source flow/check_design.tcl
 source flow/save.tcl

@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

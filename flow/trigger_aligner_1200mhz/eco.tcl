@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 # Mend slew and load, then setup and hold, inside an incremental global route
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Aim hold repair at sign-off's view: add the measured allowance to every clock's hold uncertainty,
 # and aim just under zero slack, because any margin of zero or more also pads ends that meet hold

@@ -10,6 +10,7 @@ set core_size {221.184 110.700}
 set core_margin_x 1.728
 set core_margin_y 1.08
 set pin_order_file $::env(BLOCK_DIR)/pin_order.txt
+set pin_abstract views/holdoff/trigger_aligner.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -77,14 +78,17 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
-# Hold repair, from the flow's hold slack less sign-off's on the same routed database
-# (runs/clock_hold.rst). On extracted wires the flow reads at most 5.7 ps more hold slack than
+# Hold repair, from the flow's hold slack less sign-off's on the grade's own routed database
+# (runs/grade_1200mhz.rst). On extracted wires the flow reads at most 4.8 ps more hold slack than
 # sign-off, and the ECO stage repairs with that allowance. The estimates before routing read from
-# 14 ps less to 44 ps more, and no margin would cover them without buffering thousands of ends that
+# 10 ps less to 39 ps more, and no margin would cover them without buffering thousands of ends that
 # meet hold, so those stages mend only the misses that they see. A margin just under zero keeps the
 # repair from padding ends that meet hold narrowly.
+# Setup repair aims beyond zero slack (ps), since each stage stops at its target and the placement,
+# tree and routes of the next stage move the worst paths by 10 to 20 ps either way
+set setup_margin 15
 set hold_margin -0.001
-set hold_allowance 6
+set hold_allowance 5
 
 # Routing: share of each layer's tracks held back in global routing, and its rounds against overflow
 set bottom_routing_layer M2
