@@ -14,6 +14,21 @@ trigger_aligner,setup_slack_ns,0.033015
 trigger_aligner,synth_cells,31913
 trigger_aligner,timed_endpoints,40270
 trigger_aligner,wire_length_um,318872
+trigger_aligner-1200mhz,bench_cycles,9845
+trigger_aligner-1200mhz,bench_samples_per_cycle,8
+trigger_aligner-1200mhz,cell_area_um2,6202.22
+trigger_aligner-1200mhz,core_area_um2,24485.1
+trigger_aligner-1200mhz,die_area_um2,25352.9
+trigger_aligner-1200mhz,excepted_endpoints,4668
+trigger_aligner-1200mhz,exceptions,14
+trigger_aligner-1200mhz,hold_slack_ns,0.003985
+trigger_aligner-1200mhz,max_delays_ns,0.833
+trigger_aligner-1200mhz,period_ns,0.833
+trigger_aligner-1200mhz,power_mw,77.0854
+trigger_aligner-1200mhz,setup_slack_ns,0.040634
+trigger_aligner-1200mhz,synth_cells,32113
+trigger_aligner-1200mhz,timed_endpoints,40660
+trigger_aligner-1200mhz,wire_length_um,318551
 trigger_aligner-holdoff,bench_cycles,9819
 trigger_aligner-holdoff,bench_samples_per_cycle,8
 trigger_aligner-holdoff,cell_area_um2,6185.13
