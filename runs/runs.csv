@@ -49,3 +49,15 @@ eco_record,2026-12-20,sign-off eco,32.9,,7.2,,0,6185.1,35808
 eco_gatesim,2026-12-20,sign-off gatesim,,,,,,,35808
 release_1_1,2026-12-20,sign-off release,32.9,,7.2,,0,6185.1,35808
 ci_1_1,2026-12-20,ci,,,,,,,
+grade_build_base,2026-12-21,grade eco repair,20.6,0.0,5.1,0,,,32228
+grade_build_effort,2026-12-21,grade eco repair,17.4,0.0,7.8,0,,,31774
+grade_build_target,2026-12-21,grade eco repair,14.6,0.0,7.7,0,,,32393
+grade_build_both,2026-12-21,grade eco repair,24.9,0.0,7.6,0,,,32131
+grade_slack_base,2026-12-21,grade sign-off slack,23.7,,4.9,,,,
+grade_slack_both,2026-12-21,grade sign-off slack,30.7,,6.1,,,,
+grade_signoff_first,2026-12-21,grade sign-off,30.7,,6.1,,0,6193.8,35659
+grade_hold_correlation,2026-12-21,grade hold correlation,,,,,,,
+grade_pins,2026-12-21,grade eco repair,5.1,0.0,7.6,0,,,32131
+grade_margin_15,2026-12-21,grade eco repair,36.5,0.0,5.5,0,,,32131
+grade_margin_25,2026-12-21,grade eco repair,38.7,0.0,4.7,0,,,32131
+grade_signoff,2026-12-21,grade sign-off,40.6,,4.0,,0,6202.2,35951
