@@ -44,6 +44,47 @@ Power for the drop analysis  74.89 mW                74.99 mW
 Worst static drop            0.76 % (VSS)            0.76 % (VSS)
 ===========================  ======================  ======================
 
+Release 1.2, the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is a faster speed grade of release 1.1 for the 9.6 GS/s model of the instrument:
+``clk_core`` runs at 833 ps (1.2 GHz). It is laid out afresh from release 1.1's sources, so its
+cells, clock trees, chains and timing models are its own, while its edge is release 1.1's. The
+abstract of release 1.2 is byte-equal to that of release 1.1, so the chip's floorplan takes it in
+the same place, with the same pins, keep-outs and reserved tracks. Use the views in
+``views/1200mhz/`` for the grade. These are the changes that you make for it:
+
+- Clock ``clk_core`` at 833 ps in the functional mode, and bound the crossings and the reset
+  pins to 833 ps, as the grade's constraint files do. The uncertainties, the register clock, the
+  shift mode and every port budget in picoseconds are those of release 1.1, so each port's share
+  outside the block is unchanged.
+- Balance your tree to the grade's clock insertion delays (table below). The mean arrival at the
+  registers is 306.6 ps at SS against release 1.1's 323.5 ps, so a tree balanced for release 1.1
+  would take 17 ps from the budgets of the ports.
+- Read the grade's chains: chains 0, 1, 3, 5 and 7 hold 919 flops and return their pattern
+  inverted, chains 2, 4, 6 and 8 hold 918 and return it as shifted, and chain 9 holds 789,
+  inverted.
+- Plan 77.09 mW for the drop analysis (35.09 mW of workload without the macro adders) against
+  74.99 mW in release 1.1. The block's worst static drop is 0.79 % (5.5 mV, VSS).
+- Software sees release 1.1: ID reads 0x5445_0002 in both, so the grade cannot be told from the
+  register map.
+
+Every figure below is from run ``release_1_2`` (sign-off and ``make view_check`` on the grade's
+views), and it equals that of run ``grade_signoff``.
+
+========================================  ========  ===============  ===============  ===============
+Figure (ps), release 1.2                  Clock     SS               TT               FF
+========================================  ========  ===============  ===============  ===============
+Insertion delay in the models, rising     clk_core  265.3 to 302.7   196.4 to 225.1   150.3 to 180.2
+edge, least to largest                    clk_reg   198.4 to 225.1   144.4 to 165.0   113.1 to 129.9
+Mean arrival at the registers, the        clk_core  306.6            221.0            171.3
+budgets' reference                        clk_reg   242.4            172.7            132.4
+========================================  ========  ===============  ===============  ===============
+
+Port register skew is at most 11.9 ps, against the limit of 41.65 ps (5 % of 833 ps). Setup in
+the functional mode has +40.6 ps at SS and hold +4.0 ps at FF, with every port budget met at every
+corner in both modes.
+
 Outline and placement
 ---------------------
 

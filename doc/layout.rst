@@ -195,3 +195,31 @@ The hold margin and allowance of the repairs are measured again on the grade's r
 (``make grade_hold_correlation``, against the grade's own sign-off), since a faster clock tree and
 more SLVT cells change the correlation that release 1.0 measured. The first routed run of the
 grade uses release 1.0's allowance of 6 ps, and the grade's measurement then sets it.
+
+The grade's repairs aim 15 ps beyond zero setup slack at every stage (``setup_margin``), since each
+stage's placement, tree or routes moved the worst paths by 10 to 20 ps after a repair that had
+stopped at zero (runs/grade_1200mhz.rst). Its pins are moved onto their shapes in release 1.1's
+abstract (``views/holdoff/trigger_aligner.lef``), since release 1.0's pin script left ten east pins
+one track off its even spread.
+
+=======================  =========  =========  =========
+Slack (``release_1_2``)  SS         TT         FF
+=======================  =========  =========  =========
+Setup, func              +40.6 ps   +147.2 ps  +196.9 ps
+Hold, func               +7.8 ps    +10.0 ps   +4.0 ps
+Setup, shift             +399.1 ps  +541.4 ps  +619.6 ps
+Hold, shift              +7.8 ps    +10.0 ps   +4.0 ps
+=======================  =========  =========  =========
+
+==============================  ================  ==================
+Figure (run ``release_1_2``)    Grade, 833 ps     Release 1.1, 889 ps
+==============================  ================  ==================
+Clock latency, SS               306.6 ps          323.5 ps
+Clock skew                      21.4 ps           31.1 ps
+Port register skew              11.9 ps           9.9 ps
+Clock-pin slew at TT            29.7 ps           50.4 ps
+SLVT share                      10.4 %            7.0 %
+Placed cells                    35,951            35,808
+Hold buffers                    964               647
+Static IR drop                  0.79 % (5.5 mV)   0.76 % (5.3 mV)
+==============================  ================  ==================

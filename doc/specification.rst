@@ -24,7 +24,7 @@ Numbers and names
 =======================  ==========================================================
 Item                     Value
 =======================  ==========================================================
-Core clock               ``clk_core``, 889 ps (1.125 GHz)
+Core clock               ``clk_core``, 889 ps (1.125 GHz), 833 ps (1.2 GHz) in the 1.2 GHz grade
 Register clock           ``clk_reg``, 4.0 ns, asynchronous to ``clk_core``
 Resets                   ``rst_core_n`` and ``rst_reg_n``, active low
 Modes                    ``func``, and ``shift`` with both clocks at 10 ns

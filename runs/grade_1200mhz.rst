@@ -59,6 +59,25 @@ Bank write data                 +161.3 ps             +105.3 ps             +125
 The filter's worst path still runs from the shadow coefficients, behind their clock gate, into the
 first multiply stage (``u_tap_store.shadow_q[73]`` to ``u_trigger_fir.product_low_q[1][1][12]``).
 
+No class needed a change of structure. Synthesis for the tighter target, then the repairs' size
+and threshold swaps, closed each, and the SLVT share of each unit's own cells in the final netlist
+of ``grade_signoff``, against release 1.1's, shows where the swaps went:
+
+==============================  ==========  ==========  ==========================================
+Class (unit)                    SLVT, 1.1   SLVT, 1.2   Worst path at 833 ps (``grade_signoff``)
+==============================  ==========  ==========  ==========================================
+Filter (``u_trigger_fir``)      5.6 %       11.2 %      +40.6 ps, shadow coefficients to the first
+                                                        product, behind the coefficients' gate
+Tracker (``u_delay_tracker``)   10.6 %      10.6 %      +52.8 ps, word position to merge slot
+Edge detector                   2.6 %       4.6 %       +61.7 ps, fire register to numerator
+West input, own count           6.5 %       16.9 %      +59.4 ps, ``samp_in_valid`` to next index
+(``u_sample_input``)
+Delay-line control              9.2 %       7.8 %       +76.5 ps, delay to read enable
+==============================  ==========  ==========  ==========================================
+
+The outputs, the macro paths and the crossings needed nothing: each keeps more than 100 ps of
+setup slack at 833 ps. The arm-and-fire loop's registers keep +146.8 ps (``armed_q``) and +193.9 ps (``fire_q``).
+
 Pins
 ----
 

@@ -7,72 +7,67 @@ six-tap FIR per lane, reports the first trigger crossing of each row to the
 trigger sequencer, and delays the raw samples in sixteen SRAM banks by the
 measured latency of the acquisition path, so that the acquisition-memory
 writer receives every delayed sample together with its trigger events. It is
-one flat ASAP7 block of 18 SRAM macros and about 32,000 synthesized cells,
-clocked at 1.125 GHz.
+one flat ASAP7 block of 18 SRAM macros and about 32,000 synthesized cells.
 
-Release 1.1 adds an event hold-off (register HOLDOFF): after an event the
-detector stays disarmed for a set number of rows, so that a noisy input gives
-one event rather than a burst. It is a functional ECO on the signed-off layout
-of release 1.0, which stays buildable as it was. `doc/release.rst` describes
-both releases.
+There are three releases in two speed grades. Release 1.0 runs at 1.125 GHz.
+Release 1.1 adds an event hold-off (register HOLDOFF) as a functional ECO on
+release 1.0's signed-off layout. Release 1.2 is the 1.2 GHz grade of release
+1.1 for a 9.6 GS/s instrument: the same sources and function, laid out afresh
+at an 833 ps core period inside release 1.1's outline and pins. `make signoff`
+rebuilds and signs off all three, and `doc/release.rst` describes them.
 
-![Release 1.1, placed cells with the ECO's cells in red](doc/layout_holdoff.png)
+![Release 1.2, the routed 1.2 GHz grade](doc/layout_1200mhz.png)
 
-## Release 1.1: targets and results
+## Targets and results
 
-All figures are from run `release_1_1`: `make signoff` in a clean clone of
-commit 8be3489 beside the locked limits, which signs off release 1.0 and then
-the ECO, and `signoff run signoff/trigger_aligner_holdoff.toml --release`.
-Memory paths, power and IR drop rest on the macros' typical-only Liberty view
-and are estimates.
+All figures are from run `release_1_2`: `make signoff` in a clean clone of
+commit 7503a67 beside the locked limits, which signs off release 1.0, the ECO
+of release 1.1 and the 1.2 GHz grade, each with every own script, and then
+`signoff run signoff/trigger_aligner_1200mhz.toml --release`. Memory paths,
+power and IR drop rest on the macros' typical-only Liberty view and are
+estimates.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS, outline unchanged | SIGNOFF PASS (31 checks), and SIGNOFF PASS with `--release`; every own script passes | SIGNOFF PASS (31 checks) in the same run |
-| Core clock | 889 ps at SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | +32.9 ps setup at SS, hold +15.3 ps at SS and +7.2 ps at FF | +33.0, +17.8 and +7.0 ps |
-| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met |
-| Port register skew | 5% of the period or 30 ps of the mean | 9.9 ps (clk_core), 7.1 ps (clk_reg) | 9.9 and 7.0 ps |
-| Clock-pin slew at TT | at most 60 ps | 50.4 ps | 25.7 ps |
-| Throughput | 8 samples per cycle | 8.000 (bench `test=workload`) | 8.000 |
-| Sample input to immediate event | at most 13 cycles | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same |
-| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same |
-| Bank read paths at SS | positive slack for all 16 banks | lowest +75.8 ps (`make bank_timing`) | +74.9 ps |
-| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | `make holdoff_compare` PASS (CI run `ci_1_1` of the same commit); bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | no hold-off |
-| Starting utilization | 52%, outline fixed at RTL freeze | 51.99%, die 224.640 x 112.860 um | the same |
-| SLVT share | at most 32% of cells | 7.0% | 7.1% |
-| Static IR drop | 3% per rail, 2.5 mW a bank and 1 mW a tap memory | VDD 0.61%, VSS 0.76% at 74.99 mW | 0.61% and 0.76% at 74.89 mW |
-| Cells | about 50,000 (estimate) | 35,808 placed | 35,466 placed |
-| Hand-off views | read by a top level | `make view_check` PASS on the views of 1.1 | PASS |
+| Target | Specification | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
+|---|---|---|---|---|
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
+| Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1) | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
+| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met | met |
+| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
+| Port register skew | 5% of the period or 30 ps of the mean | 11.9 ps | 9.9 ps | 9.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.7 ps; the HOLDOFF flops 17.0 ps | 50.4 ps | 25.7 ps |
+| Throughput | 8 samples per cycle | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
+| Sample input to immediate event | at most 13 cycles | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
+| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
+| Bank read paths | positive slack for all 16 banks | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
+| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS | no hold-off |
+| Outline and pins | die 224.640 x 112.860 um, release 1.1's pins for 1.2 | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
+| SLVT share | at most 32% of cells | 10.4% | 7.0% | 7.1% |
+| Static IR drop | 3% per rail | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
+| Cells | about 50,000 (estimate), at most 64,000 | 35,951 placed | 35,808 placed | 35,466 placed |
+| Hand-off views | read by a top level | `make view_check` PASS on the views of 1.2 | PASS | PASS |
 
-The ECO's own targets, set from the size of the change before its first run,
-are goals of `signoff/trigger_aligner_holdoff.toml` on the figures of the
-`frozen` check, which compares the ECO's layout with the final layout of
-release 1.0 and keeps its pins, pin order, outline and every start cell in
-place:
-
-| ECO target | Goal | Release 1.1 |
-|---|---|---|
-| Cells added | at most 420 | 342 (328 of the netlist edits, 14 buffers of the repair) |
-| Cells removed | 0 | 0 |
-| Cells resized | 0 | 0 |
-| Cells moved | 0 | 0 |
-| Nets rerouted | at most 1,600 | 598 |
+Release 1.1's own ECO targets (at most 420 cells added, none removed,
+resized or moved, at most 1,600 nets rerouted) are goals of its
+configuration, met with 342, 0, 0, 0 and 598 (`runs/eco_holdoff.rst`).
 
 Runs are recorded in `runs/` (`runs.csv`, one record per run that decided
-something, and the sign-off figures in `runs/signoff.csv`); the ECO's runs are
-in `runs/eco_holdoff.rst`. The cell count stays about 37% below the
-requirements' estimate even at six taps, the largest tap count allowed, and
-nothing was added to reach it (`runs/first_synthesis.rst`).
+something, and the sign-off figures in `runs/signoff.csv`). The grade's runs,
+with the table of release 1.1 at 889 ps against the grade at 833 ps, are in
+`runs/grade_1200mhz.rst`, and the release run in `runs/release_1_2.rst`. The
+cell count stays about 37% below the requirements' estimate even at six taps,
+the largest tap count allowed, and nothing was added to reach it
+(`runs/first_synthesis.rst`).
 
 ## RTL freeze
 
 The RTL is frozen as of commit 2a7fb8a. Since then `rtl/` has changed once,
 for a failing test: the event queue assertion of `delay_tracker` fired from a
 random start and is now qualified by the core reset (`runs/random_start.rst`).
-Synthesis gives the same netlist with and without that change. Release 1.1
-leaves `rtl/` as it is: its changes are the patches in `eco/holdoff`, which
-make applies to a copy. At 52% starting utilization the floorplan measures, by
-`make utilization`:
+Synthesis gives the same netlist with and without that change. Releases 1.1
+and 1.2 leave `rtl/` as it is: their changes are the patches in `eco/holdoff`,
+which make applies to a copy, and the 1.2 GHz grade needed no RTL change of its
+own. At 52% starting utilization the floorplan measures, by `make
+utilization`:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -80,7 +75,9 @@ make applies to a copy. At 52% starting utilization the floorplan measures, by
 | Die | 224.640 um | 112.860 um | 25,352.9 um2 |
 
 The die area is a goal of the locked limits (`die_area_um2` between 25,352 and
-25,353 um2), and both releases keep it.
+25,353 um2), and every release keeps it. The 1.2 GHz grade fixes its core at
+these figures rather than sizing it from its own cells, which fill 52.20% of it
+at the floorplan.
 
 ## Documents
 
@@ -89,7 +86,7 @@ The die area is a goal of the locked limits (`die_area_um2` between 25,352 and
 - `doc/integration.rst`: placement, pins, budgets, clocks, resets, scan, supply and the views, for the chip integrator.
 - `doc/design_review.rst`: the review findings and the run that covers each.
 - `doc/layout.rst`: floorplan, supply, clocks, scan chains, routing and the views.
-- `doc/release.rst`: what releases 1.1 and 1.0 contain, with the hand-off files and their checksums.
+- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 contain, with the hand-off files and their checksums.
 
 ## Building and testing
 
@@ -102,7 +99,9 @@ for release 1.0 and for the ECO's patched copy, the comparison of release 1.1
 at HOLDOFF 0 with release 1.0, the bench on the RTL from three random starts,
 the flow through detailed placement, equivalence of the placed netlist to the
 RTL, the early sign-off of the constraints on the placed design, and the
-floorplan and scan check. It takes about 9 minutes from a clean clone.
+floorplan and scan check, and then the 1.2 GHz grade's flow through detailed
+placement, the equivalence of its placed netlist and its early sign-off. It
+takes about 14 minutes from a clean clone.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -116,8 +115,11 @@ the ECO's patches to a copy of the sources, synthesizes the copy, runs the
 ECO's layout steps on release 1.0's final database (`eco/holdoff`), writes the
 ECO's views under `build/eco/holdoff/views`, signs it off under
 `signoff/trigger_aligner_holdoff.toml`, and runs the same own checks on its
-layout, views and patched RTL. It took 33 minutes with 8 threads in run
-`release_1_1`.
+layout, views and patched RTL. Last it builds the 1.2 GHz grade from
+synthesis of the patched copy in `build/1200mhz` (`make grade_gds
+grade_views`), signs it off under `signoff/trigger_aligner_1200mhz.toml`, and
+runs the own checks on its layout, views and sources. It took 56 minutes with
+8 threads in run `release_1_2`.
 
 The project needs the installed `signoff` command, which is the sign-off of
 record, the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout,
@@ -126,24 +128,28 @@ says which tool runs each step.
 
 ## Status
 
-Release 1.1 is signed off: in run `release_1_1`, `make signoff` from a clean
-checkout gave SIGNOFF PASS in both modes for release 1.0 and for the ECO,
-`signoff run signoff/trigger_aligner_holdoff.toml --release` passed with
-nothing open, every own script passed on both layouts, and `signoff/pending`
-is empty. Release 1.0 (commit df96136, run `release_1_0`) stays signed off and
-buildable. These are known limits of the result:
+Release 1.2 is signed off: in run `release_1_2`, `make signoff` from a clean
+checkout gave SIGNOFF PASS in both modes for release 1.0, for the ECO of
+release 1.1 and for the 1.2 GHz grade, every own script passed on all three
+layouts, `signoff run signoff/trigger_aligner_1200mhz.toml --release` passed
+with nothing open, and `signoff/pending` is empty. Releases 1.0 (commit
+df96136, run `release_1_0`) and 1.1 (commit 8be3489, run `release_1_1`) stay
+signed off and buildable. These are known limits of the result:
 
 - The memories have typical-only Liberty views, so their timing, power and
-  drop are estimates, and they have no layout in the kit.
+  drop are estimates, their setup and hold times carry no derate, and they
+  have no layout in the kit.
+- The grade's hold at FF is +4.0 ps, and its bank read addresses keep +5.6 ps
+  of hold at FF on those underated macro hold times.
 - Sign-off's RTL proof leaves compare points on 64 random runs of 20,000
-  cycles rather than a proof: 14 of 30,082 for release 1.0 and 14 of
-  30,373 for release 1.1 in run `release_1_1`, the filter's restructured
-  arithmetic and the late-event counter, whose proofs need more solver effort
-  than the command allows. Release 1.0's own run `release_1_0` left 944 of
-  30,082 there before the time-outs were raised (`runs/rtl_points.rst`).
+  cycles rather than a proof: 14 of 30,082 for release 1.0, 14 of 30,373 for
+  release 1.1 and 21 of 30,373 for the grade in run `release_1_2`, the
+  filter's restructured arithmetic and the late-event counter, whose proofs
+  need more solver effort than the command allows (`runs/rtl_points.rst`).
 - The DRC deck checks a draw of the die's 276 windows in each run. Further
-  draws reached 181 of them (65.6 %), and the 95 windows that no draw
-  reached hold 5.5 % of the signal wire segments (`runs/drc_windows.rst`).
+  draws on release 1.0 reached 181 of them (65.6 %), and the 95 windows that
+  no draw reached hold 5.5 % of the signal wire segments
+  (`runs/drc_windows.rst`). No further draws were made on the grade.
 - The lock check needs the locked limits beside the checkout. In a clone
   without them the command reports it as not applicable.
 - The view check routes only M7 over the blocks and compares the timing models
@@ -152,6 +158,12 @@ buildable. These are known limits of the result:
 - The RTL bench's four-state run misses a register that is cleared only under
   a condition (`runs/faults.rst`).
 - In release 1.1 the new flip-flops behind the core's settings gate see
-  50.4 ps of clock-pin slew at TT (limit 60 ps), and the hold-off cases that
-  depend on a settings transfer within 64 core cycles of a boundary are judged
-  by their events alone (`runs/eco_holdoff.rst`).
+  50.4 ps of clock-pin slew at TT (limit 60 ps). The grade serves them from
+  leaves near them (17.0 ps).
+- The hold-off bench judges a case whose settings transfer lands within 64
+  core cycles of a boundary by its events alone, not by the boundary at which
+  the new length takes effect (`runs/eco_holdoff.rst`).
+- An early failure in the bench run `test=holdoff` stops the run, so its later
+  parts are not judged in that run.
+- `make holdoff_compare` compares release 1.1 with release 1.0 on three runs
+  in which HOLDOFF is never written.
