@@ -1,9 +1,102 @@
 Trigger aligner releases
 ========================
 
-Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout.
-Release 1.0 stays buildable as it was: its RTL, bench, model, constraints and flow rebuild the
-same database, and ``make signoff`` signs off both.
+Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout,
+and release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh. Releases 1.0 and 1.1 stay
+buildable as they were: their RTL, bench, model, constraints and flow rebuild the same databases,
+and ``make signoff`` signs off all three.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 7503a67 of this repository: the 1.2 GHz grade of release 1.1 for the 9.6
+GS/s model of the instrument. Its RTL, bench and model are release 1.1's (release 1.0's sources
+with ``eco/holdoff/rtl.patch`` and ``eco/holdoff/bench.patch``), and its layout is its own, from
+synthesis on, at an 833 ps core period inside release 1.1's outline and pins (runs/grade_1200mhz.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- ``clk_core`` runs at 833 ps (1.2 GHz). Crossings and the reset pins are bounded to 833 ps, and
+  every port budget in picoseconds, the register clock, the uncertainties and the shift mode are
+  those of release 1.1 (``constraints/1200mhz``, Trigger aligner specification, The 1.2 GHz
+  grade).
+- Function, latencies in cycles, register map (ID 0x5445_0002) and throughput are those of
+  release 1.1.
+- The block is synthesized for a target 40 ps beyond the period with the longer search, and its
+  repairs aim 15 ps beyond zero setup slack with SLVT cells within the 32 % limit (10.4 %). The
+  clock trees are built afresh, so the HOLDOFF flops take their clock from leaves near them.
+- The abstract is byte-equal to release 1.1's. The timing models, constraints, netlist, chains
+  and GDS are the grade's own.
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_2`` rebuilt everything from a clean clone of that commit, placed beside the
+locked limits, with an empty build folder and 8 threads. ``make signoff`` built and signed off
+release 1.0, then the ECO of release 1.1, then the grade, each with its own checks, and took
+56 minutes. ``signoff run signoff/trigger_aligner_1200mhz.toml --release`` followed on the
+same build (runs/release_1_2.rst).
+
+===============================================  ==============================================
+Exit criterion                                   Result in run ``release_1_2``
+===============================================  ==============================================
+Sign-off of all three configurations in both     SIGNOFF PASS for release 1.0 (31 checks), the
+modes                                            ECO of release 1.1 (31) and the grade (31),
+                                                 and SIGNOFF PASS of the grade with
+                                                 ``--release``; every own script passed on all
+                                                 three layouts
+The grade keeps release 1.1's pins, pin order    ``frozen`` passed against release 1.1's final
+and outline                                      DEF; the LEF is byte-equal to release 1.1's
+Setup at 833 ps                                  +40.6 ps at SS, hold +4.0 ps at FF
+The function and latencies of release 1.1        the locked bench passed on the RTL and both
+                                                 gate-level netlists; ``test=workload`` 8.000
+                                                 samples a cycle, ``test=banks`` 12 and 13
+                                                 cycles to ``trig_*``, 7 from every bank
+Every bank's read paths                          ``make bank_timing`` lowest +76.7 ps at SS;
+                                                 read address hold +5.6 ps at FF in sign-off
+===============================================  ==============================================
+
+The grade's other figures are port register skew 11.9 ps, clock-pin slew 29.7 ps at TT, 77.09 mW
+on the workload with the macro adders (35.09 mW without), a worst static drop of 0.79 % (VSS),
+35,951 placed cells, 964 hold buffers and 10.4 % SLVT cells.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make grade_views`` writes these into ``build/1200mhz/views``. The sizes and SHA-256 sums are
+those of run ``release_1_2``. The LEF, the timing models and the constraints are also committed in
+``views/1200mhz/``, and the ``rebuilt`` check of the grade's configuration found them equal to the
+ones built. The LEF is byte-equal to release 1.1's.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             69,188,468   4204ebdf2aa527e6351f38ace03b1b6c65daf756620c721c9838c48387024f1a
+``trigger_aligner.v``               16,474,520   1bb0bf3ecf1e4494149a428cd3e9e8c10fff48fc8ebfdcaaaa93757d42858690
+``trigger_aligner.lef``             156,237      feaf9aabab4fac4e4fa22bb0cc702fabb10b2bac64a76d506b4d40be731673bd
+``trigger_aligner_slow.lib``        1,296,737    e645051d77a8d72be084c7a6abf255d82d26067dd6c9220d9d1316ad509cbf20
+``trigger_aligner_typical.lib``     1,312,445    4067a328ecc21e32d1159a2e1e42ea0a7a284a8523beb6ac3d0f9e823abc1cc3
+``trigger_aligner_fast.lib``        1,278,268    119834a7134bf8bd979db1a220fec332ea939ffc908ca250d439a4012c4387c5
+``trigger_aligner_SS.spef``         63,929,653   78496c93859ff6de1588bdb67efb69ab23988b9b7f94a6450983e454502bfd77
+``trigger_aligner_TT.spef``         63,929,653   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         63,929,653   the same as SS
+``trigger_aligner_func.sdc``        218,877      483fdc6dec1e67bd2f69ea7613ff1f8970bbc51aa6d76f284bc778a21b1f41af
+``trigger_aligner_shift.sdc``       219,310      de34b68445b185cbed0c9230be877928e00b49d606883e79262ed62a064f5bad
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.1's limits hold for the grade too, but for the clock-pin slew of the HOLDOFF flops
+(17.0 ps in the grade). In addition:
+
+- Hold at FF is +4.0 ps, and the banks' read addresses keep +5.6 ps of hold at FF on the macros'
+  typical-only hold times, which carry no derate.
+- Sign-off's ``rtl`` check left 21 of the grade's 30,373 compare points on 64 random runs of
+  20,000 cycles, the same counters and arithmetic as in releases 1.0 and 1.1.
+- No DRC draws beyond sign-off's own were made on the grade's layout.
+
 
 Release 1.1
 -----------

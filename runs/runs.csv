@@ -61,3 +61,5 @@ grade_pins,2026-12-21,grade eco repair,5.1,0.0,7.6,0,,,32131
 grade_margin_15,2026-12-21,grade eco repair,36.5,0.0,5.5,0,,,32131
 grade_margin_25,2026-12-21,grade eco repair,38.7,0.0,4.7,0,,,32131
 grade_signoff,2026-12-21,grade sign-off,40.6,,4.0,,0,6202.2,35951
+release_1_2,2026-12-21,sign-off release,40.6,,4.0,,0,6202.2,35951
+ci_1_2,2026-12-21,ci,,,,,,,

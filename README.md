@@ -29,7 +29,7 @@ estimates.
 
 | Target | Specification | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
 |---|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
 | Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1) | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
 | Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met | met |
 | Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
