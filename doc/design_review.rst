@@ -135,7 +135,7 @@ reviewer recomputed the budgets at 833 ps and worked release 1.1's sign-off path
 Case   Severity  Failing case                                                  Fix                                                             Covered by
 =====  ========  ============================================================  ==============================================================  ========================================
 G1     serious   The plan gave the +75.8 ps hold at SS as the lowest bank      The specification gives the FF figures and requires positive    Sign-off's hold check at FF, run
-                 figure and asked for positive slack at SS only, but bank 8's  setup and hold at SS and FF on every bank's paths. The macros'   ``release_1_2``; the missing check
+                 figure and asked for positive slack at SS only, but bank 8's  setup and hold at SS and FF on every bank's paths. The macros'  ``release_1_2``; the missing check
                  read address had +8.0 ps of hold at FF, with 30 of 56         check times carry no derate, which stays a known limit          derate in the known limits
                  read-address ends under +20 ps, and SLVT on the shared
                  address fan-out shortens exactly these paths
@@ -143,10 +143,10 @@ G2     minor     The grade's hold correlation and clock arrival targets read   T
                  release 1.0's sign-off parasitics and wrote over release      their own folder. The first routed run uses 1.0's allowance,
                  1.0's files, so the measured margin would have paired the     and the grade's measurement then sets it
                  grade's flow slack with 1.0's sign-off slack by name
-G3     minor     The failing classes left out the tracker's tag comparison     The specification lists every failing stage of the filter,      The grade's placement runs
-                 (``latency_short_q`` -9.5 ps, ``tag_used_q`` -4.3 ps at 833   the tag comparison and the numerator, with endpoint counts, and
-                 ps), the filter's later stages and the numerator fed from     notes that repairs on the fire register's fan-out load the loop
-                 the fire register
-G4     minor     The loop figures named run ``release_1_1`` but came from      Figures from run ``release_1_1`` (+109.7 and +79.0 ps), and the documentation, no run
-                 ``eco_record``, and the SLVT share was release 1.0's          SLVT share of release 1.1 (7.0 %)
+G3     minor     The failing classes left out the tracker's tag comparison     The specification lists every failing stage of the filter, the  runs/grade_1200mhz.rst
+                 (``latency_short_q`` -9.5 ps, ``tag_used_q`` -4.3 ps at 833   tag comparison and the numerator, with endpoint counts, and
+                 ps), the filter's later stages and the numerator fed from     notes that repairs on the fire register's fan-out load the
+                 the fire register                                             loop
+G4     minor     The loop figures named run ``release_1_1`` but came from      Figures from run ``release_1_1`` (+109.7 and +79.0 ps), and     documentation, no run
+                 ``eco_record``, and the SLVT share was release 1.0's          the SLVT share of release 1.1 (7.0 %)
 =====  ========  ============================================================  ==============================================================  ========================================

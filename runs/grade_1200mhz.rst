@@ -167,36 +167,36 @@ Release 1.1 against the grade
 Release 1.1 from run ``release_1_1`` at 889 ps, the grade from run ``grade_signoff`` at 833 ps,
 both sign-off figures unless named otherwise.
 
-=============================================  ======================  ======================
-Figure                                         Release 1.1, 889 ps     Grade, 833 ps
-=============================================  ======================  ======================
-Setup, func, SS / TT / FF                      +32.9 / +178.9 /        +40.6 / +147.2 /
-                                               +236.2 ps               +196.9 ps
-Hold, func, SS / TT / FF                       +15.3 / +11.2 / +7.2 ps +7.8 / +10.0 / +4.0 ps
-Setup, shift, SS                               +390.5 ps               +399.1 ps
-Filter (worst, SS)                             +32.9 ps                +40.6 ps
-Delay tracker                                  +38.8 ps                +52.8 ps
-Edge detector                                  +46.8 ps                +61.7 ps
-Delay-line control                             +64.9 ps                +76.5 ps
-West input (``samp_in_*``)                     +57.9 ps                +59.4 ps
-North tag input (``eq_tag*``)                  +157.1 ps               +98.8 ps
-South outputs (``trig_*``)                     +108.8 ps               +106.4 ps
-East outputs (``acq_*``)                       +264.5 ps               +226.0 ps
-Bank write data                                +161.3 ps               +229.6 ps
-Arm-and-fire loop, ``armed_q`` / ``fire_q``    +79.0 / +109.7 ps       +146.8 / +193.9 ps
-Lowest bank read path, SS (``bank_timing``)    +75.8 ps                +76.7 ps
-Bank read address hold, FF                     +8.0 ps (bank 8)        +5.6 ps (bank 4)
-Bank read address setup, SS                    +305.8 ps               +312.7 ps
-SLVT share                                     7.0 %                   10.4 %
-Synthesized cells / placed cells               31,966 / 35,808         32,113 / 35,951
-Hold buffers                                   647                     964
-Clock latency, SS (mean register arrival)      323.5 ps                306.6 ps
-Clock skew / port register skew                31.1 / 9.9 ps           21.4 / 11.9 ps
-Largest clock-pin slew, TT                     50.4 ps                 29.7 ps
-Workload power, with macro adders              32.99 / 74.99 mW        35.09 / 77.09 mW
-Static IR drop, worst rail                     0.76 % (5.3 mV)         0.79 % (5.5 mV)
-Scan chains                                    911 to 969, 789         918 to 919, 789
-=============================================  ======================  ======================
+=============================================  ========================  ========================
+Figure                                         Release 1.1, 889 ps       Grade, 833 ps
+=============================================  ========================  ========================
+Setup, func, SS / TT / FF                      +32.9 / +178.9 /          +40.6 / +147.2 /
+                                               +236.2 ps                 +196.9 ps
+Hold, func, SS / TT / FF                       +15.3 / +11.2 / +7.2 ps   +7.8 / +10.0 / +4.0 ps
+Setup, shift, SS                               +390.5 ps                 +399.1 ps
+Filter (worst, SS)                             +32.9 ps                  +40.6 ps
+Delay tracker                                  +38.8 ps                  +52.8 ps
+Edge detector                                  +46.8 ps                  +61.7 ps
+Delay-line control                             +64.9 ps                  +76.5 ps
+West input (``samp_in_*``)                     +57.9 ps                  +59.4 ps
+North tag input (``eq_tag*``)                  +157.1 ps                 +98.8 ps
+South outputs (``trig_*``)                     +108.8 ps                 +106.4 ps
+East outputs (``acq_*``)                       +264.5 ps                 +226.0 ps
+Bank write data                                +161.3 ps                 +229.6 ps
+Arm-and-fire loop, ``armed_q`` / ``fire_q``    +79.0 / +109.7 ps         +146.8 / +193.9 ps
+Lowest bank read path, SS (``bank_timing``)    +75.8 ps                  +76.7 ps
+Bank read address hold, FF                     +8.0 ps (bank 8)          +5.6 ps (bank 4)
+Bank read address setup, SS                    +305.8 ps                 +312.7 ps
+SLVT share                                     7.0 %                     10.4 %
+Synthesized cells / placed cells               31,966 / 35,808           32,113 / 35,951
+Hold buffers                                   647                       964
+Clock latency, SS (mean register arrival)      323.5 ps                  306.6 ps
+Clock skew / port register skew                31.1 / 9.9 ps             21.4 / 11.9 ps
+Largest clock-pin slew, TT                     50.4 ps                   29.7 ps
+Workload power, with macro adders              32.99 / 74.99 mW          35.09 / 77.09 mW
+Static IR drop, worst rail                     0.76 % (5.3 mV)           0.79 % (5.5 mV)
+Scan chains                                    911 to 969, 789           918 to 919, 789
+=============================================  ========================  ========================
 
 The grade gains slack over release 1.1 in every register class on a 56 ps shorter period. The
 ports lose what their fixed budgets give up, and every port keeps more than 59 ps. Hold at FF is
