@@ -128,7 +128,7 @@ Review of the 1.2 GHz grade
 
 The plan of the 1.2 GHz grade (specification and layout description, The 1.2 GHz grade) was
 reviewed against the requirements and the request for the grade before its first layout run. The
-reviewer recomputed the budgets at 833 ps and worked release 1.1's sign-off paths (run
+review recomputed the budgets at 833 ps and worked release 1.1's sign-off paths (run
 ``release_1_1``) through them. The plan was then fixed as below.
 
 =====  ========  ============================================================  ==============================================================  ========================================
