@@ -39,7 +39,7 @@ estimates.
 | Sample input to immediate event | at most 13 cycles | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
 | Read-address launch to east port | at most 7 cycles, equal for all 16 banks | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
 | Bank read paths | positive slack for all 16 banks | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
-| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS | no hold-off |
+| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_2` of the same commit) | no hold-off |
 | Outline and pins | die 224.640 x 112.860 um, release 1.1's pins for 1.2 | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
 | SLVT share | at most 32% of cells | 10.4% | 7.0% | 7.1% |
 | Static IR drop | 3% per rail | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
