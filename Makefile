@@ -64,7 +64,7 @@ stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
 	route_detail eco fill final gds views views_commit congestion congestion_map picture picture_routed early equiv check_floorplan ci bench signoff \
-	clock_arrival clock_levels hold_correlation hold_buffers \
+	clock_arrival clock_levels hold_correlation hold_buffers hold_chains \
 	signoff_run clean_flow versions
 
 all: gds views
@@ -260,6 +260,23 @@ hold_correlation:
 # Hold buffers of the final netlist, by what their chains feed
 hold_buffers:
 	python3 scripts/hold_buffers.py $(FINAL_NETLIST)
+
+# Hold buffers in front of the scan inputs, by where chain neighbours sit on the clock tree, at the
+# fast corner in the shift mode on sign-off's parasitics, with what a chain order by leaf would save
+HOLD_CHAINS_DIR ?= $(CHECK_DIR)-holdchains
+HOLD_CHAINS_SPEF ?= $(SIGNOFF_DIR)/parasitics/FF.spef
+HOLD_CHAINS_POWER ?= $(SIGNOFF_DIR)/power/instances.tsv
+hold_chains:
+	mkdir -p $(HOLD_CHAINS_DIR)
+	rm -f $(HOLD_CHAINS_DIR)/hold_chains.log $(HOLD_CHAINS_DIR)/flops.tsv $(HOLD_CHAINS_DIR)/tree.tsv $(HOLD_CHAINS_DIR)/pairs.tsv
+	@log=$(HOLD_CHAINS_DIR)/hold_chains.log; \
+		DB_FILE=$(FINAL_DB) SDC_FILE=$(SHIFT_SDC_FILE) PARASITICS=$(HOLD_CHAINS_SPEF) REPORT_FILE=$(HOLD_CHAINS_DIR)/flops.tsv \
+			TREE_FILE=$(HOLD_CHAINS_DIR)/tree.tsv timeout 1800 $(PNR) -log $$log scripts/hold_chains.tcl > /dev/null 2>&1; \
+		grep -h "^hold chains" $$log; \
+		if grep -q "^hold chains: FAIL" $$log; then exit 1; fi; \
+		grep -q "clock nets written to" $$log || { echo "hold chains: FAIL, the layout script stopped: $$(grep -m 1 -E '^(\[ERROR|Error)' $$log || echo 'no error line')"; exit 1; }
+	python3 scripts/hold_chains.py --flops $(HOLD_CHAINS_DIR)/flops.tsv --tree $(HOLD_CHAINS_DIR)/tree.tsv --chains $(SCAN_DIR) \
+		$(if $(HOLD_CHAINS_POWER),--power $(HOLD_CHAINS_POWER),--no-power) --pairs $(HOLD_CHAINS_DIR)/pairs.tsv
 
 # Congestion of the placed design, by a trial global route that is not saved
 congestion: $(BUILD)/$(PLACED).odb flow/report_congestion.tcl
@@ -500,7 +517,7 @@ GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) DESIGN_FILE=$(GRADE_DESIGN)
 GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
 	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion congestion_map \
 	early equiv \
-	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers
+	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers hold_chains
 .PHONY: grade_sources grade_signoff grade_signoff_run grade_bench $(addprefix grade_,$(GRADE_TARGETS))
 
 # Design file of the grade, from that of the patched copy

@@ -76,3 +76,4 @@ compact_holdoff_slew,2026-12-21,compact clock-pin slew,,,,,,,
 compact_hold_correlation_kept,2026-12-21,compact hold correlation,,,,,,,
 release_1_3,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
 ci_1_3,2026-12-21,ci,,,,,,,
+compact_hold_chains,2026-12-21,compact hold chains,,,,,,,
