@@ -184,3 +184,46 @@ C5     minor     The pin table gave 82 register-port pins (83 in the pin       B
                  90 in release 1.1, where the floorplan gives at most 65 um
                  against about 76
 =====  ========  ============================================================  ==============================================================  ========================================
+
+Review of the metal-only inhibit
+--------------------------------
+
+The plan of release 1.4 (specification, Trigger inhibit; interface, the INHIBIT rows; layout
+description, The metal-only inhibit) and its RTL patch were reviewed against the requirements and
+the change request before the ECO's first layout run. The review checked every named net of
+release 1.3's netlist by a signature simulation of its own, built the planned read logic and
+compared it with the RTL's read data, worked the interface's cases and both resets through the
+RTL, and timed the planned edits in memory on release 1.3's sign-off parasitics at SS and FF. It
+found the net functions, polarities, reset values, cluster reach and crossing timing sound, and
+the faults below, which were fixed in the plan.
+
+=====  ========  ============================================================  ==============================================================  ========================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by
+=====  ========  ============================================================  ==============================================================  ========================================
+I1     serious   The transfer copy (``spare_4_2_flop1``, ``clk_reg``) feeds    The configuration lists ``spare_4_2_flop1`` to                  Sign-off's crossings check on the ECO,
+                 the received copy (``spare_4_2_flop0``, ``clk_core``), and    ``spare_4_2_flop0`` as a qualified crossing gated by the        runs/eco_inhibit.rst
+                 no crossing entry names either cell, so the crossings check   settings request's synchronizer, with its reason
+                 fails on an unlisted crossing
+I2     moderate  The plan gave ``nets_rerouted`` at most 160, but the          The goal stands in the configuration before the first full run  Sign-off's goals check
+                 configuration had only the four cell goals
+I3     moderate  Gating the held condition (``net1327``) costs 91 ps, not 40:  The inhibit joins the core reset term (``net2521``) of the      Sign-off's timing on the ECO,
+                 the NAND and inverter are driven with a 62 ps slew at the     same two gates, whose paths have over 500 ps. The held path     runs/eco_inhibit.rst
+                 end of the 79 um route, leaving ``fire_q[2]`` 133.1 ps and    keeps its 198.8 ps
+                 ``armed_q`` 136.0 ps, against the 155 ps planned
+I4     moderate  The scan check counted every ``spare_*`` flip-flop apart, so  A spare flip-flop counts apart only while its D is on its       ``make scan_shift`` (scan_chains.py),
+                 a used spare left off the chains would still pass, and full   cluster's tie net. A used one must be on a chain. The check     failing on the ECO's netlist before
+                 scan would not be checked                                     now fails on the ECO's netlist before the chain insertion       stitching (i1_netlist.v)
+I5     minor     The plan expected 20 ps or more of hold on the new short      The plan gives the measured 21.2 ps (15.2 ps after the          runs/eco_inhibit.rst, sign-off's hold at
+                 paths. ``spare_4_2_flop0`` to ``spare_4_1_flop0`` has 21.2    allowance)                                                      FF
+                 ps with the 8 ps uncertainty, 15.2 ps after the allowance
+I6     minor     The plan said three ``clk_core`` chains grow. By its own      The plan names chain 2 (918 to 919), chain 3 (919 to 921) and   ``make scan_shift`` on the ECO
+                 rule, two do, and the chain lengths were missing              chain 9 (789 to 791)
+I7     minor     The plan counted 288 spare gates. There are 320 (384 spare    Corrected                                                       documentation, no run
+                 cells less 64 flip-flops)
+I8     moderate  The specification said that the block behaves as release 1.3  The sentence names the core reset alone, as the interface's     documentation, the bench's register
+                 after every reset, but after a register reset alone the core  register reset row gives                                        reset case
+                 stays inhibited until the resent group is in force
+I9     minor     The core reset row gave only the usual return of INHIBIT,     The row adds the case of a transfer still pending when the      documentation, the bench's core reset
+                 about 128 rows after the reset, and left out a transfer       core leaves reset                                               case
+                 still pending when the core leaves reset
+=====  ========  ============================================================  ==============================================================  ========================================

@@ -95,8 +95,8 @@ Register map
 ========  ==============  ======  ============  ==================================================
 Address   Name            Access  Reset         Fields
 ========  ==============  ======  ============  ==================================================
-0x0000    ID              RO      0x5445_0002   Block identifier (0x5445_0001 in release 1.0)
-0x0004    CONTROL         RW      0             bit 0 TRACK_EN, bit 1 FALLING (polarity)
+0x0000    ID              RO      0x5445_0006   Block identifier of release 1.4 (earlier releases in the table below)
+0x0004    CONTROL         RW      0             bit 0 TRACK_EN, bit 1 FALLING (polarity), bit 2 INHIBIT (release 1.4)
 0x0008    LEVEL           RW      0x0000_1000   bits 7:0 LEVEL (signed), bits 15:8 HYST (unsigned)
 0x000C    DELAY           RW      1024          bits 13:0 manual delay in samples, clamped in the core
 0x0010    TAP_SELECT      RW      0x0000_0100   bits 5:0 SET, bit 8 PASS. A write starts a switch
@@ -141,6 +141,25 @@ the polarity.
 HOLDOFF and the hold-off itself are new in release 1.1. Release 1.0 reads 0 at
 0x002C, ignores writes there and has no hold-off.
 
+INHIBIT is in force from the same boundary row as LEVEL, the polarity and
+HOLDOFF. While it is in force, no crossing is detected (Trigger aligner
+specification, Trigger inhibit). INHIBIT is new in release 1.4. Releases 1.3
+and earlier read 0 at CONTROL bit 2 and ignore writes to it.
+
+The ID register tells the releases apart as far as their register maps
+differ. Releases 1.1, 1.2 and 1.3 have the same register map and function and
+read the same value:
+
+=======  ============  ========================================
+Release  ID            Difference
+=======  ============  ========================================
+1.0      0x5445_0001   first release
+1.1      0x5445_0002   HOLDOFF and the event hold-off
+1.2      0x5445_0002   1.2 GHz grade of release 1.1
+1.3      0x5445_0002   compact outline of release 1.1
+1.4      0x5445_0006   INHIBIT, metal-only change of release 1.3
+=======  ============  ========================================
+
 Staging registers have no reset. Read them back at any time.
 
 Where requests meet
@@ -169,4 +188,14 @@ Polarity and HOLDOFF changed in one transfer               Both are in force fro
 Core reset during a hold-off                               The hold-off ends and the detector is disarmed. N in force is 0 until the first boundary row after the core takes the settings group again
 Register reset during a hold-off                           The hold-off in progress runs to its end. HOLDOFF reads 0, and N = 0 is in force from the first boundary after the group is sent again
 Event row followed by a gap in ``samp_in_valid``           Cycles without a row do not count. The hold-off covers the next N accepted rows whenever they arrive
+INHIBIT set with events in flight or queued                Rows ahead of the first inhibited row fire as before, and their events leave ``trig_*`` 12 or 13 cycles after their rows. Queued events leave the east port with their samples
+INHIBIT set during a hold-off                              The hold-off counts its N rows and ends as it would without the inhibit. Rows stay inhibited after it while INHIBIT = 1 is in force
+INHIBIT cleared during a hold-off                          The hold-off runs to its end. The first row after both have ended starts disarmed
+INHIBIT cleared with the signal already past the level     No event. The first event needs an output beyond the re-arm threshold of the polarity in force, then a crossing
+INHIBIT with polarity, LEVEL or HOLDOFF in one transfer    All are in force from the same boundary row. When the inhibit ends, re-arming uses the polarity, level and hysteresis in force then, and an event's hold-off the N in force for its row
+INHIBIT set and cleared again before its boundary row      Only the group in the core at the boundary row counts. A transfer that arrives in time replaces the earlier one, so the inhibit may never come into force
+Core reset while inhibited                                 The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again, about 128 rows after the reset, or from the first boundary after the reset if a transfer was still pending when the core left reset
+Register reset while inhibited                             CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
+CONTROL written in the first cycle after a register reset  Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
+Register access in the first cycle after a core reset      Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset
 =========================================================  =====================================================================

@@ -584,3 +584,169 @@ Of the 32 clusters, 22 stand on their grid points (moved at most 0.14 um), and t
 flow's reports). On the final layout every placed cell has a cluster within 14.7 um (cell origin
 to the cluster's centre, counted on the final DEF of run ``compact_signoff``), inside the plan's
 20 um. The integration notes list every cluster.
+
+The metal-only inhibit
+----------------------
+
+Release 1.4 adds the trigger inhibit and a new ID (Trigger aligner specification, Trigger
+inhibit) to release 1.3's routed database without changing its base layers. Every cell, filler
+and tap stays where release 1.3 put it, at its size, and the change is made in wires and vias by
+connecting spare cells. The edits are written by hand from the inhibit's RTL patch, because the
+change is a handful of registers and gates and the spare set is small. Copying the resynthesized
+cones of the changed registers would remap the read-data multiplexer and the arm-and-fire logic,
+which only new cells could carry. Sign-off proves the edited netlist against the resynthesis of
+the patched RTL (``equiv``) and against the RTL itself (``rtl``).
+
+Functions and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five spare flip-flops and thirteen spare gates from five clusters carry the change. The kit's scan
+flip-flop has only QN, so every register below holds the value that its D pin receives, and its
+QN net carries the complement.
+
+======================================  ====================  ==========================================
+Function (RTL)                          Spare cell            D pin or inputs, and output net
+======================================  ====================  ==========================================
+``control_q[2]``, INHIBIT               ``spare_3_2_flop1``   D ``u_register_port._1045_``, QN
+                                                              ``eco_inhibit_register_n``
+``settings_transfer_q.inhibit``         ``spare_4_2_flop1``   D ``eco_inhibit_register_n``, QN
+                                                              ``eco_inhibit_transfer``
+Received copy, reset term               ``spare_4_2_nand0``   ``net2520``, ``eco_inhibit_transfer``
+``received_q.inhibit`` (register port)  ``spare_4_2_flop0``   D ``eco_inhibit_take_n``, QN
+                                                              ``eco_inhibit_received``
+``received_q.inhibit`` (detector)       ``spare_4_1_flop0``   D ``eco_inhibit_received``, QN
+                                                              ``eco_inhibit_prepared_n``
+Boundary multiplexer                    ``spare_3_1_aoi0``    ``net1194`` with ``eco_inhibit_prepared_n``,
+                                                              ``net1193`` with ``eco_inhibit_force_n``
+Reset term of the copy in force         ``spare_3_1_nand0``,  ``net2521``, ``eco_inhibit_next``, then
+                                        ``spare_3_1_inv0``    ``eco_inhibit_force_d``
+``force_q.inhibit``                     ``spare_3_1_flop0``   D ``eco_inhibit_force_d``, QN
+                                                              ``eco_inhibit_force_n``
+Fire and arm gating                     ``spare_3_1_nand1``,  ``net2521`` and ``eco_inhibit_force_n``,
+                                        ``spare_3_1_inv1``    then ``eco_fire_allow``
+Read select of addresses 0x0 and 0x4    ``spare_3_2_nor0``,   ``u_register_port._1081_``, ``net3501``,
+                                        ``spare_3_2_nand0``,  ``u_register_port._0986_``,
+                                        ``spare_3_2_nor1``,   ``u_register_port._0999_``, ``net3498``,
+                                        ``spare_3_2_nand1``   then ``eco_read_select_n``
+Read data bit 2 (ID and INHIBIT)        ``spare_3_2_aoi0``    ``net3497`` with ``eco_inhibit_register_n``,
+                                                              ``eco_read_select_n`` on both B pins
+Bit 2 into ``reg_rdata_q[2]``           ``spare_4_3_nor0``,   ``u_register_port._1163_`` and
+                                        ``spare_4_3_inv0``    ``eco_read_bit2``, then ``eco_read_data2``
+======================================  ====================  ==========================================
+
+The existing nets were found by their function, not their names: a signature simulation of
+release 1.3's netlist (4,096 random patterns, address bits biased towards the register page)
+matched each wanted function with a net. ``u_register_port._1045_`` is ``reg_wdata[2]`` with
+the register reset applied, the D input of ``holdoff_q[2]``, whose reset value is also 0.
+``net2520`` and ``net2521`` are the inverted core reset, ``net1194`` and ``net1193`` the
+boundary take (``sum_valid`` and ``sum_boundary``) and its complement, which select the other
+bits of ``force_q``, and ``net1327`` is the inverted held condition. ``u_register_port._1081_``
+is the complement of a read access outside reset, ``u_register_port._0986_`` the address-valid
+term, ``u_register_port._0999_`` is address bits 5 and 4 at 0, and ``net3497``, ``net3498`` and
+``net3501`` are the buffered address bits 2, 3 and 6.
+
+Resets and enables
+~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops have no reset pin and hang on the ungated trees, so each takes the enable of
+its RTL register from the clock that it is moved to, and its reset value from its D logic:
+
+* ``spare_3_2_flop1`` moves to the clock gate of ``control_q`` (``u_register_port._0967_``),
+  whose enable is a CONTROL write or the register reset. Its D net is 0 in reset and
+  ``reg_wdata[2]`` otherwise, as for ``control_q``.
+* ``spare_4_2_flop1`` moves to a leaf of the settings transfer gate, so it loads with the rest of
+  the group and needs no reset, as the other transfer registers.
+* ``spare_4_2_flop0`` moves to a leaf of the received gate, whose enable is a take or the core
+  reset. Its D is the NAND of the inverted core reset and the transfer copy, so it holds the
+  complement of the received INHIBIT, which is 0 after a core reset.
+* ``spare_4_1_flop0`` stays on its ``clk_core`` leaf and loads every cycle, as the detector's
+  prepared-threshold register does, without reset.
+* ``spare_3_1_flop0`` stays on its ``clk_core`` leaf. The AOI22 gives the boundary multiplexer
+  (the prepared copy at a boundary take, the copy in force otherwise) from the two complements,
+  and the NAND and inverter clear it in core reset, as for the other bits of ``force_q``.
+
+The fire and arm registers are cleared by two gates that AND the inverted core reset
+(``net2521``) with the inverted held condition (``net1327``): ``u_edge_detector._3019_`` for
+``fire_q[0]`` and ``u_edge_detector._3023_`` for the other seven fire bits and ``armed_q``. The
+inhibit joins the reset term: the NAND and the inverter give the inverted reset AND the inverted
+inhibit, which takes the place of ``net2521`` on those two pins alone. The fire and arm results
+are then cleared in an inhibited row exactly as in a held row, the held condition keeps its
+path, and the hold-off count, which reads the held condition elsewhere, is untouched.
+
+Read-back and ID
+~~~~~~~~~~~~~~~~
+
+Bit 2 of the read data is 1 for a read of ID, and the INHIBIT register for a read of CONTROL.
+Both addresses share address bits 15 to 3 at 0, so one select term serves them, and the AOI22
+gives the select AND (bit 2 at 0 OR INHIBIT). A NOR and an inverter OR the term into the
+existing bit 2 of the read data in front of ``reg_rdata_q[2]``, whose reset and read qualification
+the select term repeats. ID therefore reads 0x5445_0006 in release 1.4. The new value differs
+from release 1.1's only in bit 2, so that the ID change needs no gate of its own.
+
+Wires
+~~~~~
+
+The 34 new or extended connections add about 410 um of wire, estimated as the Manhattan
+distance from each driver to its loads on release 1.3's placement. The longest are the ID and
+INHIBIT term to ``spare_4_3`` (34 um), the gated reset term back to the two fire and arm gates
+(32 um), and the prepared copy to the multiplexer (26 um). The clock connections are 13 um
+(control gate), 8 um (settings transfer leaf) and 15 um (received leaf).
+
+Nets cut and made: 18 new nets, 15 existing data and clock nets that gain or lose a pin, the
+three clock leaves that the moved flip-flops leave, five scan-in nets and five scan-enable nets
+of the chain insertions, and the five tie nets of the used clusters, 51 nets in all. The ECO's
+target allows three times that for neighbours that the router redraws, ``nets_rerouted`` of at
+most 160, with no cell added, removed, resized or moved.
+
+Timing
+~~~~~~
+
+At SS on sign-off's parasitics of release 1.3 (run ``compact_signoff``), the held condition reaches
+the fire and arm registers with 198.8 ps (``fire_q[4]``) and 199.1 ps (``armed_q``) of setup
+slack, the arm-and-fire loop (``armed_q`` back to ``armed_q``) has 439.6 ps, and the worst
+``armed_q`` path, from the filter's valid register through the crossing terms, 127.1 ps. None of
+these passes the new gates. The new gates sit on the core reset term, whose paths to the fire and
+arm registers have over 500 ps, and on the inhibit's own path from ``spare_3_1_flop0``, which has
+two gates and about 35 um. Both are expected to keep well over 300 ps of the 862 ps. Gating the
+held condition instead, as first planned, cost 91 ps on that path (the NAND and the inverter
+driven by a 62 ps slew at the end of the 79 um route) and left it at about 133 ps. The copies
+in force and received run from one register to the next with at most three gates and 26 um of
+wire, and the register-side paths have the 4 ns of ``clk_reg``.
+
+Hold at FF is set by the clock arrivals of the new short paths, read from release 1.3's sign-off
+parasitics. ``spare_4_2_flop0`` on the received leaf (148.6 ps) feeds ``spare_4_1_flop0``
+(148.1 ps) with 15 um of wire, ``spare_4_1_flop0`` feeds ``spare_3_1_flop0`` (156.4 ps) through
+three gates, and ``spare_3_2_flop1`` on the control gate (112.9 ps) feeds the transfer leaf
+(118.8 ps) with 23 um. Timed with the new wires as loads on release 1.3's parasitics, the five
+new register-to-register paths have 21.2 to 70.8 ps of hold slack after the 8 ps uncertainty,
+the least from ``spare_4_2_flop0`` to ``spare_4_1_flop0``, which leaves 15.2 ps after the
+derivative's 6 ps allowance. Where the routed result misses, a spare BUFx2 of the nearest cluster
+goes in front of the late pin.
+
+Scan
+~~~~
+
+A used spare flip-flop is functional, so it joins a chain. Each goes in front of the nearest
+chained flip-flop on its own clock net (``control_q`` for the INHIBIT register, a flip-flop of
+the same transfer, received or ``clk_core`` leaf for the others): its SI takes that flip-flop's
+scan-in net, its QN drives the flip-flop's SI, and its SE joins the flip-flop's scan-enable net.
+Launch and capture share a leaf, so the insertion adds no shift-mode hold. Chain 2 grows from
+918 to 919 flip-flops and chain 3 from 919 to 921 (``clk_core``), and chain 9 from 789 to 791
+(``clk_reg``), and the chains keep their clocks apart. The scan check counts a used spare
+flip-flop as a scan flip-flop that must be on a chain, and only the unused ones apart.
+
+The transfer and received copies form a new crossing from ``clk_reg`` to ``clk_core``, of the
+settings group's qualified scheme: the ECO's sign-off configuration lists ``spare_4_2_flop1`` to
+``spare_4_2_flop0``, gated by the settings request's synchronizer, beside the group's own entry.
+
+Spare set
+~~~~~~~~~
+
+The change used 5 of the 64 spare flip-flops and 13 of the 320 spare gates. With no MUX2 in the
+set, the boundary multiplexer took an AOI22 fed with complements, and with no flip-flop with reset
+each reset value took a NAND or a NOR on the D pin. An AND took a NAND and an inverter, an OR a
+NOR and an inverter, and a 3-input AOI21 an AOI22 with a pin pair tied together. The read select
+took five gates, because the design has no net for the register page of addresses 0x0 to 0x4. The
+next base layout should carry a MUX2, a flip-flop with synchronous reset (or a NOR2 beside each
+spare flip-flop), and an AND2 and an OR2 in each cluster. No tie-high was needed. The inverters,
+buffers and XOR gates stay free for hold repair and later changes.

@@ -217,6 +217,55 @@ parasitics (run ``release_1_0``), and in release 1.1 they have 109.5 ps and
 78.8 ps (run ``eco_record``). The new gates stand in free sites beside the
 loop, and their wires cost more than the gate itself.
 
+Trigger inhibit
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds a trigger inhibit for a stopped instrument. While it is in
+force, the trigger sequencer receives no immediate events and the
+acquisition-memory writer no new aligned events, while samples keep flowing
+through the filter and the delay line, and the tracker keeps measuring and
+moving the delay. Releases 1.3 and earlier have no inhibit, and CONTROL bit 2
+reads 0 there and ignores writes.
+
+INHIBIT is CONTROL bit 2. It belongs to the settings group, travels with the
+level, hysteresis, polarity and HOLDOFF, and is taken into force at the same
+boundary row as they are. It is held in the detector's prepared-threshold
+register and in the register of settings in force, beside N. While INHIBIT = 0
+is in force, as it is after a core reset, the block behaves as release 1.3
+cycle for cycle at every port, and only the ID register reads differently
+(0x5445_0006, against 0x5445_0002 in releases 1.1 to 1.3). A write to
+CONTROL sends the settings group, whatever it writes to bit 2.
+
+A row processed while INHIBIT = 1 is in force (an *inhibited row*) is treated
+as a held row:
+
+* no lane of an inhibited row fires, so it gives no event on ``trig_*``,
+  nothing for the queue and nothing for the unreported-crossings counter
+* no output of an inhibited row arms the detector, and the detector is
+  disarmed at the end of every inhibited row
+
+The inhibit clears the fire and arm results in front of their registers, as
+the held condition does, so the first row after the last inhibited row starts
+disarmed. Its first event needs an output beyond the re-arm threshold of the
+polarity then in force (L - H rising, L + H falling) and then a crossing, as
+after a hold-off. A signal that is already past the level when the inhibit
+ends therefore does not fire.
+
+The inhibit acts on the arm-and-fire stage alone. Events from rows ahead of
+the first inhibited row are already in the pipeline and leave ``trig_*`` 12 or
+13 cycles after their rows, and events already in the queue leave the east
+port with their samples as before. The hold-off count is not touched: a
+hold-off in progress when the inhibit comes into force counts its rows and
+ends as it would without it, and no inhibited row can start one. The sample
+path, the delay, the tracker, the tag counters, and the late and overflow
+counters of the queue work as before, although the last two see no new event.
+
+The inhibit is a metal-only change of release 1.3's layout, built from the
+spare cells that release 1.3 carries (Trigger aligner layout, The metal-only
+inhibit). Its gates join the held condition beside the arm-and-fire stage and
+stay out of the one-cycle loop. Throughput, both fixed latencies and every
+port budget are unchanged.
+
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -407,8 +456,8 @@ which change only while request and acknowledge are both low. Only the
 handshake control flops are reset.
 
 The settings handshake carries the whole settings group (tracking enable,
-polarity, level, hysteresis, manual delay and, from release 1.1, the hold-off
-length). A write to any of them marks the
+polarity, level, hysteresis, manual delay, from release 1.1 the hold-off
+length, and from release 1.4 the inhibit). A write to any of them marks the
 group for sending, and the register domain sends it as soon as the handshake is
 idle, so the last values written always arrive. The core takes each transfer
 when it sees the request and puts the values in force at the next boundary row.
