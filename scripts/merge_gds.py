@@ -52,5 +52,8 @@ if missing:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(environment["GDS_FILE"])
+# Write no timestamps, so that a GDS rebuilt from the same DEF is the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(environment["GDS_FILE"], save_options)
 print(f"merge: wrote {environment['GDS_FILE']} with {len(drawn)} cell layouts, top cell {top.name}")
