@@ -368,7 +368,7 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout, the 1.2 GHz grade's and the compact outline's; every part always runs
+# ECO's layout, the 1.2 GHz grade's, the compact outline's and the inhibit's; every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
@@ -377,6 +377,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory grade_signoff || status=1; \
 	$(MAKE) --no-print-directory compact_signoff || status=1; \
+	$(MAKE) --no-print-directory inhibit_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
@@ -408,13 +409,15 @@ eco_signoff: eco_sources eco_synth eco_gds eco_views
 eco_signoff_run:
 	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
 
-# Whole CI sequence: sign-off's source checks of release 1.0 and of the ECO's patched copy, the ECO at
-# HOLDOFF 0 against release 1.0, the bench from random starts, the flow through placement,
-# equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade through placement,
-# equivalence and its early sign-off, and the compact outline through placement, equivalence, its
-# early sign-off and its floorplan check. Every step runs; the sequence fails if any step failed.
-CI_STEPS := bench eco_bench holdoff_compare bench_random place_detail equiv early check_floorplan \
-	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan
+# Whole CI sequence: sign-off's source checks of release 1.0, of the ECO's patched copy and of the
+# inhibit's, the ECO at HOLDOFF 0 against release 1.0, the inhibit at INHIBIT 0 against release 1.3,
+# the bench from random starts, the flow through placement, equivalence, the early sign-off and the
+# floorplan check, the 1.2 GHz grade through placement, equivalence and its early sign-off, and the
+# compact outline through placement, equivalence, its early sign-off and its floorplan check. Every
+# step runs; the sequence fails if any step failed.
+CI_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare bench_random place_detail equiv early \
+	check_floorplan grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early \
+	compact_check_floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -484,9 +487,9 @@ eco_layout: $(call eco_step_db,fill)
 # Final database, DEF, netlist and GDS of the ECO
 eco_gds: $(ECO_DIR)/final.gds
 $(ECO_DIR)/final.def: $(call eco_step_db,fill)
-	cp $(ECO_DIR)/e6_fill.odb $(ECO_DIR)/final.odb
-	cp $(ECO_DIR)/e6_fill.v $(ECO_DIR)/final.v
-	cp $(ECO_DIR)/e6_fill.def $@
+	cp $< $(ECO_DIR)/final.odb
+	cp $(basename $<).v $(ECO_DIR)/final.v
+	cp $(basename $<).def $@
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 	DEF_FILE=$(ECO_DIR)/final.def GDS_FILE=$@ CELL_GDS="$(CELL_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		EMPTY_CELLS="$(MACROS)" klayout -zz -r scripts/merge_gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
@@ -572,3 +575,50 @@ compact_signoff: compact_gds compact_views
 	exit $$status
 compact_signoff_run:
 	signoff run $(COMPACT_CONFIG) -j $(THREADS) --out $(COMPACT_SIGNOFF_DIR)
+
+# The trigger inhibit (release 1.4): a metal-only ECO on the compact outline's final database, in its
+# spare cells. Its sources are release 1.1's patched copy with the inhibit's patches on top, and its
+# layout steps run on a copy of release 1.3's final database with the compact outline's settings.
+INHIBIT := inhibit
+INHIBIT_DIR := build/eco/$(INHIBIT)
+INHIBIT_CONFIG := signoff/$(DESIGN)_$(INHIBIT).toml
+INHIBIT_PATCHES = $(sort $(wildcard eco/holdoff/*.patch)) $(sort $(wildcard eco/$(INHIBIT)/*.patch))
+INHIBIT_STEPS := layout:i1_global_route route:i2_detail_route repair:i3_repair fill:i4_final
+INHIBIT_VARIABLES = ECO=$(INHIBIT) ECO_PATCHES="$(INHIBIT_PATCHES)" ECO_STEPS="$(INHIBIT_STEPS)" \
+	BUILD=$(COMPACT_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(COMPACT) RTL_FILES="$(ECO_RTL)" \
+	START_UTILIZATION_PCT=$(COMPACT_UTILIZATION_PCT)
+.PHONY: inhibit_sources inhibit_synth inhibit_bench inhibit_compare
+
+inhibit_sources: eco_sources
+	$(MAKE) --no-print-directory eco_sources $(INHIBIT_VARIABLES)
+inhibit_synth: inhibit_sources
+	$(MAKE) --no-print-directory eco_synth $(INHIBIT_VARIABLES)
+
+# Sign-off's source checks of the inhibit's patched copy
+inhibit_bench: inhibit_sources
+	signoff run $(INHIBIT_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out build/signoff-bench-$(INHIBIT)
+
+# Release 1.4 with INHIBIT at 0 against release 1.3, whose RTL is release 1.1's patched copy, port by
+# port and cycle by cycle
+inhibit_compare: inhibit_sources
+	SIM_ZERO="$(SIM_ZERO)" scripts/inhibit_compare.sh
+
+# Layout steps of the ECO on a copy of release 1.3's final database, its GDS and its views
+.PHONY: inhibit_layout inhibit_gds inhibit_views
+inhibit_layout: inhibit_sources
+	$(MAKE) --no-print-directory eco_layout $(INHIBIT_VARIABLES)
+inhibit_gds: inhibit_sources
+	$(MAKE) --no-print-directory eco_gds $(INHIBIT_VARIABLES)
+inhibit_views: inhibit_sources
+	$(MAKE) --no-print-directory eco_views $(INHIBIT_VARIABLES)
+inhibit_views_commit:
+	$(MAKE) --no-print-directory eco_views_commit $(INHIBIT_VARIABLES)
+
+# Sign-off of the ECO's layout under its own configuration, then the own checks on its layout, views
+# and patched RTL
+.PHONY: inhibit_signoff inhibit_signoff_run inhibit_views_commit
+inhibit_signoff: inhibit_sources
+	$(MAKE) --no-print-directory eco_signoff $(INHIBIT_VARIABLES)
+inhibit_signoff_run:
+	$(MAKE) --no-print-directory eco_signoff_run $(INHIBIT_VARIABLES)

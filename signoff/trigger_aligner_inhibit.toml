@@ -1,0 +1,148 @@
+# Trigger aligner release 1.4 sign-off configuration: the trigger inhibit, a metal-only ECO on release 1.3
+include = "signoff/trigger_aligner_compact.limits.toml"
+name = "trigger_aligner-inhibit"
+design = "build/eco/inhibit/design.json"
+
+# Time-outs at three times the tool's own: the register-by-register proof of the filter's
+# arithmetic needs about two minutes in a pass whose limit is two minutes
+patience = 3
+
+# Layout: the resynthesized netlist of the patched copy, which the ECO's netlist must equal, and the
+# ECO's routed DEF and GDS of make inhibit_gds
+[files]
+synth = "build/eco/inhibit/flow/1_synth/trigger_aligner.v"
+def = "build/eco/inhibit/final.def"
+gds = "build/eco/inhibit/final.gds"
+
+# The ECO changes metal alone on the chip's base layers of release 1.3
+[frozen]
+start = "build/compact/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the chip's base: release 1.3's cells, fill, pins and outline stay as they are, and only wires and vias change"
+
+# Targets of the ECO, from its plan (Trigger aligner layout, The metal-only inhibit)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 52 nets change pins (18 new, 34 existing), and the router may redraw up to twice as many
+# neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 160
+
+# Functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros: the kit's views with the project's behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, and scan_en is 0 in functional mode"
+
+[power]
+workload = "test=workload"
+
+# Scan ports in the functional mode, where they carry no data: the budgets of the north inputs and
+# the east outputs, which the scan ports of both clocks meet or exceed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+# Clock-domain crossings: resets, handshake controls, and the data that the handshakes hold
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "the core reset pin reaches only the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.meta_q"]
+reason = "the register reset pin reaches only the first stage of its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.settings_request_q", "u_register_port.switch_request_q", "u_register_port.commit_request_q", "u_register_port.status_acknowledge_q", "u_register_port.settings_acknowledge_q", "u_register_port.switch_acknowledge_q", "u_register_port.commit_acknowledge_q", "u_register_port.status_request_q", "u_sample_input.core_reset_q"]
+reason = "four-phase request and acknowledge flops of the four handshakes, and the core reset state for the register domain, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.settings_transfer_q"]
+to = ["u_register_port.received_q"]
+gated_by = ["u_register_port.u_settings_request_sync.sync_q"]
+reason = "the settings group is held while its request is up and taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_4_2_flop1"]
+to = ["spare_4_2_flop0"]
+gated_by = ["u_register_port.u_settings_request_sync.sync_q"]
+reason = "the spare flip-flops that carry INHIBIT's transfer and received copies: the bit is held with the rest of the settings group while its request is up, and the received copy loads behind the same clock gate when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.switch_set_transfer_q", "u_register_port.switch_pass_transfer_q"]
+gated_by = ["u_register_port.u_switch_request_sync.sync_q"]
+reason = "the set number of a switch is held while its request is up and read by the core in the read slot while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.commit_set_transfer_q", "u_register_port.g_staging[*].staging_q"]
+gated_by = ["u_register_port.u_commit_request_sync.sync_q"]
+reason = "the staging row and its set number are held while the commit request is up and written by the core in the commit slot while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.status_transfer_q"]
+to = ["u_register_port.status_copy_q"]
+gated_by = ["u_register_port.u_status_request_sync.sync_q"]
+reason = "the status snapshot is held while its request is up and copied by the register domain when the synchronized request rises"
+
+# Hand-off views of release 1.4: each equals the one that make inhibit_views built
+[[rebuilt]]
+committed = "views/inhibit/*.lef"
+built = "build/eco/inhibit/views/*.lef"
+
+[[rebuilt]]
+committed = "views/inhibit/*.lib"
+built = "build/eco/inhibit/views/*.lib"
+
+[[rebuilt]]
+committed = "views/inhibit/trigger_aligner_*.sdc"
+built = "build/eco/inhibit/views/trigger_aligner_*.sdc"
