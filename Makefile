@@ -496,6 +496,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 		|| { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	tail -3 $(ECO_DIR)/logs/gds.log
 
+# Changed masks between two GDS files of the block, layer by layer, such as release 1.3's and that of
+# its metal-only ECO. KLayout's Python module runs the XOR on at most 4 threads.
+MASK_BEFORE ?= $(COMPACT_DIR)/flow/final.gds
+MASK_AFTER ?= build/eco/inhibit/final.gds
+MASK_REPORT ?= build/masks/masks.csv
+.PHONY: masks
+masks:
+	$(or $(PYTHON_EXE),python3) scripts/mask_compare.py $(MASK_BEFORE) $(MASK_AFTER) $(MASK_REPORT) \
+		--layer-table $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4
+
 # The project's own sign-off scripts
 SIGNOFF_OWN_CHECKS ?=
 -include signoff.mk
