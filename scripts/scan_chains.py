@@ -12,6 +12,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 SPARE = re.compile(r"^spare_")
+TIE_NET = re.compile(r"^spare_\d+_\d+_low$")
 
 
 def follow(netlist, net, seen):
@@ -113,19 +114,24 @@ def main():
         traced[index] = flops
         print(f"scan chains: chain {index} on {clock}, {len(flops)} flops, {'inverting' if inversions % 2 else 'not inverting'}")
 
-    # Every scan flop must be on exactly one chain, but spare flops (scan pins tied low) are counted apart
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and not SPARE.match(name)]
-    spares = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and SPARE.match(name)]
+    # Every scan flop must be on exactly one chain. Unused spare flops (D still on their cluster's tie
+    # net) are counted apart, and a spare that an ECO has put to use counts as a scan flop.
+    def unused_spare(name, pins):
+        return SPARE.match(name) and TIE_NET.match(pins.get("D", ""))
+    scan_flops = [name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.match(cell) and not unused_spare(name, pins)]
+    spares = [name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.match(cell) and unused_spare(name, pins)]
     missing = [name for name in scan_flops if name not in on_chain]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[:3]}")
     plain = [name for name, (cell, _) in netlist.instances.items() if re.match(r"^(DFF|DHL|DLL)", cell)]
     if plain:
         problems.append(f"{len(plain)} flops without scan, first {plain[:3]}")
-    chained = len([name for name in on_chain if not SPARE.match(name)])
-    print(f"scan chains: {chained} of {len(scan_flops)} scan flops on {len(chains)} chains")
+    spare_set = set(spares)
+    chained = len([name for name in on_chain if name not in spare_set])
+    used = [name for name in scan_flops if SPARE.match(name)]
+    print(f"scan chains: {chained} of {len(scan_flops)} scan flops on {len(chains)} chains, {len(used)} of them used spares")
     if spares:
-        print(f"scan chains: {len(spares)} spare flops apart, {len(on_chain) - chained} of them on a chain")
+        print(f"scan chains: {len(spares)} unused spare flops apart, {len(on_chain) - chained} of them on a chain")
 
     # Compare with the order that the layout wrote
     if arguments.order:
