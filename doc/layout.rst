@@ -600,19 +600,26 @@ the patched RTL (``equiv``) and against the RTL itself (``rtl``).
 Functions and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five spare flip-flops and thirteen spare gates from five clusters carry the change. The kit's scan
+Five spare flip-flops and fifteen spare gates from five clusters carry the change. The kit's scan
 flip-flop has only QN, so every register below holds the value that its D pin receives, and its
-QN net carries the complement.
+QN net carries the complement. Each holds its RTL register's value, never the complement, because
+both equivalence checks start the two netlists with every register at 0. An inverter therefore
+follows a QN wherever the next copy needs the true value.
 
 ======================================  ====================  ==========================================
 Function (RTL)                          Spare cell            D pin or inputs, and output net
 ======================================  ====================  ==========================================
 ``control_q[2]``, INHIBIT               ``spare_3_2_flop1``   D ``u_register_port._1045_``, QN
                                                               ``eco_inhibit_register_n``
-``settings_transfer_q.inhibit``         ``spare_4_2_flop1``   D ``eco_inhibit_register_n``, QN
-                                                              ``eco_inhibit_transfer``
-Received copy, reset term               ``spare_4_2_nand0``   ``net2520``, ``eco_inhibit_transfer``
-``received_q.inhibit`` (register port)  ``spare_4_2_flop0``   D ``eco_inhibit_take_n``, QN
+True INHIBIT                            ``spare_4_2_inv0``    ``eco_inhibit_register_n``, then
+                                                              ``eco_inhibit_register``
+``settings_transfer_q.inhibit``         ``spare_4_2_flop1``   D ``eco_inhibit_register``, QN
+                                                              ``eco_inhibit_transfer_n``
+Received copy, reset term               ``spare_4_2_nor0``    ``net2926``, ``eco_inhibit_transfer_n``,
+                                                              then ``eco_inhibit_take``
+``received_q.inhibit`` (register port)  ``spare_4_2_flop0``   D ``eco_inhibit_take``, QN
+                                                              ``eco_inhibit_received_n``
+True received copy                      ``spare_4_1_inv0``    ``eco_inhibit_received_n``, then
                                                               ``eco_inhibit_received``
 ``received_q.inhibit`` (detector)       ``spare_4_1_flop0``   D ``eco_inhibit_received``, QN
                                                               ``eco_inhibit_prepared_n``
@@ -638,7 +645,7 @@ The existing nets were found by their function, not their names: a signature sim
 release 1.3's netlist (4,096 random patterns, address bits biased towards the register page)
 matched each wanted function with a net. ``u_register_port._1045_`` is ``reg_wdata[2]`` with
 the register reset applied, the D input of ``holdoff_q[2]``, whose reset value is also 0.
-``net2520`` and ``net2521`` are the inverted core reset, ``net1194`` and ``net1193`` the
+``net2926`` is the core reset and ``net2521`` its complement, ``net1194`` and ``net1193`` the
 boundary take (``sum_valid`` and ``sum_boundary``) and its complement, which select the other
 bits of ``force_q``, and ``net1327`` is the inverted held condition. ``u_register_port._1081_``
 is the complement of a read access outside reset, ``u_register_port._0986_`` the address-valid
@@ -657,8 +664,8 @@ its RTL register from the clock that it is moved to, and its reset value from it
 * ``spare_4_2_flop1`` moves to a leaf of the settings transfer gate, so it loads with the rest of
   the group and needs no reset, as the other transfer registers.
 * ``spare_4_2_flop0`` moves to a leaf of the received gate, whose enable is a take or the core
-  reset. Its D is the NAND of the inverted core reset and the transfer copy, so it holds the
-  complement of the received INHIBIT, which is 0 after a core reset.
+  reset. Its D is the NOR of the core reset and the transfer copy's complement, so it takes the
+  transfer copy, and 0 in core reset.
 * ``spare_4_1_flop0`` stays on its ``clk_core`` leaf and loads every cycle, as the detector's
   prepared-threshold register does, without reset.
 * ``spare_3_1_flop0`` stays on its ``clk_core`` leaf. The AOI22 gives the boundary multiplexer
@@ -686,17 +693,17 @@ from release 1.1's only in bit 2, so that the ID change needs no gate of its own
 Wires
 ~~~~~
 
-The 34 new or extended connections add about 410 um of wire, estimated as the Manhattan
+The 36 new or extended connections add about 420 um of wire, estimated as the Manhattan
 distance from each driver to its loads on release 1.3's placement. The longest are the ID and
 INHIBIT term to ``spare_4_3`` (34 um), the gated reset term back to the two fire and arm gates
 (32 um), and the prepared copy to the multiplexer (26 um). The clock connections are 13 um
 (control gate), 8 um (settings transfer leaf) and 15 um (received leaf).
 
-Nets cut and made: 18 new nets, 15 existing data and clock nets that gain or lose a pin, the
+Nets cut and made: 20 new nets, 15 existing data and clock nets that gain or lose a pin, the
 three clock leaves that the moved flip-flops leave, five scan-in nets and five scan-enable nets
-of the chain insertions, and the five tie nets of the used clusters, 51 nets in all. The ECO's
-target allows three times that for neighbours that the router redraws, ``nets_rerouted`` of at
-most 160, with no cell added, removed, resized or moved.
+of the chain insertions, and the five tie nets of the used clusters, 53 nets in all. The ECO's
+target allows about three times that for neighbours that the router redraws, ``nets_rerouted``
+of at most 160, with no cell added, removed, resized or moved.
 
 Timing
 ~~~~~~
@@ -742,9 +749,10 @@ settings group's qualified scheme: the ECO's sign-off configuration lists ``spar
 Spare set
 ~~~~~~~~~
 
-The change used 5 of the 64 spare flip-flops and 13 of the 320 spare gates. With no MUX2 in the
+The change used 5 of the 64 spare flip-flops and 15 of the 320 spare gates. With no MUX2 in the
 set, the boundary multiplexer took an AOI22 fed with complements, and with no flip-flop with reset
-each reset value took a NAND or a NOR on the D pin. An AND took a NAND and an inverter, an OR a
+each reset value took a NAND or a NOR on the D pin. With no flip-flop with a Q output, two
+inverters restore the true value between copies. An AND took a NAND and an inverter, an OR a
 NOR and an inverter, and a 3-input AOI21 an AOI22 with a pin pair tied together. The read select
 took five gates, because the design has no net for the register page of addresses 0x0 to 0x4. The
 next base layout should carry a MUX2, a flip-flop with synchronous reset (or a NOR2 beside each
