@@ -395,7 +395,7 @@ ECO_SIGNOFF_DIR = build/signoff-$(ECO)
 ECO_CHECK_VARIABLES = FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_DB=$(ECO_DIR)/final.odb FINAL_DEF=$(ECO_DIR)/final.def \
 	FINAL_GDS=$(ECO_DIR)/final.gds VIEW_DIR=$(ECO_DIR)/views SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_DIR=build/checks-$(ECO) \
 	SCAN_DIR=$(ECO_DIR)/scan DESIGN_FILE=$(ECO_DIR)/design.json LOG_DIR=$(ECO_DIR)/logs
-.PHONY: eco_views eco_views_commit eco_signoff eco_signoff_run
+.PHONY: eco_views eco_views_commit eco_signoff eco_signoff_run eco_own_checks
 eco_views: eco_gds
 	$(MAKE) --no-print-directory views $(ECO_CHECK_VARIABLES)
 eco_views_commit:
@@ -404,10 +404,12 @@ eco_views_commit:
 eco_signoff: eco_sources eco_synth eco_gds eco_views
 	@status=0; \
 	$(MAKE) --no-print-directory eco_signoff_run || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	exit $$status
 eco_signoff_run:
 	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
+eco_own_checks:
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
 
 # Whole CI sequence: sign-off's source checks of release 1.0, of the ECO's patched copy and of the
 # inhibit's, the ECO at HOLDOFF 0 against release 1.0, the inhibit at INHIBIT 0 against release 1.3,
@@ -627,9 +629,14 @@ inhibit_views_commit:
 	$(MAKE) --no-print-directory eco_views_commit $(INHIBIT_VARIABLES)
 
 # Sign-off of the ECO's layout under its own configuration, then the own checks on its layout, views
-# and patched RTL
-.PHONY: inhibit_signoff inhibit_signoff_run inhibit_views_commit
+# and patched RTL, and the changed masks against release 1.3
+.PHONY: inhibit_signoff inhibit_signoff_run inhibit_views_commit inhibit_own_checks
 inhibit_signoff: inhibit_sources
-	$(MAKE) --no-print-directory eco_signoff $(INHIBIT_VARIABLES)
+	@status=0; \
+	$(MAKE) --no-print-directory eco_signoff $(INHIBIT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory masks MASK_BEFORE=$(COMPACT_DIR)/flow/final.gds MASK_AFTER=$(INHIBIT_DIR)/final.gds || status=1; \
+	exit $$status
 inhibit_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_run $(INHIBIT_VARIABLES)
+inhibit_own_checks:
+	$(MAKE) --no-print-directory eco_own_checks $(INHIBIT_VARIABLES)
