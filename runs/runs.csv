@@ -77,3 +77,9 @@ compact_hold_correlation_kept,2026-12-21,compact hold correlation,,,,,,,
 release_1_3,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
 ci_1_3,2026-12-21,ci,,,,,,,
 compact_hold_chains,2026-12-21,compact hold chains,,,,,,,
+eco_inhibit_try1,2026-12-21,inhibit ECO sign-off (partial),,,,,,,
+eco_inhibit_try2,2026-12-21,inhibit ECO sign-off (partial),29.8,,6.5,,0,6260.1,36411
+eco_inhibit_try3,2026-12-21,inhibit ECO sign-off (partial),,,,,,,
+inhibit_signoff,2026-12-21,inhibit ECO sign-off,29.8,,6.6,,0,6260.1,36411
+inhibit_signoff_record,2026-12-21,inhibit ECO sign-off,29.8,,6.6,,0,6260.1,36411
+inhibit_faults,2026-12-21,inhibit planted faults,,,,,,,

@@ -59,3 +59,18 @@ trigger_aligner-holdoff,setup_slack_ns,0.032899
 trigger_aligner-holdoff,synth_cells,31966
 trigger_aligner-holdoff,timed_endpoints,40660
 trigger_aligner-holdoff,wire_length_um,323387
+trigger_aligner-inhibit,bench_cycles,9819
+trigger_aligner-inhibit,bench_samples_per_cycle,8
+trigger_aligner-inhibit,cell_area_um2,6260.08
+trigger_aligner-inhibit,core_area_um2,19466.7
+trigger_aligner-inhibit,die_area_um2,20241.2
+trigger_aligner-inhibit,excepted_endpoints,4672
+trigger_aligner-inhibit,exceptions,14
+trigger_aligner-inhibit,hold_slack_ns,0.006629
+trigger_aligner-inhibit,max_delays_ns,0.889
+trigger_aligner-inhibit,period_ns,0.889
+trigger_aligner-inhibit,power_mw,74.7681
+trigger_aligner-inhibit,setup_slack_ns,0.029783
+trigger_aligner-inhibit,synth_cells,32248
+trigger_aligner-inhibit,timed_endpoints,40680
+trigger_aligner-inhibit,wire_length_um,296424
