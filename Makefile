@@ -385,8 +385,9 @@ signoff_run:
 # Picture of the ECO's placed cells, with the cells of its netlist edits in red, drawn by KLayout's
 # Python module (PYTHON_EXE is the interpreter that has it)
 .PHONY: eco_picture
+ECO_NEW_CELLS = $(ECO_DIR)/new_cells.txt
 eco_picture:
-	$(or $(PYTHON_EXE),python3) scripts/picture_eco.py $(ECO_DIR)/final.def $(ECO_DIR)/new_cells.txt \
+	$(or $(PYTHON_EXE),python3) scripts/picture_eco.py $(ECO_DIR)/final.def $(ECO_NEW_CELLS) \
 		$(ECO_DIR)/$(DESIGN)_$(ECO).png $(CELL_LEFS) $(MACRO_LEFS)
 
 # Sign-off of the ECO's layout under its own configuration, then the own checks on its layout,
@@ -627,6 +628,11 @@ inhibit_views: inhibit_sources
 	$(MAKE) --no-print-directory eco_views $(INHIBIT_VARIABLES)
 inhibit_views_commit:
 	$(MAKE) --no-print-directory eco_views_commit $(INHIBIT_VARIABLES)
+
+# Picture of the ECO's layout with the spare cells that it put to use in red
+.PHONY: inhibit_picture
+inhibit_picture:
+	$(MAKE) --no-print-directory eco_picture $(INHIBIT_VARIABLES) ECO_NEW_CELLS=$(INHIBIT_DIR)/used_cells.txt
 
 # Sign-off of the ECO's layout under its own configuration, then the own checks on its layout, views
 # and patched RTL, and the changed masks against release 1.3
