@@ -115,6 +115,14 @@ at FF on sign-off's parasitics, and the new scan links 15.2 ps (``spare_4_2_flop
 with the 8 ps uncertainty counted and scan enable free. The clock-pin slew rose by 2.0 ps because
 the control gate now drives a third flop 13 um away.
 
+The hold allowance of 6 ps was measured on release 1.3's database and still covers the ECO's:
+``make hold_correlation`` on the final database against run ``inhibit_signoff_record`` (run
+``inhibit_hold_correlation``) finds the flow's extracted hold slack at most 5.7 ps over sign-off's
+at FF and 5.9 ps at SS::
+
+    hold correlation: flow minus sign-off, min -6.2, median 0.5, 99th percentile 3.0, max 5.7 ps
+    hold correlation: the flow needs a hold margin of 6 ps to cover sign-off
+
 Spare cells used and left:
 
 ========================  =====  ====  ====
@@ -199,8 +207,16 @@ Not checked here
   boundary's compare is not driven, the access in the first register cycle after a core reset is a
   read, and the bench expects INHIBIT back at row 128 after its core reset, where the
   specification says about 128.
-- Sign-off's mutants drawn with seeds 2 and 3 (a probe, not the bars) left survivors in release
-  1.1's logic: the tap store's switch paths (``switch_load_q``, ``switch_accept``,
-  ``memory_enable_q``), ``tracking_q`` at rows that are not boundaries, ``idle_position_q[5]`` and
-  ``acq_evt1_index[40]``, a long counter. They have no test yet.
+- Sign-off's mutants drawn with seeds 2 and 3 (a probe beside the default draw, which the bars
+  judge) left six survivors in release 1.1's logic. Two now have tests in release 1.4's bench: a
+  lock in mid-block with the rows stopped before the boundary (``test=tracker``, TRACKING must
+  wait for the boundary) and a commit at idle position 64 with a switch in the next cycle
+  (``test=taps``). With them the seed 2 draw catches 19 of 20 control mutants, up from 17 (run
+  ``inhibit_mutants_seed2``). Four are left. ``switch_accept`` stuck at 1 and
+  ``idle_position_q[5]`` inverted change no output: the pass bit is stable for longer than the
+  switch uses it, and the flipped bit moves only odd idle positions, while both slots are even.
+  ``acq_evt1_index[40]`` needs an own count of 2^40, which no short run reaches. ``switch_load_q``
+  inverted delays a switch only when two boundary rows follow a read slot at 2 and 3 rows, where
+  the specification fixes no cycle count for the next-set load, so no check of the specification
+  catches it. That gap is listed in the release notes.
 - Shift-mode timing of the new scan links was read from sign-off's shift mode only.

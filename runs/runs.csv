@@ -83,3 +83,5 @@ eco_inhibit_try3,2026-12-21,inhibit ECO sign-off (partial),,,,,,,
 inhibit_signoff,2026-12-21,inhibit ECO sign-off,29.8,,6.6,,0,6260.1,36411
 inhibit_signoff_record,2026-12-21,inhibit ECO sign-off,29.8,,6.6,,0,6260.1,36411
 inhibit_faults,2026-12-21,inhibit planted faults,,,,,,,
+inhibit_hold_correlation,2026-12-21,inhibit hold correlation,,,,,,,
+inhibit_mutants_seed2,2026-12-21,inhibit mutants probe (seed 2),,,,,,,
