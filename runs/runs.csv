@@ -85,3 +85,15 @@ inhibit_signoff_record,2026-12-21,inhibit ECO sign-off,29.8,,6.6,,0,6260.1,36411
 inhibit_faults,2026-12-21,inhibit planted faults,,,,,,,
 inhibit_hold_correlation,2026-12-21,inhibit hold correlation,,,,,,,
 inhibit_mutants_seed2,2026-12-21,inhibit mutants probe (seed 2),,,,,,,
+inhibit_drc_seed1,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed2,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed3,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed4,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed5,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed6,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed7,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed8,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed9,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed10,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed11,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed12,2026-12-21,inhibit ECO sign-off drc,,,,,0,,

@@ -19,6 +19,10 @@ import numpy as np
 WINDOW_UM = 10
 MARGIN_UM = 0.6
 TAP_UM = 1.0
+
+# Rerouted wiring is taken as centre lines, via origins and patches grown by 0.05 um, which covers the
+# default widths of M1 to M7 (0.032 um at most) and the via metal (0.027 um from the origin at most)
+GROW_UM = 0.05
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
@@ -37,6 +41,18 @@ def digest(path):
         for block in iter(lambda: source.read(1 << 20), b""):
             hash.update(block)
     return hash.hexdigest()
+
+
+def touches(box, left, bottom, right, top):
+    """Whether a marker box touches a rectangle, or each of arrays of them."""
+    slack = 0.001
+    return ((box[2] >= left - slack) & (box[0] <= right + slack) & (box[3] >= bottom - slack) & (box[1] <= top + slack))
+
+
+def stock_found(runs, area):
+    """Stock markers of the runs that touch an area, each once, by rule and box to 0.1 nm."""
+    return {(rule, tuple(round(value, 4) for value in box)) for run in runs
+            for rule, box in run["stock_markers"] if touches(box, *area)}
 
 
 def name(column, line):
@@ -192,7 +208,8 @@ def read_run(label, folder, grid, inputs):
     # Take the real markers of the failed rules
     rules = {item["name"].split("/", 1)[1] for item in run["failed"] if item["name"].startswith("rule/")}
     run["markers"] = [(rule, box) for rule, box in markers if rule in rules]
-    run["stock_rules"] = Counter(rule for rule, _ in markers if rule not in rules)
+    run["stock_markers"] = [(rule, box) for rule, box in markers if rule not in rules]
+    run["stock_rules"] = Counter(rule for rule, _ in run["stock_markers"])
     if sum(run["stock_rules"].values()) != run["stock"]:
         fail(f"{label}: {sum(run['stock_rules'].values())} markers of other rules in violations.txt, {run['stock']} stock markers in the report")
     if len(run["markers"]) != run["violations"]:
@@ -204,8 +221,8 @@ class Unparsed(Exception):
     """A token of a net that the reader does not know, at its index."""
 
 
-def route(tokens, at, special, points, vias, patches):
-    """One routing statement from its layer on, into point lists; returns the index past it."""
+def route(tokens, at, special, points, vias, patches, shapes=None):
+    """One routing statement from its layer on, into point lists and optionally shape boxes; returns the index past it."""
     at += 1
     if special:
         int(tokens[at])
@@ -230,12 +247,16 @@ def route(tokens, at, special, points, vias, patches):
             point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
             if last is not None and not virtual:
                 points.append(((last[0] + point[0]) / 2, (last[1] + point[1]) / 2))
+                if shapes is not None:
+                    shapes.append((min(last[0], point[0]), min(last[1], point[1]), max(last[0], point[0]), max(last[1], point[1])))
             last, drawn, at = point, True, end + 1
         elif word == "RECT":
             if tokens[at + 1] != "(" or tokens[at + 6] != ")":
                 raise Unparsed(at, "a RECT of other than four numbers")
             x1, y1, x2, y2 = (int(value) for value in tokens[at + 2:at + 6])
             patches.append((last[0] + (x1 + x2) / 2, last[1] + (y1 + y2) / 2))
+            if shapes is not None:
+                shapes.append((last[0] + min(x1, x2), last[1] + min(y1, y2), last[0] + max(x1, x2), last[1] + max(y1, y2)))
             at += 7
         elif word == "MASK":
             at += 2
@@ -247,6 +268,8 @@ def route(tokens, at, special, points, vias, patches):
                 steps = [(i * dx, j * dy) for i in range(columns) for j in range(lines)]
                 at += 7
             vias.extend((last[0] + dx, last[1] + dy) for dx, dy in steps)
+            if shapes is not None:
+                shapes.extend((last[0] + dx, last[1] + dy, last[0] + dx, last[1] + dy) for dx, dy in steps)
         else:
             raise Unparsed(at, f"unexpected {word}")
     if not drawn:
@@ -254,9 +277,12 @@ def route(tokens, at, special, points, vias, patches):
     return at
 
 
-def read_def(path):
-    """Die area and the centres of wire segments, vias and patches of NETS and SPECIALNETS, in um."""
+def read_def(path, start=None):
+    """Die area and the centres of wire segments, vias and patches of NETS and SPECIALNETS, in um, with a wiring
+    digest of every net of NETS; given the digests of a start DEF, also the shape boxes of each net whose wiring
+    differs from it."""
     found = {section: ([], [], []) for section in ("NETS", "SPECIALNETS")}
+    wiring, rerouted = {}, {}
     units = die = section = None
     statement, numbers = [], []
     with open(path) as source:
@@ -289,11 +315,12 @@ def read_def(path):
                 at = 2
                 while statement[at] == "(":
                     at = statement.index(")", at) + 1
+                parts, shapes = [], []
                 while statement[at] != ";":
-                    if statement[at] == "+" and statement[at + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD"):
-                        at = route(statement, at + 2 + (statement[at + 1] == "SHIELD"), section == "SPECIALNETS", *found[section])
-                    elif statement[at] == "NEW":
-                        at = route(statement, at + 1, section == "SPECIALNETS", *found[section])
+                    if statement[at] == "+" and statement[at + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD") or statement[at] == "NEW":
+                        begin = at + 1 if statement[at] == "NEW" else at + 2 + (statement[at + 1] == "SHIELD")
+                        at = route(statement, begin, section == "SPECIALNETS", *found[section], shapes)
+                        parts.append(" ".join(statement[begin:at]))
                     elif statement[at] == "+" and statement[at + 1] in ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT"):
                         at += 3
                     else:
@@ -303,27 +330,41 @@ def read_def(path):
                 fail(f"unparsed line {numbers[min(place, len(numbers) - 1)]} of {path}, net {statement[1]}: {reason}")
             except (ValueError, IndexError) as error:
                 fail(f"unparsed net {statement[1]} on lines {numbers[0]} to {numbers[-1]} of {path}: {error}")
+
+            # Compare the net's wiring as a set of routing statements, since a rewrite may order them anew
+            if section == "NETS":
+                wiring[statement[1]] = hashlib.blake2b("\n".join(sorted(parts)).encode(), digest_size=16).digest()
+                if start is not None and start.get(statement[1]) != wiring[statement[1]]:
+                    rerouted[statement[1]] = np.array(shapes, dtype=float).reshape(-1, 4) / (units or 1)
             statement, numbers = [], []
     if units is None or die is None or section is not None or not found["NETS"][0]:
         fail(f"{path} has no UNITS, DIEAREA or complete NETS section")
-    return units, die, {key: [np.array(kind, dtype=float).reshape(-1, 2) / units for kind in value] for key, value in found.items()}
+    centres = {key: [np.array(kind, dtype=float).reshape(-1, 2) / units for kind in value] for key, value in found.items()}
+    return units, die, centres, wiring, rerouted
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
     parser.add_argument("--gds", required=True, help="the layout's GDS")
+    parser.add_argument("--start-def", help="the DEF that an ECO started from: every window that holds a net rerouted since must be judged, with no marker")
+    parser.add_argument("--start-run", action="append", default=[], metavar="NAME=FOLDER",
+                        help="a sign-off run on the start DEF, whose stock markers those of the runs are compared with")
     parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER", help="a sign-off run and its --out folder")
     arguments = parser.parse_args()
-    runs = {}
-    for entry in arguments.runs:
+    if arguments.start_run and not arguments.start_def:
+        fail("--start-run needs --start-def")
+    runs, start_runs = {}, {}
+    for entry, chosen in [(entry, runs) for entry in arguments.runs] + [(entry, start_runs) for entry in arguments.start_run]:
         label, _, folder = entry.partition("=")
         if not label or not folder:
             fail(f"a run is NAME=FOLDER, not {entry}")
         if not os.path.isdir(folder):
             fail(f"{label}: no folder {folder}")
-        runs[label] = folder
-    for path in (arguments.def_file, arguments.gds):
+        if label in runs or label in start_runs:
+            fail(f"the run name {label} is given twice")
+        chosen[label] = folder
+    for path in (arguments.def_file, arguments.gds) + ((arguments.start_def,) if arguments.start_def else ()):
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
@@ -339,11 +380,41 @@ def main():
         f"of {grid.xs[1] - grid.xs[0]:.3f} x {grid.ys[1] - grid.ys[0]:.3f} um, {grid.count} windows")
     inputs = {os.path.relpath(path): digest(path) for path in (arguments.def_file, arguments.gds)}
 
-    # Read the routing of the DEF
-    units, die, routing = read_def(arguments.def_file)
+    # Read the routing of the DEF, and the wiring of the start DEF
+    start = None
+    if arguments.start_def:
+        start_units, start_die, _, start, _ = read_def(arguments.start_def)
+        say(f"start DEF {arguments.start_def}: {len(start)} nets, sha256 {digest(arguments.start_def)[:12]}")
+    units, die, routing, wiring, rerouted = read_def(arguments.def_file, start)
     if not np.allclose([die[0] / units, die[1] / units, die[2] / units, die[3] / units],
                        [outline.left, outline.bottom, outline.right, outline.top]):
         fail(f"the DEF's die {[d / units for d in die]} is not the GDS outline {outline}")
+    if start is not None and [d / start_units for d in start_die] != [d / units for d in die]:
+        fail(f"the start DEF's die {[d / start_units for d in start_die]} is not the DEF's {[d / units for d in die]}")
+
+    # Place the shapes of the rerouted nets on windows
+    held = {}
+    if start is not None:
+        if not rerouted:
+            fail(f"no net of {arguments.def_file} differs in wiring from {arguments.start_def}")
+        new = sum(net not in start for net in rerouted)
+        gone = sum(net not in wiring for net in start)
+        say(f"rerouted nets: {len(rerouted)} of the {len(wiring)} nets of NETS differ in wiring from the start DEF "
+            f"({new} new, {len(rerouted) - new} redrawn), and {gone} of its nets are gone")
+        for net, boxes in sorted(rerouted.items()):
+            if len(boxes) and not ((boxes[:, 0] >= outline.left) & (boxes[:, 1] >= outline.bottom)
+                                   & (boxes[:, 2] <= outline.right) & (boxes[:, 3] <= outline.top)).all():
+                fail(f"rerouted net {net} has shapes off the die")
+            boxes = rerouted[net] = np.clip(boxes + np.array([-GROW_UM, -GROW_UM, GROW_UM, GROW_UM]),
+                                            [outline.left, outline.bottom] * 2, [outline.right, outline.top] * 2)
+            first, last = grid.locate(boxes[:, :2]), grid.locate(boxes[:, 2:])
+            windows = set()
+            for column0, line0, column1, line1 in zip(*first, *last):
+                windows |= {(c, l) for c in range(column0, column1 + 1) for l in range(line0, line1 + 1)}
+            for window in windows:
+                held.setdefault(window, []).append(net)
+            say(f"  {net:36} {len(boxes):4} shapes in {' '.join(name(*w) for w in sorted(windows)) or 'no window, it has no wiring'}")
+        say(f"windows with rerouted nets: {len(held)}: {' '.join(name(*w) for w in sorted(held))}")
 
     # Read each run's report and clips
     results, reached, union = {}, np.zeros((grid.columns, grid.lines), dtype=int), set()
@@ -396,13 +467,75 @@ def main():
         say(f"  {name(column, line):7} {grid.xs[column]:7.3f} {grid.ys[line]:7.3f} to {grid.xs[column + 1]:7.3f} {grid.ys[line + 1]:7.3f} um"
             f"  {segments[column, line]:5} segments {vias[column, line]:5} vias")
 
+    # Read the runs on the start layout
+    before = {}
+    for label, folder in start_runs.items():
+        say(f"{label}: reading {folder}, a run on the start DEF")
+        before[label] = read_run(label, folder, grid, {os.path.relpath(arguments.start_def): digest(arguments.start_def)})
+        say(f"{label}: {len(before[label]['checked'])} windows, {before[label]['stock']} stock markers")
+        say(f"{label}: windows {' '.join(name(*w) for w in sorted(before[label]['checked'].values()))}")
+
+    # Judge the windows with rerouted nets
+    unjudged, marked, added, removed = [], [], Counter(), Counter()
+    if held:
+        say("windows with rerouted nets, the runs that judged them and their markers:")
+        for window in sorted(held):
+            column, line = window
+            area = (grid.xs[column], grid.ys[line], grid.xs[column + 1], grid.ys[line + 1])
+            judges = [label for label, run in results.items() if window in run["checked"].values()]
+            judged = []
+            for label, run in results.items():
+                judged.extend(f"{label} {rule}" for rule, box in run["markers"] if touches(box, *area))
+            now = stock_found([results[label] for label in judges], area)
+            shapes = np.concatenate([rerouted[net] for net in held[window]])
+            stock = Counter(rule for rule, _ in now)
+            near = Counter(rule for rule, box in now if touches(box, *shapes.T).any())
+            if not judges:
+                unjudged.append(window)
+            if judged:
+                marked.append(window)
+            say(f"  {name(*window):7} {len(held[window]):3} nets  judged by {', '.join(judges) or 'NONE'}  "
+                f"{len(judged)} judged markers{': ' + ', '.join(judged) if judged else ''}  "
+                f"{sum(stock.values())} stock markers, {sum(near.values())} of them on rerouted wiring"
+                + (f" ({', '.join(f'{rule} {n}' for rule, n in near.most_common())})" if near else ""))
+
+            # Compare its stock markers with those of the start layout
+            earlier = [label for label, run in before.items() if window in run["checked"].values()]
+            if earlier and judges:
+                then = stock_found([before[label] for label in earlier], area)
+                gained, lost = Counter(rule for rule, _ in now - then), Counter(rule for rule, _ in then - now)
+                added.update(gained)
+                removed.update(lost)
+                say(f"          against {', '.join(earlier)}: {sum(gained.values())} stock markers more"
+                    + (f" ({', '.join(f'{rule} {n}' for rule, n in gained.most_common())})" if gained else "")
+                    + f", {sum(lost.values())} fewer" + (f" ({', '.join(f'{rule} {n}' for rule, n in lost.most_common())})" if lost else ""))
+                for rule, box in sorted(now - then):
+                    nets = [net for net in held[window] if touches(box, *rerouted[net].T).any()]
+                    say(f"            more: {rule} at {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} um, "
+                        f"{'on ' + ', '.join(nets) if nets else 'on no rerouted net'}")
+        say(f"windows with rerouted nets judged: {len(held) - len(unjudged)} of {len(held)}"
+            + (f", not judged: {' '.join(name(*w) for w in unjudged)}" if unjudged else ""))
+        if before:
+            compared = sum(1 for window in held if any(window in run["checked"].values() for run in before.values())
+                           and any(window in run["checked"].values() for run in results.values()))
+            say(f"stock markers against the start layout, in the {compared} windows with rerouted nets that both judged: "
+                f"{sum(added.values())} more ({', '.join(f'{rule} {n}' for rule, n in added.most_common()) or 'none'}), "
+                f"{sum(removed.values())} fewer ({', '.join(f'{rule} {n}' for rule, n in removed.most_common()) or 'none'})")
+
     # Judge the draws
     failed = [label for label, run in results.items() if run["status"] != "pass" or run["violations"]]
     summary = (f"{len(union)} of {grid.count} windows reached by {len(runs)} runs, {int(missed.sum())} never, holding "
                f"{int(segments[missed].sum())} wire segments and {int(vias[missed].sum())} vias of NETS")
+    problems = []
     if failed:
-        fail(f"drc failed or found markers in {', '.join(failed)}; {summary}")
-    say(f"done, no run found a marker that sign-off judges; {summary}")
+        problems.append(f"drc failed or found markers in {', '.join(failed)}")
+    if unjudged:
+        problems.append(f"{len(unjudged)} of {len(held)} windows with rerouted nets not judged ({' '.join(name(*w) for w in unjudged)})")
+    if marked:
+        problems.append(f"judged markers in {len(marked)} windows with rerouted nets ({' '.join(name(*w) for w in marked)})")
+    if problems:
+        fail(f"{'; '.join(problems)}; {summary}")
+    say(f"done, no run found a marker that sign-off judges{', and every window with rerouted nets was judged' if held else ''}; {summary}")
 
 
 if __name__ == "__main__":
