@@ -223,6 +223,57 @@ Cluster         x (um)      y (um)
 ``spare_9_4``   185.760     89.910
 ==============  ==========  ==========
 
+Release 1.4, the trigger inhibit
+--------------------------------
+
+Release 1.4 adds the trigger inhibit (CONTROL bit 2) and a new ID to release 1.3 as a change in
+metal alone, on release 1.3's spare cells. The cells, fillers and taps, the outline, the pins and
+their order, the reserved tracks, the supply and the port budgets are release 1.3's, and the
+abstract ``views/inhibit/trigger_aligner.lef`` is byte-equal to ``views/compact/trigger_aligner.lef``.
+Use the views in ``views/inhibit/`` for release 1.4, with release 1.3's placement, pitch and
+supply connections above. Every figure in this section is from run ``release_1_4`` unless named
+otherwise. These are the changes that you see:
+
+- Software reads ID 0x5445_0006, and sets CONTROL bit 2 to inhibit the trigger (Trigger aligner
+  interface). Releases 1.1 to 1.3 read 0x5445_0002 and ignore the bit.
+- The masks M2 to M7 and V1 to V6 change. The front-end layers, M1, V7, V8, M8 and M9 are those of
+  release 1.3 (``make masks``, the table in the release notes), so a chip with release 1.3's base
+  layers takes release 1.4 by new metal masks alone.
+- The timing models and constraint files are rewritten from the ECO's database. The constraint
+  files differ from release 1.3's only in the register that gives the mean clock arrival. In the
+  models the least ``clk_reg`` insertion delay at SS rises from 192.4 to 194.7 ps, because the
+  control register's clock gate now drives the INHIBIT flop too, and the ``clk_core`` figures move
+  by less than 1.2 ps. The mean ``clk_core`` arrival is 289.0 ps at SS against 288.9 ps.
+- Chain 2 holds 919 flops and now returns its pattern inverted, chain 3 holds 921 and chain 9
+  (``clk_reg``) 791, both still inverted. The other chains are unchanged. Update the test program's
+  chain lengths and expected polarity.
+- Port register skew is 8.3 ps, clock-pin slew at TT 29.5 ps, setup +29.8 ps at SS and hold +6.6
+  ps at FF. Power and drop are release 1.3's (74.77 mW, 0.60 %).
+
+The change used 20 of the 384 spare cells, in the clusters ``spare_3_1``, ``spare_3_2``,
+``spare_4_1``, ``spare_4_2`` and ``spare_4_3``. The spares left for later changes in metal are:
+
+=============================  =======  ======
+Cell                           Left     Of
+=============================  =======  ======
+``SDFHx1_ASAP7_75t_R``,        29       32
+``clk_core``
+``SDFHx1_ASAP7_75t_R``,        30       32
+``clk_reg``
+``INVx2_ASAP7_75t_R``          59       64
+``BUFx2_ASAP7_75t_R``          64       64
+``NAND2x1_ASAP7_75t_R``        60       64
+``NOR2x1_ASAP7_75t_R``         60       64
+``AOI22x1_ASAP7_75t_R``        30       32
+``XOR2x1_ASAP7_75t_R``         32       32
+=============================  =======  ======
+
+The used cells are ``flop1``, ``nor0``, ``nor1``, ``nand0``, ``nand1`` and ``aoi0`` of
+``spare_3_2``, ``flop0``, ``aoi0``, ``nand0``, ``nand1``, ``inv0`` and ``inv1`` of ``spare_3_1``,
+``flop0`` and ``inv0`` of ``spare_4_1``, ``flop0``, ``flop1``, ``inv0`` and ``nor0`` of
+``spare_4_2``, and ``nor0`` and ``inv0`` of ``spare_4_3``. Every other cell of those clusters is
+still tied low.
+
 Outline and placement
 ---------------------
 

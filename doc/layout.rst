@@ -758,3 +758,30 @@ took five gates, because the design has no net for the register page of addresse
 next base layout should carry a MUX2, a flip-flop with synchronous reset (or a NOR2 beside each
 spare flip-flop), and an AND2 and an OR2 in each cluster. No tie-high was needed. The inverters,
 buffers and XOR gates stay free for hold repair and later changes.
+
+Results
+~~~~~~~
+
+============================================  ==================  ==========================
+Figure                                        Plan                Run ``release_1_4``
+============================================  ==================  ==========================
+Spare cells used                              20 (5 flip-flops)   20
+Cells added, removed, resized, moved          0                   0, 0, 0, 0
+Nets with changed pins, rerouted              53, at most 160     53, 67
+Setup slack at SS (worst path of the block)   release 1.3's       +29.8 ps, as release 1.3
+Held condition to ``armed_q`` at SS           199.1 ps kept       +198.9 ps
+Arm-and-fire loop at SS                       439.6 ps kept       +439.6 ps
+Inhibit to the fire registers at SS           over 300 ps         +381.7 ps
+New register paths, hold at FF                at least 15.2 ps    +30.2 ps or more
+New scan links, hold at FF                    shared leaves       +15.2 ps or more
+Hold slack at FF (block)                      release 1.3's       +6.6 ps, as release 1.3
+Changed masks                                 metal and vias      M2 to M7 and V1 to V6
+============================================  ==================  ==========================
+
+The figures of the paths are from the router's timer on sign-off's parasitics of run
+``inhibit_signoff``, whose layout is byte-equal to the release run's, the others from sign-off's
+report and ``make masks``. The router redrew 14 neighbours of the changed nets, and
+the DRC draws on the ECO's layout found no marker in a rule that sign-off judges, with three of
+the 34 windows that hold rerouted nets not yet drawn (runs/drc_windows_inhibit.rst). The wire
+grew by 331 um against the estimate of 420 um for the new connections alone, since the rerouted
+nets also gave some up, for example the tie nets of the five used clusters, which lost 44 pins.

@@ -2,10 +2,143 @@ Trigger aligner releases
 ========================
 
 Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout,
-release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh, and release 1.3 is release 1.1
-on a compact outline, laid out afresh with spare cells. Releases 1.0 to 1.2 stay buildable as
-they were: their RTL, bench, model, constraints and flow rebuild the same databases, and ``make
-signoff`` signs off all four.
+release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh, release 1.3 is release 1.1 on a
+compact outline, laid out afresh with spare cells, and release 1.4 adds the trigger inhibit to
+release 1.3 in metal alone. Releases 1.0 to 1.3 stay buildable as they were: their RTL, bench,
+model, constraints and flow rebuild the same databases, and ``make signoff`` signs off all five.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b95ad75 of this repository: release 1.3 with the trigger inhibit (CONTROL
+bit 2) and ID 0x5445_0006, made in metal alone on release 1.3's base layers with 20 of its spare
+cells. Its RTL, bench and model are release 1.1's patched copy with ``eco/inhibit/rtl.patch`` and
+``eco/inhibit/bench.patch`` on top, its constraints are release 1.3's, and its layout is release
+1.3's final database with the edits, routes and checks of ``eco/inhibit`` (runs/eco_inhibit.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- CONTROL bit 2 INHIBIT (reset 0) stops immediate and aligned events from the rows that it is in
+  force for, while samples, the delay and the tracker run on. It comes into force with the other
+  detector settings, and the first event after it needs a fresh arming (Trigger aligner
+  specification, Trigger inhibit). With INHIBIT at 0 the block behaves as release 1.3 at every
+  port, cycle for cycle, but for the ID read.
+- ID reads 0x5445_0006. Releases 1.1 to 1.3 read 0x5445_0002 and release 1.0 0x5445_0001.
+- No cell, filler or tap is added, removed, moved or resized: 5 spare flip-flops and 15 spare
+  gates are connected, 53 nets change pins and 67 are rerouted. The outline, pins, pin order,
+  abstract, supply and port budgets are release 1.3's.
+- Chains 2, 3 and 9 hold 919, 921 and 791 flops, and chain 2 now returns its pattern inverted.
+
+Changed masks
+~~~~~~~~~~~~~
+
+``make masks`` compares release 1.4's GDS with release 1.3's layer by layer, flattened (run
+``release_1_4``). Twelve layers change, all of them metal or via layers between M2 and M7. Every
+front-end layer (well, fin, gate, gate cut, active, the selects, LIG, LISD, V0, the threshold and SRAM marker
+layers and the cell boundary) shows no change, and M1, V7, V8, M8, M9, the pin and label layers
+and the die area are unchanged too. M1 has 29 more shapes, all inside metal that release 1.3
+already draws, so its mask is the same. New masks are therefore needed for these layers alone:
+
+==========  ================  =============  =============  ==============  ===========
+Layer       Name              Shapes, 1.3    Shapes, 1.4    XOR area um2    XOR shapes
+==========  ================  =============  =============  ==============  ===========
+20/0        M2                498,431        498,695        2.270           371
+21/0        V1                1,203,634      1,203,663      0.067           207
+25/0        V2                189,194        189,337        0.195           601
+30/0        M3                361,719        362,029        3.844           383
+35/0        V3                76,015         76,080         0.126           291
+40/0        M4                160,418        160,621        5.132           199
+45/0        V4                67,425         67,491         0.078           136
+50/0        M5                105,471        105,659        3.272           115
+55/0        V5                28,771         28,807         0.071           92
+60/0        M6                41,555         41,645         11.457          79
+65/0        V6                15,179         15,203         0.074           72
+70/0        M7                13,911         13,948         3.671           35
+==========  ================  =============  =============  ==============  ===========
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_4`` rebuilt everything from a clean clone of that commit, placed beside the
+locked limits, with an empty build folder and 8 threads. ``make signoff`` built and signed off
+release 1.0, the ECO of release 1.1, the grade, the compact outline and the inhibit ECO, each with
+its own checks, compared release 1.4's masks with release 1.3's, and took 88 minutes. ``signoff
+run signoff/trigger_aligner_inhibit.toml --release`` followed on the same build
+(runs/release_1_4.rst). The ECO's DEF and GDS of the release run are byte-equal to those of the
+ECO's record and of its DRC draws.
+
+===============================================  ==============================================
+Exit criterion                                   Result in run ``release_1_4``
+===============================================  ==============================================
+Sign-off of all five configurations in both      SIGNOFF PASS for release 1.0, the ECO of
+modes                                            release 1.1, the grade, the compact outline and
+                                                 the inhibit ECO (31 checks each), and SIGNOFF
+                                                 PASS of the inhibit ECO with ``--release``;
+                                                 every own script passed on all five layouts
+A change in metal alone on release 1.3's base    ``frozen`` PASS on base layers, pins, pin order
+                                                 and outline against release 1.3's final DEF;
+                                                 goals met: 0 cells added, removed, resized or
+                                                 moved, 67 nets rerouted (at most 160); ``make
+                                                 masks``: no front-end layer changed
+Setup at 889 ps                                  +29.8 ps at SS, hold +17.6 ps at SS and +6.6 ps
+                                                 at FF
+The function of release 1.3 with INHIBIT at 0    the bench passed on the RTL and both
+                                                 gate-level netlists; ``test=workload`` 8.000
+                                                 samples a cycle; ``make inhibit_compare`` PASS
+                                                 (CI run ``ci_1_4``)
+Every bank's read paths                          ``make bank_timing`` lowest +90.2 ps at SS;
+                                                 read address hold +11.8 ps at FF in sign-off
+===============================================  ==============================================
+
+Release 1.4's other figures are port register skew 8.3 ps, clock-pin slew 29.5 ps at TT, 74.77
+mW on the workload with the macro adders (32.77 mW without), a worst static drop of 0.60 %
+(VSS), release 1.3's 35,995 placed cells with 20 of the 384 spare cells in use, 1,164 hold
+buffers, 7.1 % SLVT cells, and 18 of 30,388 compare points of sign-off's RTL check on random
+runs.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make inhibit_views`` writes these into ``build/eco/inhibit/views``. The sizes and SHA-256 sums are
+those of run ``release_1_4``. The LEF, the timing models and the constraints are also committed in
+``views/inhibit/``, and the ``rebuilt`` check of the ECO's configuration found them equal to the
+ones built. The LEF is byte-equal to release 1.3's.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             57,999,294   9eb7ee6bec9487eb2fb7829a30fa1548c1956fe3527f6e202087b9800dc70c7a
+``trigger_aligner.v``               10,930,149   8c0b6c41184f3896506a15cb2d595fb7915844cfb7f4d5ca9c593acb3ab76646
+``trigger_aligner.lef``             150,164      677a499dd6afcb2a88891f29a88c5b1dcf2dbb3418e6d7e0cd25f3b54a3597c3
+``trigger_aligner_slow.lib``        1,354,871    fdfc67cb8641103afeae4e9f31edd354b9c59efa8a98d3ff5cbf56b9d8414037
+``trigger_aligner_typical.lib``     1,341,535    479ed2440b8da6a5c1db4ad6a9047a4c4413d57024d20718ebe86a241bc368c6
+``trigger_aligner_fast.lib``        1,332,392    6178b7355a20092366176253ee97c3029fa7f5c2edab8c8524adc993aee60daf
+``trigger_aligner_SS.spef``         62,204,894   864970e46bf3630c427f0f5dd2cba87c4e0fcca2beebb184dea893813a97e561
+``trigger_aligner_TT.spef``         62,204,894   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         62,204,894   the same as SS
+``trigger_aligner_func.sdc``        214,989      ccc36f180503bf98c0780e45bf70bcf03bf852b7093f3716e20c137e79454fff
+``trigger_aligner_shift.sdc``       215,412      44f82d3352649a0d24eb7b87ec6b063b29cceac1d4468cfa2ae651a8ecc594df
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.3's limits hold for release 1.4 too. In addition:
+
+- The bench's inhibit cases leave these gaps: ``test=random`` never sets INHIBIT, a second
+  transfer across a boundary's compare is not driven, the access in the first register cycle after
+  a core reset is a read, and the bench expects INHIBIT back exactly 128 rows after its core reset.
+- No mutant of sign-off's draw fell in the inhibit's logic. Eight faults planted by hand were run
+  instead: seven were caught, and the eighth (the copy in force reset to 1) is equivalent at the
+  ports (runs/eco_inhibit.rst).
+- Twelve of sign-off's DRC draws on the ECO's layout judged 31 of the 34 windows that hold rerouted
+  nets, with no marker in a rule that sign-off judges. Windows x6y5, x7y6 and x9y3 were not judged.
+  Against release 1.3 the ECO adds 39 markers in rules that sign-off does not judge (29 of
+  V5.M6.AUX.2, 8 of M4.S.5 and 2 of V4.M5.AUX.2), 37 of them on rerouted wiring
+  (runs/drc_windows_inhibit.rst).
+- After a core reset the block is not inhibited until the settings group is in force again, about
+  128 rows later (Trigger aligner interface, Where requests meet).
 
 Release 1.3
 -----------

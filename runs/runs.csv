@@ -97,3 +97,5 @@ inhibit_drc_seed9,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
 inhibit_drc_seed10,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
 inhibit_drc_seed11,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
 inhibit_drc_seed12,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+release_1_4,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
+ci_1_4,2026-12-21,ci,,,,,,,

@@ -9,56 +9,66 @@ measured latency of the acquisition path, so that the acquisition-memory
 writer receives every delayed sample together with its trigger events. It is
 one flat ASAP7 block of 18 SRAM macros and about 32,000 synthesized cells.
 
-There are four releases in two speed grades. Release 1.0 runs at 1.125 GHz.
+There are five releases in two speed grades. Release 1.0 runs at 1.125 GHz.
 Release 1.1 adds an event hold-off (register HOLDOFF) as a functional ECO on
 release 1.0's signed-off layout. Release 1.2 is the 1.2 GHz grade of release
 1.1 for a 9.6 GS/s instrument: the same sources and function, laid out afresh
 at an 833 ps core period inside release 1.1's outline and pins. Release 1.3 is
 the compact outline of release 1.1: the same sources, constraints and function
 at 1.125 GHz, laid out afresh on a die of 79.8 % of release 1.1's area with
-release 1.1's pin order, and with spare cells for metal-only changes. `make
-signoff` rebuilds and signs off all four, and `doc/release.rst` describes them.
+release 1.1's pin order, and with spare cells for metal-only changes. Release
+1.4 adds a trigger inhibit (CONTROL bit 2) and its own ID to release 1.3 in
+metal alone: 20 of release 1.3's spare cells are connected, and no cell, filler
+or tap moves. `make signoff` rebuilds and signs off all five, and
+`doc/release.rst` describes them.
 
-![Release 1.3, the routed compact outline](doc/layout_compact.png)
+![Release 1.4: release 1.3's layout with the spare cells that the inhibit uses in red](doc/layout_inhibit.png)
 
 ## Targets and results
 
-All figures are from run `release_1_3`: `make signoff` in a clean clone of
-commit fd85a93 beside the locked limits, which signs off release 1.0, the ECO
-of release 1.1, the 1.2 GHz grade and the compact outline, each with every own
-script, and then `signoff run signoff/trigger_aligner_compact.toml --release`.
-Memory paths, power and IR drop rest on the macros' typical-only Liberty view
-and are estimates.
+All figures are from run `release_1_4`: `make signoff` in a clean clone of
+commit b95ad75 beside the locked limits, which signs off release 1.0, the ECO
+of release 1.1, the 1.2 GHz grade, the compact outline and the inhibit ECO,
+each with every own script, and then `signoff run
+signoff/trigger_aligner_inhibit.toml --release`. Memory paths, power and IR
+drop rest on the macros' typical-only Liberty view and are estimates.
 
-| Target | Specification | Release 1.3, compact | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
-|---|---|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
-| Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1, 1.3) | 889 ps: setup +29.8 ps; hold +17.7 ps at SS, +6.6 ps at FF | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
-| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met in both modes | met | met |
-| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest port slack +69.6 ps (`samp_in_sync`) | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
-| Port register skew | 5% of the period or 30 ps of the mean | 11.8 ps | 11.9 ps | 9.9 ps | 9.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 27.5 ps; the HOLDOFF flops 18.6 ps | 29.7 ps; the HOLDOFF flops 17.0 ps | 50.4 ps | 25.7 ps |
-| Throughput | 8 samples per cycle | 8.000 | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
-| Sample input to immediate event | at most 13 cycles | the same | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
-| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | the same | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
-| Bank read paths | positive slack for all 16 banks | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
-| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | the same | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_3`) | no hold-off |
-| Outline and pins | die 224.640 x 112.860 um for 1.0 to 1.2, release 1.1's pins for 1.2; at most 20,282 um2 and release 1.1's pin order for 1.3 | die 200.448 x 100.980 um, 20,241.2 um2; `frozen` PASS on release 1.1's pin order | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
-| SLVT share | at most 32% of cells | 7.1% | 10.4% | 7.0% | 7.1% |
-| Static IR drop | 3% per rail | 0.60% at 74.77 mW | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
-| Cells | about 50,000 (estimate), at most 64,000 | 35,995 placed, and 384 spare cells with 32 ties | 35,951 placed | 35,808 placed | 35,466 placed |
-| Hand-off views | read by a top level | PASS, four compact instances in a row | `make view_check` PASS on the views of 1.2 | PASS | PASS |
+| Target | Specification | Release 1.4, inhibit | Release 1.3, compact | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
+|---|---|---|---|---|---|---|
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
+| Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1, 1.3, 1.4) | 889 ps: setup +29.8 ps; hold +17.6 ps at SS, +6.6 ps at FF | 889 ps: setup +29.8 ps; hold +17.7 ps at SS, +6.6 ps at FF | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
+| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met in both modes | met in both modes | met | met |
+| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest port slack +70.3 ps (`samp_in_sync`) | met; lowest port slack +69.6 ps (`samp_in_sync`) | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
+| Port register skew | 5% of the period or 30 ps of the mean | 8.3 ps | 11.8 ps | 11.9 ps | 9.9 ps | 9.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.5 ps | 27.5 ps; the HOLDOFF flops 18.6 ps | 29.7 ps; the HOLDOFF flops 17.0 ps | 50.4 ps | 25.7 ps |
+| Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
+| Sample input to immediate event | at most 13 cycles | the same | the same | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
+| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | the same | the same | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
+| Bank read paths | positive slack for all 16 banks | lowest +90.2 ps at SS; read address hold +11.8 ps at FF | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
+| Trigger inhibit | INHIBIT = 0 as release 1.3; no event from an inhibited row, fresh arming after it | bench `test=holdoff` part 4; `make inhibit_compare` PASS | no inhibit | no inhibit | no inhibit | no inhibit |
+| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | the same | the same | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_3`) | no hold-off |
+| Outline and pins | die 224.640 x 112.860 um for 1.0 to 1.2, release 1.1's pins for 1.2; at most 20,282 um2 and release 1.1's pin order for 1.3; release 1.3's base layers, pins and outline for 1.4 | release 1.3's: `frozen` PASS on base layers, pins, pin order and outline; LEF byte-equal to 1.3's | die 200.448 x 100.980 um, 20,241.2 um2; `frozen` PASS on release 1.1's pin order | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
+| SLVT share | at most 32% of cells | 7.1% | 7.1% | 10.4% | 7.0% | 7.1% |
+| Static IR drop | 3% per rail | 0.60% at 74.77 mW | 0.60% at 74.77 mW | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
+| Cells | about 50,000 (estimate), at most 64,000 | release 1.3's 35,995, and 20 of its 384 spare cells in use | 35,995 placed, and 384 spare cells with 32 ties | 35,951 placed | 35,808 placed | 35,466 placed |
+| Hand-off views | read by a top level | PASS, four 1.4 instances in a row | PASS, four compact instances in a row | `make view_check` PASS on the views of 1.2 | PASS | PASS |
 
 Release 1.1's own ECO targets (at most 420 cells added, none removed,
 resized or moved, at most 1,600 nets rerouted) are goals of its
 configuration, met with 342, 0, 0, 0 and 598 (`runs/eco_holdoff.rst`).
+Release 1.4's (no cell added, removed, resized or moved, at most 160 nets
+rerouted) are met with 0, 0, 0, 0 and 67, and its GDS differs from release
+1.3's in M2 to M7 and V1 to V6 alone (`runs/eco_inhibit.rst`).
 
 Runs are recorded in `runs/` (`runs.csv`, one record per run that decided
 something, and the sign-off figures in `runs/signoff.csv`). The grade's runs,
 with the table of release 1.1 at 889 ps against the grade at 833 ps, are in
 `runs/grade_1200mhz.rst`. The compact outline's runs, with its congestion map
 and the table of release 1.1 against the derivative, are in
-`runs/compact_outline.rst`, and the release run in `runs/release_1_3.rst`. The
+`runs/compact_outline.rst`, and its shift-mode hold buffers are traced in
+`runs/compact_hold_chains.rst`. The inhibit ECO's runs, with the table of
+release 1.3 against 1.4, are in `runs/eco_inhibit.rst`, its DRC draws in
+`runs/drc_windows_inhibit.rst`, and the release run in `runs/release_1_4.rst`. The
 cell count stays about 37% below the requirements' estimate even at six taps,
 the largest tap count allowed, and nothing was added to reach it
 (`runs/first_synthesis.rst`).
@@ -69,9 +79,9 @@ The RTL is frozen as of commit 2a7fb8a. Since then `rtl/` has changed once,
 for a failing test: the event queue assertion of `delay_tracker` fired from a
 random start and is now qualified by the core reset (`runs/random_start.rst`).
 Synthesis gives the same netlist with and without that change. Releases 1.1
-and 1.2 leave `rtl/` as it is: their changes are the patches in `eco/holdoff`,
-which make applies to a copy, and the 1.2 GHz grade needed no RTL change of its
-own. At 52% starting utilization the floorplan measures, by `make
+to 1.4 leave `rtl/` as it is: their changes are the patches in `eco/holdoff`
+and `eco/inhibit`, which make applies to a copy, and the 1.2 GHz grade and the
+compact outline needed no RTL change of their own. At 52% starting utilization the floorplan measures, by `make
 utilization`:
 
 | Outline | Width | Height | Area |
@@ -100,7 +110,7 @@ the floorplan:
 - `doc/integration.rst`: placement, pins, budgets, clocks, resets, scan, supply and the views, for the chip integrator.
 - `doc/design_review.rst`: the review findings and the run that covers each.
 - `doc/layout.rst`: floorplan, supply, clocks, scan chains, routing and the views.
-- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 contain, with the hand-off files and their checksums.
+- `doc/release.rst`: what releases 1.4, 1.3, 1.2, 1.1 and 1.0 contain, with the hand-off files, their checksums and release 1.4's changed masks.
 
 ## Building and testing
 
@@ -109,16 +119,18 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the testbench with coverage and mutants through the sign-off command,
-for release 1.0 and for the ECO's patched copy, the comparison of release 1.1
-at HOLDOFF 0 with release 1.0, the bench on the RTL from three random starts,
+for release 1.0, for the ECO's patched copy and for the inhibit's, the
+comparison of release 1.1 at HOLDOFF 0 with release 1.0 and of release 1.4 at
+INHIBIT 0 with release 1.3, the bench on the RTL from three random starts,
 the flow through detailed placement, equivalence of the placed netlist to the
 RTL, the early sign-off of the constraints on the placed design, and the
 floorplan and scan check, then the 1.2 GHz grade's flow through detailed
 placement, the equivalence of its placed netlist and its early sign-off, and
 last the same four steps for the compact outline (its flow through detailed
 placement with the spare cells, equivalence, early sign-off and its floorplan
-and scan check). It takes about 17 minutes from a clean clone with 4
-threads (run `ci_1_3`).
+and scan check). It took 23 minutes from a clean clone with 4 threads in run
+`ci_1_4`, on a machine that ran the release run and DRC draws beside it; the
+inhibit's two steps took about 5 minutes of it (3.7 and 1.1 minutes alone).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -138,10 +150,18 @@ grade_views`), signs it off under `signoff/trigger_aligner_1200mhz.toml`, and
 runs the own checks on its layout, views and sources. Then it builds the
 compact outline in `build/compact` (`make compact_gds compact_views`), signs it
 off under `signoff/trigger_aligner_compact.toml`, and runs the own checks on
-its layout, views and sources. It took 75 minutes with 8 threads
-in run `release_1_3`. Every flow target runs for the derivative as
-`compact_TARGET`, and `make compact_congestion_map` and `make
-compact_clock_levels` draw its congestion map and break down its clock tree.
+its layout, views and sources. Last it applies the inhibit's patches on top
+of the ECO's, synthesizes that copy, runs the inhibit's steps on a copy of the
+compact outline's final database (`eco/inhibit`: spare-cell edits, routes of
+the changed nets, timing with spare buffers for any miss, the base-layer
+check), writes its views under `build/eco/inhibit/views`, signs it off under
+`signoff/trigger_aligner_inhibit.toml`, runs the own checks on it, and compares
+its GDS with the compact outline's layer by layer (`make masks`), failing on
+any front-end change. It took 88 minutes with 8 threads in run
+`release_1_4`. Every flow target runs for the derivative as `compact_TARGET`,
+and `make compact_congestion_map`, `make compact_clock_levels` and `make
+compact_hold_chains` draw its congestion map, break down its clock tree and
+trace its scan-input hold buffers.
 
 The project needs the installed `signoff` command, which is the sign-off of
 record, the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout,
@@ -150,14 +170,16 @@ says which tool runs each step.
 
 ## Status
 
-Release 1.3 is signed off: in run `release_1_3`, `make signoff` from a clean
+Release 1.4 is signed off: in run `release_1_4`, `make signoff` from a clean
 checkout gave SIGNOFF PASS in both modes for release 1.0, for the ECO of
-release 1.1, for the 1.2 GHz grade and for the compact outline, every own
-script passed on all four layouts, `signoff run
-signoff/trigger_aligner_compact.toml --release` passed with nothing open, and
+release 1.1, for the 1.2 GHz grade, for the compact outline and for the inhibit
+ECO, every own script passed on all five layouts, the inhibit's masks differ
+from release 1.3's in metal and via layers alone, `signoff run
+signoff/trigger_aligner_inhibit.toml --release` passed with nothing open, and
 `signoff/pending` is empty. Releases 1.0 (commit df96136, run `release_1_0`),
-1.1 (commit 8be3489, run `release_1_1`) and 1.2 (commit 7503a67, run
-`release_1_2`) stay signed off and buildable. These are known limits of the result:
+1.1 (commit 8be3489, run `release_1_1`), 1.2 (commit 7503a67, run
+`release_1_2`) and 1.3 (commit fd85a93, run `release_1_3`) stay signed off and
+buildable. These are known limits of the result:
 
 - The memories have typical-only Liberty views, so their timing, power and
   drop are estimates, their setup and hold times carry no derate, and they
@@ -174,21 +196,41 @@ signoff/trigger_aligner_compact.toml --release` passed with nothing open, and
 - Sign-off's RTL proof leaves compare points on 64 random runs of 20,000
   cycles rather than a proof: 14 of 30,082 for release 1.0, 14 of 30,373 for
   release 1.1, 21 of 30,373 for the grade and 23 of 30,373 for the compact
-  outline in run `release_1_3`, the
-  filter's restructured arithmetic and the late-event counter, whose proofs
+  outline in run `release_1_3`, and 18 of 30,388 for release 1.4 in run
+  `release_1_4`, the filter's restructured arithmetic and the late-event counter, whose proofs
   need more solver effort than the command allows (`runs/rtl_points.rst`).
 - The DRC deck checks a draw of the die's 276 windows in each run. Further
   draws on release 1.0 reached 181 of them (65.6 %), and the 95 windows that
   no draw reached hold 5.5 % of the signal wire segments
   (`runs/drc_windows.rst`). No further draws were made on the grade or the
-  compact outline.
+  compact outline. On release 1.4, twelve draws judged 31 of the 34 windows
+  that hold the ECO's rerouted nets and found no marker in a rule that sign-off
+  judges; x6y5, x7y6 and x9y3 were not judged, and the ECO adds 39 markers in
+  rules that sign-off does not judge (`runs/drc_windows_inhibit.rst`).
 - The lock check needs the locked limits beside the checkout. In a clone
   without them the command reports it as not applicable.
 - The view check routes only M7 over the blocks and compares the timing models
   at the constraints' port conditions in the functional mode
   (`runs/view_check.rst`).
 - The ID register reads the same for releases 1.1, 1.2 and 1.3, which share
-  their RTL, so software can't tell them apart.
+  their RTL, so software can't tell them apart. Release 1.4 reads its own
+  value, 0x5445_0006.
+- The inhibit's bench leaves these gaps: `test=random` never sets INHIBIT, a
+  second transfer across a boundary's compare is not driven, the first access
+  after a core reset is a read, and the bench expects INHIBIT back exactly 128
+  rows after its core reset. No mutant of sign-off's draw fell in the inhibit's
+  logic; of eight faults planted by hand, seven were caught and one is
+  equivalent at the ports (`runs/eco_inhibit.rst`).
+- A probe with sign-off's mutant draws 2 and 3 left four survivors in release
+  1.1's logic with no test: three change no output or need an own count of
+  2^40, and one (`switch_load_q` inverted) delays a switch only where the
+  specification fixes no cycle count (`runs/eco_inhibit.rst`).
+- After a core reset, release 1.4 is not inhibited until the settings group is
+  in force again, about 128 rows later.
+- The compact outline's 1,164 hold buffers come mostly from scan neighbours
+  whose clock paths part at the root buffer. An order of the chains by leaf
+  after the tree would save about 660 of them, which only a new base layout
+  can do (`runs/compact_hold_chains.rst`).
 - The RTL bench's four-state run misses a register that is cleared only under
   a condition (`runs/faults.rst`).
 - In release 1.1 the new flip-flops behind the core's settings gate see
