@@ -99,3 +99,16 @@ inhibit_drc_seed11,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
 inhibit_drc_seed12,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
 release_1_4,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
 ci_1_4,2026-12-21,ci,,,,,,,
+inhibit_drc_seed13,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed14,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed15,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed16,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed17,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed18,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed19,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+inhibit_drc_seed49,2026-12-21,inhibit ECO sign-off drc,,,,,0,,
+compact_drc,2026-12-21,compact sign-off drc,,,,,0,,
+compact_drc_seed13,2026-12-21,compact sign-off drc,,,,,0,,
+compact_drc_seed19,2026-12-21,compact sign-off drc,,,,,0,,
+compact_drc_seed49,2026-12-21,compact sign-off drc,,,,,0,,
+ci_1_4_new_machine,2026-12-21,ci,,,,,,,
