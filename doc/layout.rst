@@ -781,7 +781,7 @@ Changed masks                                 metal and vias      M2 to M7 and V
 The figures of the paths are from the router's timer on sign-off's parasitics of run
 ``inhibit_signoff``, whose layout is byte-equal to the release run's, the others from sign-off's
 report and ``make masks``. The router redrew 14 neighbours of the changed nets, and
-the DRC draws on the ECO's layout found no marker in a rule that sign-off judges, with three of
-the 34 windows that hold rerouted nets not yet drawn (runs/drc_windows_inhibit.rst). The wire
+twenty DRC draws on the ECO's layout judged all 34 windows that hold rerouted nets and found no
+marker in a rule that sign-off judges (runs/drc_windows_inhibit.rst). The wire
 grew by 331 um against the estimate of 420 um for the new connections alone, since the rerouted
 nets also gave some up, for example the tie nets of the five used clusters, which lost 44 pins.

@@ -132,10 +132,11 @@ Release 1.3's limits hold for release 1.4 too. In addition:
 - No mutant of sign-off's draw fell in the inhibit's logic. Eight faults planted by hand were run
   instead: seven were caught, and the eighth (the copy in force reset to 1) is equivalent at the
   ports (runs/eco_inhibit.rst).
-- Twelve of sign-off's DRC draws on the ECO's layout judged 31 of the 34 windows that hold rerouted
-  nets, with no marker in a rule that sign-off judges. Windows x6y5, x7y6 and x9y3 were not judged.
-  Against release 1.3 the ECO adds 39 markers in rules that sign-off does not judge (29 of
-  V5.M6.AUX.2, 8 of M4.S.5 and 2 of V4.M5.AUX.2), 37 of them on rerouted wiring
+- Twenty of sign-off's DRC draws on the ECO's layout (seeds 1 to 19 and 49) judged all 34 windows
+  that hold rerouted nets, with no marker in a rule that sign-off judges; 57 of the die's 231
+  windows were reached by none. In the 31 of the 34 windows that draws on release 1.3 also reached,
+  the ECO adds 82 markers in rules that sign-off does not judge (60 of V5.M6.AUX.2, 18 of M4.S.5,
+  2 of M5.S.5 and 2 of V4.M5.AUX.2), 80 of them on rerouted wiring, and removes 28
   (runs/drc_windows_inhibit.rst).
 - After a core reset the block is not inhibited until the settings group is in force again, about
   128 rows later (Trigger aligner interface, Where requests meet).

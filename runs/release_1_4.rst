@@ -76,3 +76,20 @@ paths (lowest +90.2 ps), utilization 65.51 % at release 1.3's floorplan, SLVT 7.
 metal on the 1,044 reserved M7 tracks in its GDS, power and drop, and the view check with four
 1.4 instances in a row (988 port figures a corner within 5 ps or 2 % of flat timing). The sizes
 and checksums of its hand-off files and the changed masks are in the release notes.
+
+Repeat on a new machine
+-----------------------
+
+The machine was replaced after this run, and its build folder was lost. On the new machine ``make
+compact_gds inhibit_gds`` with 8 threads, from commit 04984a9 (the layout inputs of b95ad75),
+rebuilt release 1.3's final DEF and the ECO's DEF and GDS with the same sha256 (``7ace368c``,
+``7e51f992``, ``9eb7ee6b``), and sign-off's DRC draws went on from them
+(runs/drc_windows_inhibit.rst). CI's command ran in a clean clone of commit ff7e6f6 with 4 threads,
+beside those draws and the screen of two threads each, eight to ten threads in all (run
+``ci_1_4_new_machine``)::
+
+    PASS: floorplan and scan checks
+    17 passed, 0 failed
+    ci exit 0 1251 s
+
+``make signoff`` and the release run were not repeated on the new machine.

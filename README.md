@@ -131,6 +131,9 @@ placement with the spare cells, equivalence, early sign-off and its floorplan
 and scan check). It took 23 minutes from a clean clone with 4 threads in run
 `ci_1_4`, on a machine that ran the release run and DRC draws beside it; the
 inhibit's two steps took about 5 minutes of it (3.7 and 1.1 minutes alone).
+On the replacement machine it took 21 minutes with 4 threads in run
+`ci_1_4_new_machine` (17 passed, 0 failed, commit ff7e6f6), beside DRC
+draws of two threads each, eight to ten threads in all.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -203,10 +206,12 @@ buildable. These are known limits of the result:
   draws on release 1.0 reached 181 of them (65.6 %), and the 95 windows that
   no draw reached hold 5.5 % of the signal wire segments
   (`runs/drc_windows.rst`). No further draws were made on the grade or the
-  compact outline. On release 1.4, twelve draws judged 31 of the 34 windows
-  that hold the ECO's rerouted nets and found no marker in a rule that sign-off
-  judges; x6y5, x7y6 and x9y3 were not judged, and the ECO adds 39 markers in
-  rules that sign-off does not judge (`runs/drc_windows_inhibit.rst`).
+  compact outline. On release 1.4, twenty draws (seeds 1 to 19 and 49) judged
+  all 34 windows that hold the ECO's rerouted nets and found no marker in a
+  rule that sign-off judges. Against release 1.3 the ECO adds 82 markers in
+  rules that sign-off does not judge (60 of them V5.M6.AUX.2), 80 of them on
+  rerouted wiring, in the 31 of those windows that draws on release 1.3 reached
+  (`runs/drc_windows_inhibit.rst`).
 - The lock check needs the locked limits beside the checkout. In a clone
   without them the command reports it as not applicable.
 - The view check routes only M7 over the blocks and compares the timing models
