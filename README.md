@@ -205,8 +205,9 @@ buildable. These are known limits of the result:
 - The DRC deck checks a draw of the die's 276 windows in each run. Further
   draws on release 1.0 reached 181 of them (65.6 %), and the 95 windows that
   no draw reached hold 5.5 % of the signal wire segments
-  (`runs/drc_windows.rst`). No further draws were made on the grade or the
-  compact outline. On release 1.4, twenty draws (seeds 1 to 19 and 49) judged
+  (`runs/drc_windows.rst`). No further draws were made on the grade, and on
+  the compact outline only three (seeds 13, 19 and 49), to compare its stock
+  markers with release 1.4's. On release 1.4, twenty draws (seeds 1 to 19 and 49) judged
   all 34 windows that hold the ECO's rerouted nets and found no marker in a
   rule that sign-off judges. Against release 1.3 the ECO adds 82 markers in
   rules that sign-off does not judge (60 of them V5.M6.AUX.2), 80 of them on
