@@ -412,23 +412,21 @@ eco_signoff_run:
 eco_own_checks:
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
 
-# Whole CI sequence: sign-off's source checks of release 1.0, of the ECO's patched copy and of the
-# inhibit's, the ECO at HOLDOFF 0 against release 1.0, the inhibit at INHIBIT 0 against release 1.3,
-# the bench from random starts, the flow through placement, equivalence, the early sign-off and the
-# floorplan check, the 1.2 GHz grade through placement, equivalence and its early sign-off, and the
-# compact outline through placement, equivalence, its early sign-off and its floorplan check. Every
-# step runs; the sequence fails if any step failed.
-CI_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare bench_random place_detail equiv early \
-	check_floorplan grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early \
-	compact_check_floorplan
+# Whole CI run, in two lanes side by side with half the threads each. The source lane runs sign-off's
+# source checks of release 1.0, of the ECO's patched copy and of the inhibit's, the ECO at HOLDOFF 0
+# against release 1.0 and the inhibit at INHIBIT 0 against release 1.3. The flow lane runs the bench
+# from random starts, the flow through placement, equivalence, the early sign-off and the floorplan
+# check, the 1.2 GHz grade through placement, equivalence and its early sign-off, and the compact
+# outline through placement, equivalence, its early sign-off and its floorplan check. The patched
+# copies, which both lanes read, are made first. Every step runs; the run fails if any step failed.
+CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare
+CI_FLOW_STEPS := bench_random place_detail equiv early check_floorplan grade_place_detail grade_equiv grade_early \
+	compact_place_detail compact_equiv compact_early compact_check_floorplan
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
+CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(MAKE) --no-print-directory inhibit_sources > /dev/null || { echo "ci: the patched copies could not be made"; exit 1; }
+	@scripts/ci_lanes.sh "$(MAKE) THREADS=$(CI_LANE_THREADS)" build/ci "$(CI_SOURCE_STEPS)" "$(CI_FLOW_STEPS)"
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)

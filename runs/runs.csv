@@ -112,3 +112,5 @@ compact_drc_seed13,2026-12-21,compact sign-off drc,,,,,0,,
 compact_drc_seed19,2026-12-21,compact sign-off drc,,,,,0,,
 compact_drc_seed49,2026-12-21,compact sign-off drc,,,,,0,,
 ci_1_4_new_machine,2026-12-21,ci,,,,,,,
+ci_1_4_sequential,2026-12-21,ci,,,,,,,
+ci_lanes,2026-12-21,ci,,,,,,,

@@ -118,22 +118,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench with coverage and mutants through the sign-off command,
-for release 1.0, for the ECO's patched copy and for the inhibit's, the
-comparison of release 1.1 at HOLDOFF 0 with release 1.0 and of release 1.4 at
-INHIBIT 0 with release 1.3, the bench on the RTL from three random starts,
-the flow through detailed placement, equivalence of the placed netlist to the
-RTL, the early sign-off of the constraints on the placed design, and the
-floorplan and scan check, then the 1.2 GHz grade's flow through detailed
-placement, the equivalence of its placed netlist and its early sign-off, and
-last the same four steps for the compact outline (its flow through detailed
-placement with the spare cells, equivalence, early sign-off and its floorplan
-and scan check). It took 23 minutes from a clean clone with 4 threads in run
-`ci_1_4`, on a machine that ran the release run and DRC draws beside it; the
-inhibit's two steps took about 5 minutes of it (3.7 and 1.1 minutes alone).
-On the replacement machine it took 21 minutes with 4 threads in run
-`ci_1_4_new_machine` (17 passed, 0 failed, commit ff7e6f6), beside DRC
-draws of two threads each, eight to ten threads in all.
+It runs two lanes side by side, each with half of `THREADS` (8 unless set).
+The source lane runs the testbench with coverage and mutants through the
+sign-off command, for release 1.0, for the ECO's patched copy and for the
+inhibit's, and the comparisons of release 1.1 at HOLDOFF 0 with release 1.0
+and of release 1.4 at INHIBIT 0 with release 1.3. The flow lane runs the bench
+on the RTL from three random starts, the flow through detailed placement,
+equivalence of the placed netlist to the RTL, the early sign-off of the
+constraints on the placed design, and the floorplan and scan check, then the
+1.2 GHz grade's flow through detailed placement, the equivalence of its placed
+netlist and its early sign-off, and last the same four steps for the compact
+outline (its flow through detailed placement with the spare cells,
+equivalence, early sign-off and its floorplan and scan check). Each lane's log
+gives the time of each step. In one lane, with 4 threads, CI took 22 minutes
+(run `ci_1_4_sequential`, commit adbc1e3, beside the release run's 8 threads).
+In two lanes it took 14 minutes from a clean clone of the commit that adds
+them, with `THREADS=6` (run
+`ci_lanes`, beside the same release run): 844 s for the source lane and 849 s
+for the flow lane.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
