@@ -103,7 +103,10 @@ Hand-off files
 ``make inhibit_views`` writes these into ``build/eco/inhibit/views``. The sizes and SHA-256 sums are
 those of run ``release_1_4``. The LEF, the timing models and the constraints are also committed in
 ``views/inhibit/``, and the ``rebuilt`` check of the ECO's configuration found them equal to the
-ones built. The LEF is byte-equal to release 1.3's.
+ones built. The LEF is byte-equal to release 1.3's. Each SPEF file carries the time it was written
+in its ``*DATE`` line, so its SHA-256 changes with every build: the repeat of the release run on
+another machine (run ``release_1_4_repeat``) gave every other file byte-equal and the SPEF files
+the same size.
 
 ==================================  ===========  ================================================================
 File                                Bytes        SHA-256

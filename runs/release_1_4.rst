@@ -92,4 +92,40 @@ beside those draws and the screen of two threads each, eight to ten threads in a
     17 passed, 0 failed
     ci exit 0 1251 s
 
-``make signoff`` and the release run were not repeated on the new machine.
+Run ``release_1_4_repeat`` then repeated the release run on the new machine under signoff 1.6d:
+a fresh clone of commit adbc1e3 (the design, bench, constraint and layout inputs of b95ad75; only
+records, docs and the DRC scripts had changed) beside the locked limits, ``build`` a link to an
+empty folder, ``make signoff`` with 8 threads, then ``signoff run
+signoff/trigger_aligner_inhibit.toml --release -j 8``. CI's runs shared the machine with it::
+
+    SIGNOFF PASS trigger_aligner: 31 passed; not applicable: frozen, antenna, levels
+    own checks: PASS, 9 scripts
+    SIGNOFF PASS trigger_aligner-holdoff: 31 passed; not applicable: antenna, levels, faults
+    own checks: PASS, 9 scripts
+    SIGNOFF PASS trigger_aligner-1200mhz: 31 passed; not applicable: antenna, levels, faults
+    own checks: PASS, 9 scripts
+    SIGNOFF PASS trigger_aligner-compact: 31 passed; not applicable: antenna, levels, faults
+    own checks: PASS, 9 scripts
+    eco edit: 20 spare cells used
+    eco global route: 53 nets changed, 33 routed wires removed
+    eco base layers: 130056 cells, fillers and taps as in release 1.3
+    PASS  frozen       4 of 4 items passed, 127 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS trigger_aligner-inhibit: 31 passed; not applicable: antenna, levels, faults
+    own checks: PASS, 9 scripts
+    mask compare: PASS, 12 layers changed (M2 drawing 20/0, V1 drawing 21/0, ..., M7 drawing 70/0), no front-end change
+    make signoff exit 0 after 94 min
+    ...
+    PASS  drc          3 of 3 items passed, 689 s
+    PASS  rtl          7 of 7 items passed, 750 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trigger_aligner-inhibit: 31 passed; not applicable: antenna, levels, faults
+    release exit 0 after 12 min
+
+The inhibit ECO's figures are those of run ``release_1_4``: setup +29.8 ps and hold +6.6 ps (the
+worst of all corners), 67 nets rerouted, 74.77 mW and 18 of 30,388 RTL compare points
+on random runs. Its DEF and GDS and every hand-off file of ``build/eco/inhibit/views`` have the
+sizes and SHA-256 of the release notes, but for the three SPEF files, which carry the time they were
+written in their ``*DATE`` line: they have the same size, 62,204,894 bytes, and the SHA-256
+``b51b925c3bfc2696…``.
