@@ -181,7 +181,9 @@ release 1.1, for the 1.2 GHz grade, for the compact outline and for the inhibit
 ECO, every own script passed on all five layouts, the inhibit's masks differ
 from release 1.3's in metal and via layers alone, `signoff run
 signoff/trigger_aligner_inhibit.toml --release` passed with nothing open, and
-`signoff/pending` is empty. Releases 1.0 (commit df96136, run `release_1_0`),
+`signoff/pending` is empty. Run `release_1_4_repeat` repeated all of it on a
+replacement machine with the same verdicts and figures (`runs/release_1_4.rst`).
+Releases 1.0 (commit df96136, run `release_1_0`),
 1.1 (commit 8be3489, run `release_1_1`), 1.2 (commit 7503a67, run
 `release_1_2`) and 1.3 (commit fd85a93, run `release_1_3`) stay signed off and
 buildable. These are known limits of the result:
