@@ -135,7 +135,9 @@ gives the time of each step. In one lane, with 4 threads, CI took 22 minutes
 In two lanes it took 14 minutes from a clean clone of the commit that adds
 them, with `THREADS=6` (run
 `ci_lanes`, beside the same release run): 844 s for the source lane and 849 s
-for the flow lane.
+for the flow lane. With the default threads (4 a lane) and nothing else on the
+machine, it took 12 minutes from a clean clone of commit 2504b5b (run
+`ci_1_4_lanes`: 17 passed, 0 failed, lanes of 701 s and 640 s).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
