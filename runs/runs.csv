@@ -116,3 +116,4 @@ ci_1_4_sequential,2026-12-21,ci,,,,,,,
 ci_lanes,2026-12-21,ci,,,,,,,
 release_1_4_repeat,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
 ci_1_4_lanes,2026-12-21,ci,,,,,,,
+lowpower_power_analysis,2026-12-21,power groups,,,,,,,
