@@ -64,7 +64,7 @@ stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
 	route_detail eco fill final gds views views_commit congestion congestion_map picture picture_routed early equiv check_floorplan ci bench signoff \
-	clock_arrival clock_levels hold_correlation hold_buffers hold_chains \
+	clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups \
 	signoff_run clean_flow versions
 
 all: gds views
@@ -87,7 +87,8 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl 
 $(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/scan_chains.tcl flow/check_design.tcl
 $(BUILD)/3_3_resize.odb: $(BUILD)/3_2_scan_chains.odb flow/resize.tcl flow/check_design.tcl
 $(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl
-$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(BLOCK_DIR)/clock.tcl \
+	$(wildcard $(BLOCK_DIR)/scan_restitch.tcl $(BLOCK_DIR)/id_ties.tcl)
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_clock_tree.odb flow/global_route.tcl flow/report_timing.tcl
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/route_nets.tcl
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(BLOCK_DIR)/eco.tcl flow/route_nets.tcl
@@ -261,6 +262,11 @@ hold_correlation:
 hold_buffers:
 	python3 scripts/hold_buffers.py $(FINAL_NETLIST)
 
+# Workload power of the sign-off run by group of cells, with the activity behind the largest groups
+# and the registers on a free-running clock whose outputs seldom change
+power_groups:
+	python3 scripts/power_groups.py $(SIGNOFF_DIR) $(FINAL_NETLIST)
+
 # Hold buffers in front of the scan inputs, by where chain neighbours sit on the clock tree, at the
 # fast corner in the shift mode on sign-off's parasitics, with what a chain order by leaf would save
 HOLD_CHAINS_DIR ?= $(CHECK_DIR)-holdchains
@@ -419,7 +425,7 @@ eco_own_checks:
 # check, the 1.2 GHz grade through placement, equivalence and its early sign-off, and the compact
 # outline through placement, equivalence, its early sign-off and its floorplan check. The patched
 # copies, which both lanes read, are made first. Every step runs; the run fails if any step failed.
-CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare
+CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare lowpower_bench lowpower_compare
 CI_FLOW_STEPS := bench_random place_detail equiv early check_floorplan grade_place_detail grade_equiv grade_early \
 	compact_place_detail compact_equiv compact_early compact_check_floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
@@ -532,7 +538,7 @@ GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) DESIGN_FILE=$(GRADE_DESIGN)
 GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
 	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion congestion_map \
 	early equiv \
-	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers hold_chains
+	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups
 .PHONY: grade_sources grade_signoff grade_signoff_run grade_bench $(addprefix grade_,$(GRADE_TARGETS))
 
 # Design file of the grade, from that of the patched copy
@@ -644,3 +650,68 @@ inhibit_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_run $(INHIBIT_VARIABLES)
 inhibit_own_checks:
 	$(MAKE) --no-print-directory eco_own_checks $(INHIBIT_VARIABLES)
+
+# The low-power base (release 1.5): release 1.4's sources with the low-power patches on top, laid out
+# afresh on the compact outline with its own settings and build folder. Every layout target of the
+# flow runs for the base as lowpower_TARGET.
+LOWPOWER := lowpower
+LOWPOWER_DIR := build/$(LOWPOWER)
+LOWPOWER_SOURCE_DIR := build/eco/$(LOWPOWER)
+LOWPOWER_CONFIG := signoff/$(DESIGN)_$(LOWPOWER).toml
+LOWPOWER_SIGNOFF_DIR := build/signoff-$(LOWPOWER)
+LOWPOWER_PATCHES = $(INHIBIT_PATCHES) $(sort $(wildcard eco/$(LOWPOWER)/*.patch))
+LOWPOWER_SOURCE_VARIABLES = ECO=$(LOWPOWER) ECO_PATCHES="$(LOWPOWER_PATCHES)"
+LOWPOWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOWPOWER_SOURCE_DIR)/design.json"))["files"]))' 2>/dev/null)
+LOWPOWER_VARIABLES = BUILD=$(LOWPOWER_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(LOWPOWER) RTL_FILES="$(LOWPOWER_RTL)" \
+	VIEW_DIR=$(LOWPOWER_DIR)/views VIEW_COMMIT_DIR=views/$(LOWPOWER) SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) \
+	EARLY_DIR=build/signoff-early-$(LOWPOWER) SIGNOFF_DIR=$(LOWPOWER_SIGNOFF_DIR) CHECK_DIR=build/checks-$(LOWPOWER) \
+	START_UTILIZATION_PCT=$(COMPACT_UTILIZATION_PCT)
+LOWPOWER_CHECK_VARIABLES = $(LOWPOWER_VARIABLES) DESIGN_FILE=$(LOWPOWER_SOURCE_DIR)/design.json
+LOWPOWER_TARGETS := $(GRADE_TARGETS)
+.PHONY: lowpower_sources lowpower_synth lowpower_bench lowpower_compare lowpower_signoff lowpower_signoff_run \
+	$(addprefix lowpower_,$(LOWPOWER_TARGETS))
+
+# Patched copy of release 1.4's sources with the low-power patches on top
+lowpower_sources: inhibit_sources
+	$(MAKE) --no-print-directory eco_sources $(LOWPOWER_SOURCE_VARIABLES)
+
+$(addprefix lowpower_,$(LOWPOWER_TARGETS)): lowpower_%: lowpower_sources
+	$(MAKE) --no-print-directory $* $(LOWPOWER_VARIABLES)
+
+# Sign-off's source checks of the base's patched copy
+lowpower_bench: lowpower_sources
+	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out build/signoff-bench-$(LOWPOWER)
+
+# Release 1.5 against release 1.4 on release 1.4's bench, port by port and cycle by cycle
+lowpower_compare: lowpower_sources
+	SIM_ZERO="$(SIM_ZERO)" scripts/lowpower_compare.sh
+
+# Sign-off of the base's layout under its own configuration, then the own checks on its layout,
+# views and sources
+lowpower_signoff: lowpower_gds lowpower_views
+	@status=0; \
+	$(MAKE) --no-print-directory lowpower_signoff_run || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(LOWPOWER_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory lowpower_targets || status=1; \
+	exit $$status
+lowpower_signoff_run:
+	signoff run $(LOWPOWER_CONFIG) -j $(THREADS) --out $(LOWPOWER_SIGNOFF_DIR)
+
+# The base's own targets on its final layout: hold buffers, the spare clusters' reach and set, and
+# the scan chains' neighbour distance and wire. Every script runs; the target fails if any failed.
+LOWPOWER_FINAL_DIR ?= $(LOWPOWER_DIR)/flow
+LOWPOWER_HOLD_BUFFERS := 600
+LOWPOWER_SPARE_REACH_UM := 15
+LOWPOWER_SPARE_TYPES ?= inv buf nand nor aoi xor mux and or flop resetflop tie tiehigh
+.PHONY: lowpower_targets
+lowpower_targets:
+	@failed=""; \
+	echo "lowpower targets: $(LOWPOWER_FINAL_DIR)"; \
+	python3 scripts/hold_buffers.py --max $(LOWPOWER_HOLD_BUFFERS) $(LOWPOWER_FINAL_DIR)/final.v || failed="$$failed hold_buffers"; \
+	python3 scripts/spare_reach.py --def $(LOWPOWER_FINAL_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--max-um $(LOWPOWER_SPARE_REACH_UM) --types $(LOWPOWER_SPARE_TYPES) || failed="$$failed spare_reach"; \
+	python3 scripts/scan_wire.py --def $(LOWPOWER_FINAL_DIR)/final.def --chains $(LOWPOWER_FINAL_DIR)/scan \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) || failed="$$failed scan_wire"; \
+	if [ -n "$$failed" ]; then echo "lowpower targets: FAIL,$$failed"; exit 1; fi; \
+	echo "lowpower targets: PASS, hold buffers, spare reach and scan wire"
