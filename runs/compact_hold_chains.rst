@@ -112,11 +112,11 @@ Comparison with release 1.1
 The same run also used the script on release 1.1's ``build/eco/holdoff/final.odb`` and chain files.
 Its sign-off folder is not on this machine, so the FF parasitics of its views stood in (written by ``make
 eco_views`` with the same extractor and rules file as sign-off), and its power was not read.
-The lines of that call::
+The lines of that call, with its output folder given as the build folder that you would name::
 
     $ make hold_chains THREADS=4 FINAL_DB=build/eco/holdoff/final.odb SCAN_DIR=build/eco/holdoff/scan \
           HOLD_CHAINS_SPEF=build/eco/holdoff/views/trigger_aligner_FF.spef HOLD_CHAINS_POWER= \
-          HOLD_CHAINS_DIR=/var/cache/chirk/s6/m1/holdoff
+          HOLD_CHAINS_DIR=build/checks-holdoff-holdchains
     hold chains: 9046 neighbour pairs, 263 with hold buffers, 268 hold buffers, 12 more behind the scan input ports
     hold chains: PASS, 268 hold buffers on 263 of 9046 scan neighbour pairs (...)
 
@@ -158,12 +158,12 @@ Not run or not checked
 
 The script fails on a missing file, an unparsed or cut line, zero chains, or a chain that
 disagrees with the database. It was seen to fail on release 1.1's chain files against the
-compact database::
+compact database (output folders given as build folders, as above)::
 
     $ make compact_hold_chains THREADS=4 SCAN_DIR=build/eco/holdoff/scan \
-          HOLD_CHAINS_DIR=/var/cache/chirk/s6/m1/bad_chains
+          HOLD_CHAINS_DIR=build/checks-compact-holdchains-bad
     hold chains: FAIL, build/eco/holdoff/scan/chain_3.txt: u_edge_detector.force_q\[3\]$_SDFF_PP0_ is not a scan flop of the database
 
 and on a flop table cut at 300,000 bytes::
 
-    hold chains: FAIL, /var/cache/chirk/s6/m1/cut_flops.tsv:900: the last line is cut short
+    hold chains: FAIL, build/checks-compact-holdchains-cut/flops.tsv:900: the last line is cut short
