@@ -10,6 +10,23 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $c
     -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only
 
+# Delay the clock of each write-data copy behind its gate. A copy sits beside its four banks, and
+# its next row leaves the register at the edge on which the bank before writes; the banks' write
+# clocks arrive about 18 ps after the copy's and the memory wants 50 ps of hold, which took two
+# buffers on each of the 1,024 write-data pins (trial lowpower_1). The copies' own inputs have over
+# 50 ps of hold and 500 ps of setup to spare.
+set write_clock_delays 0
+foreach gate [get_cells -quiet $write_group_gate_pattern] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    for {set index 0} {$index < $write_clock_delay_buffers} {incr index} {
+        insert_buffer -buffer_cell $write_clock_delay_cell -net $net -buffer_name write_clock_delay
+        incr write_clock_delays
+    }
+}
+if {$write_clock_delays != 4 * $write_clock_delay_buffers} {
+    error "clock tree: $write_clock_delays write clock delays for four write-data gates"
+}
+
 # Restitch the scan chains by leaf before any hold repair
 source $::env(BLOCK_DIR)/scan_restitch.tcl
 
@@ -21,7 +38,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
 repair_timing -setup -repair_tns 100
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 
 # Add the spare ties of the ID, then legalize
 source $::env(BLOCK_DIR)/id_ties.tcl

@@ -17,7 +17,10 @@ set spare_gates {
     or OR2x2_ASAP7_75t_R 1
 }
 set spare_high_tie_cell TIEHIx1_ASAP7_75t_R
-set spare_reset_flop DFFASRHQNx1_ASAP7_75t_R
+# A flip-flop with synchronous reset: a scan flop on the core clock whose D an AND2 drives, so that a
+# metal change wires data and the active-low reset to the AND2. The kit's flops with reset have no
+# scan twin, so one could not join a chain.
+set spare_reset_gate AND2x2_ASAP7_75t_R
 # Ties of the ID's low byte, and the spare ties of both values placed beside them
 set id_tie_pattern {u_register_port.g_id_tie*}
 set id_tie_count 8
@@ -32,3 +35,12 @@ set clock_max_skew 25
 set clock_max_slew 60
 set clock_cluster_size 48
 set clock_cluster_diameter 60
+
+# Hold repair may use the kit's delay cells, which the compact outline's dont_use list bars with the
+# other small cells: each gives the delay of two buffers at the bank write-data pins
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Clock delay behind each write-data gate: its cell and count (clock.tcl)
+set write_group_gate_pattern {u_delay_line.g_write_group*.u_write_data_gate.u_icg}
+set write_clock_delay_cell BUFx4_ASAP7_75t_R
+set write_clock_delay_buffers 2

@@ -40,8 +40,8 @@ proc free_pieces {row keepouts} {
     return $pieces
 }
 
-# Cells of one cluster, west to east: both ties, the gates, one scan flop a clock, then the flop
-# with set and reset on the core clock
+# Cells of one cluster, west to east: both ties, the gates, one scan flop a clock, then the AND2
+# and scan flop of the flop with synchronous reset on the core clock
 set db [ord::get_db]
 set members [list [list tie [$db findMaster $spare_tie_cell] ""] [list tiehigh [$db findMaster $spare_high_tie_cell] ""]]
 foreach {short name count} $spare_gates {
@@ -59,7 +59,8 @@ foreach clock $spare_clocks {
     lappend members [list flop$index $flop_master [$port getNet]]
     incr index
 }
-lappend members [list resetflop0 [$db findMaster $spare_reset_flop] [[$block findBTerm [lindex $spare_clocks 0]] getNet]]
+lappend members [list resetand0 [$db findMaster $spare_reset_gate] ""]
+lappend members [list resetflop0 $flop_master [[$block findBTerm [lindex $spare_clocks 0]] getNet]]
 set cluster_width 0
 foreach member $members {
     set master [lindex $member 1]
@@ -131,9 +132,10 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         set y [[$row getBBox] yMin]
         set cluster_x $x
 
-        # Create the tie nets and the cells, abutted along the row
+        # Create the tie nets, the reset flop's D net and the cells, abutted along the row
         set low [odb::dbNet_create $block ${name}_low]
         set high [odb::dbNet_create $block ${name}_high]
+        set reset_data [odb::dbNet_create $block ${name}_reset_data]
         foreach member $members {
             lassign $member short master clock_net
             set inst [odb::dbInst_create $block $master ${name}_$short]
@@ -153,8 +155,12 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
                     $iterm connect $high
                 } elseif {$pin eq "CLK"} {
                     $iterm connect $clock_net
-                } elseif {$pin in {SETN RESETN}} {
-                    # Hold the spare flop out of set and reset
+                } elseif {$short eq "resetand0" && $pin eq "Y"} {
+                    $iterm connect $reset_data
+                } elseif {$short eq "resetflop0" && $pin eq "D"} {
+                    $iterm connect $reset_data
+                } elseif {$short eq "resetand0" && $pin eq "B"} {
+                    # Hold the reset input inactive
                     $iterm connect $high
                 } elseif {[$iterm isInputSignal]} {
                     $iterm connect $low
@@ -167,6 +173,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
         }
         $low setDoNotTouch 1
         $high setDoNotTouch 1
+        $reset_data setDoNotTouch 1
         incr clusters
         puts $report [format "%-16s %9.3f %9.3f %9.2f" $name [expr {$cluster_x / double($dbu)}] \
             [expr {$y / double($dbu)}] [expr {$best_distance / $dbu}]]
