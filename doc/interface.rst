@@ -95,7 +95,7 @@ Register map
 ========  ==============  ======  ============  ==================================================
 Address   Name            Access  Reset         Fields
 ========  ==============  ======  ============  ==================================================
-0x0000    ID              RO      0x5445_0006   Block identifier of release 1.4 (earlier releases in the table below)
+0x0000    ID              RO      0x5445_0007   Block identifier of release 1.5 (earlier releases in the table below)
 0x0004    CONTROL         RW      0             bit 0 TRACK_EN, bit 1 FALLING (polarity), bit 2 INHIBIT (release 1.4)
 0x0008    LEVEL           RW      0x0000_1000   bits 7:0 LEVEL (signed), bits 15:8 HYST (unsigned)
 0x000C    DELAY           RW      1024          bits 13:0 manual delay in samples, clamped in the core
@@ -148,7 +148,9 @@ and earlier read 0 at CONTROL bit 2 and ignore writes to it.
 
 The ID register tells the releases apart as far as their register maps
 differ. Releases 1.1, 1.2 and 1.3 have the same register map and function and
-read the same value:
+read the same value. Release 1.5 has release 1.4's register map and function
+and reads its own value, so that software can tell the new base from the metal
+change:
 
 =======  ============  ========================================
 Release  ID            Difference
@@ -158,6 +160,7 @@ Release  ID            Difference
 1.2      0x5445_0002   1.2 GHz grade of release 1.1
 1.3      0x5445_0002   compact outline of release 1.1
 1.4      0x5445_0006   INHIBIT, metal-only change of release 1.3
+1.5      0x5445_0007   low-power base of release 1.4
 =======  ============  ========================================
 
 Staging registers have no reset. Read them back at any time.
@@ -194,7 +197,7 @@ INHIBIT cleared during a hold-off                          The hold-off runs to 
 INHIBIT cleared with the signal already past the level     No event. The first event needs an output beyond the re-arm threshold of the polarity in force, then a crossing
 INHIBIT with polarity, LEVEL or HOLDOFF in one transfer    All are in force from the same boundary row. When the inhibit ends, re-arming uses the polarity, level and hysteresis in force then, and an event's hold-off the N in force for its row
 INHIBIT set and cleared again before its boundary row      Only the group in the core at the boundary row counts. A transfer that arrives in time replaces the earlier one, so the inhibit may never come into force
-Core reset while inhibited                                 The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again, about 128 rows after the reset, or from the first boundary after the reset if a transfer was still pending when the core left reset
+Core reset while inhibited                                 The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again. That is row 128 (own count 1,024), counting the first row after the reset as row 0, when that first row comes in cycle 25 or earlier, and the first row itself when it comes in cycle 117 or later, with the cycles counted as in the specification's Core reset section. A transfer still pending when the core left reset brings it back from the first boundary after the reset
 Register reset while inhibited                             CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
 CONTROL written in the first cycle after a register reset  Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
 Register access in the first cycle after a core reset      Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset

@@ -144,6 +144,13 @@ Release 1.3's limits hold for release 1.4 too. In addition:
 - After a core reset the block is not inhibited until the settings group is in force again, about
   128 rows later (Trigger aligner interface, Where requests meet).
 
+Release 1.5 adds a second testbench for the inhibit (``tb/inhibit_cases_tb.sv``), which drives the
+first three of these gaps: random traffic with INHIBIT set and cleared, a second transfer with
+INHIBIT swept across a boundary's compare, and a CONTROL write in the first register cycle after a
+core reset. The row from which INHIBIT is back after a core reset is given exactly in the Trigger
+aligner specification, Core reset. Sign-off runs that testbench in its coverage and mutant checks
+only, and leaves it out of a release run.
+
 Release 1.3
 -----------
 

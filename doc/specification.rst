@@ -182,8 +182,7 @@ rows after it, so the first event after the hold-off is judged with them. A
 new N applies to events from its boundary row onwards. A core reset ends a
 hold-off in progress, disarms the detector and returns N in force to 0. N
 stays 0 until the first boundary row after the core takes the settings group
-again, which is about 128 rows after the reset unless a transfer was still
-pending when the core left reset (see Resets).
+again (see Core reset).
 
 The hold-off changes no latency: an event that is not held leaves ``trig_*``
 12 or 13 cycles after its row, as before.
@@ -516,8 +515,16 @@ The tap memories keep their contents. All outputs on ``trig_*`` and ``acq_*``
 are 0 during the reset, and ``acq_valid`` stays low afterwards until the delay
 line has filled. The register domain sees the reset through a synchronizer,
 sets the sticky status bit CORE_RESET_SEEN, and, once the core is out of reset,
-sends the settings group and the selected set again. A commit that was pending
-stays pending and is carried out after the reset. Likewise a settings
+sends the settings group and the selected set again. The core takes that group
+between 8 and 100 core cycles after it leaves reset, so a boundary row on
+``samp_in_*`` in cycle 25 or earlier runs with the reset values of the group,
+and one in cycle 117 or later runs with the values sent again. A boundary row
+in between can run with either. If the first row after the reset comes in cycle
+25 or earlier, the group is therefore in force from row 128 of the own count
+(own count 1,024), counting that first row as row 0, unless a marker comes
+first. If the first row comes in cycle 117 or later, the group is in force from
+that row. A commit that was pending stays pending and is carried out after the
+reset. Likewise a settings
 transfer or a switch whose request is still up when the core leaves reset is
 taken at once, so the values last written by the host can be in force from the
 first boundary after the reset, ahead of the transfer that is sent again. If

@@ -37,24 +37,25 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
-# Scan is stitched after placement
+# Scan is stitched after placement, and stitched again after the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement, and scan_en is 0 in functional mode"
+reason = "scan chains are stitched by location after global placement and again by clock tree leaf once the tree is built, and scan_en is 0 in functional mode"
 
 [power]
 workload = "test=workload"
 
 # Inhibit cases that release 1.4's bench leaves out: random traffic with INHIBIT, a second transfer
-# swept across a boundary's compare, and a write in the first register cycle after a core reset.
-# Sign-off runs an extra bench in coverage and mutants only, and not at a release.
+# swept across a boundary's compare, and a write in the first register cycle after a core reset, with
+# a rejected tag that matches the candidate in its low 15 bits. Sign-off runs an extra bench in
+# coverage and mutants only, and not at a release.
 [[extra_bench]]
 top = "inhibit_cases_tb"
 files = ["build/eco/lowpower/src/model/trigger_aligner_model.sv", "build/eco/lowpower/src/macros/fakeregfile_128x64.sv",
          "build/eco/lowpower/src/macros/fakeram7_64x256.sv", "build/eco/lowpower/src/tb/inhibit_cases_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=sweep", "+test=core_reset"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=sweep", "+test=core_reset", "+test=tags"]
 
 # Scan ports in the functional mode, where they carry no data: the budgets of the north inputs and
 # the east outputs, which the scan ports of both clocks meet or exceed
