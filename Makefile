@@ -374,7 +374,8 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout, the 1.2 GHz grade's, the compact outline's and the inhibit's; every part always runs
+# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's and the low-power base's;
+# every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
@@ -384,6 +385,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory grade_signoff || status=1; \
 	$(MAKE) --no-print-directory compact_signoff || status=1; \
 	$(MAKE) --no-print-directory inhibit_signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
@@ -419,19 +421,21 @@ eco_own_checks:
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
 
 # Whole CI run, in two lanes side by side with half the threads each. The source lane runs sign-off's
-# source checks of release 1.0, of the ECO's patched copy and of the inhibit's, the ECO at HOLDOFF 0
-# against release 1.0 and the inhibit at INHIBIT 0 against release 1.3. The flow lane runs the bench
-# from random starts, the flow through placement, equivalence, the early sign-off and the floorplan
-# check, the 1.2 GHz grade through placement, equivalence and its early sign-off, and the compact
-# outline through placement, equivalence, its early sign-off and its floorplan check. The patched
+# source checks of release 1.0, of the ECO's patched copy, of the inhibit's and of the low-power
+# base's, the ECO at HOLDOFF 0 against release 1.0, the inhibit at INHIBIT 0 against release 1.3 and
+# the low-power base against release 1.4. The flow lane runs the bench from random starts, the flow
+# through placement, equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade
+# through placement, equivalence and its early sign-off, and the compact outline and the low-power
+# base each through placement, equivalence, its early sign-off and its floorplan check. The patched
 # copies, which both lanes read, are made first. Every step runs; the run fails if any step failed.
 CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare lowpower_bench lowpower_compare
 CI_FLOW_STEPS := bench_random place_detail equiv early check_floorplan grade_place_detail grade_equiv grade_early \
-	compact_place_detail compact_equiv compact_early compact_check_floorplan
+	compact_place_detail compact_equiv compact_early compact_check_floorplan \
+	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:
-	@$(MAKE) --no-print-directory inhibit_sources > /dev/null || { echo "ci: the patched copies could not be made"; exit 1; }
+	@$(MAKE) --no-print-directory lowpower_sources > /dev/null || { echo "ci: the patched copies could not be made"; exit 1; }
 	@scripts/ci_lanes.sh "$(MAKE) THREADS=$(CI_LANE_THREADS)" build/ci "$(CI_SOURCE_STEPS)" "$(CI_FLOW_STEPS)"
 
 versions:
@@ -662,10 +666,12 @@ LOWPOWER_SIGNOFF_DIR := build/signoff-$(LOWPOWER)
 LOWPOWER_PATCHES = $(INHIBIT_PATCHES) $(sort $(wildcard eco/$(LOWPOWER)/*.patch))
 LOWPOWER_SOURCE_VARIABLES = ECO=$(LOWPOWER) ECO_PATCHES="$(LOWPOWER_PATCHES)"
 LOWPOWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOWPOWER_SOURCE_DIR)/design.json"))["files"]))' 2>/dev/null)
+# Utilization of the base's floorplan database: release 1.5's cells, taps and macros on the compact core
+LOWPOWER_UTILIZATION_PCT := 65.8
 LOWPOWER_VARIABLES = BUILD=$(LOWPOWER_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(LOWPOWER) RTL_FILES="$(LOWPOWER_RTL)" \
 	VIEW_DIR=$(LOWPOWER_DIR)/views VIEW_COMMIT_DIR=views/$(LOWPOWER) SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) \
 	EARLY_DIR=build/signoff-early-$(LOWPOWER) SIGNOFF_DIR=$(LOWPOWER_SIGNOFF_DIR) CHECK_DIR=build/checks-$(LOWPOWER) \
-	START_UTILIZATION_PCT=$(COMPACT_UTILIZATION_PCT)
+	START_UTILIZATION_PCT=$(LOWPOWER_UTILIZATION_PCT)
 LOWPOWER_CHECK_VARIABLES = $(LOWPOWER_VARIABLES) DESIGN_FILE=$(LOWPOWER_SOURCE_DIR)/design.json
 LOWPOWER_TARGETS := $(GRADE_TARGETS)
 .PHONY: lowpower_sources lowpower_synth lowpower_bench lowpower_compare lowpower_signoff lowpower_signoff_run \
