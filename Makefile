@@ -698,11 +698,14 @@ lowpower_compare: lowpower_sources
 lowpower_signoff: lowpower_gds lowpower_views
 	@status=0; \
 	$(MAKE) --no-print-directory lowpower_signoff_run || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(LOWPOWER_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory lowpower_own_checks || status=1; \
 	$(MAKE) --no-print-directory lowpower_targets || status=1; \
 	exit $$status
 lowpower_signoff_run:
 	signoff run $(LOWPOWER_CONFIG) -j $(THREADS) --out $(LOWPOWER_SIGNOFF_DIR)
+.PHONY: lowpower_own_checks
+lowpower_own_checks: lowpower_sources
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(LOWPOWER_CHECK_VARIABLES)
 
 # The base's own targets on its final layout: hold buffers, the spare clusters' reach and set, and
 # the scan chains' neighbour distance and wire. Every script runs; the target fails if any failed.

@@ -13,6 +13,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 SPARE = re.compile(r"^spare_")
 TIE_NET = re.compile(r"^spare_\d+_\d+_low$")
+TIE_NETS = re.compile(r"^spare_\d+_\d+_(low|high)$")
+RESET_GATE = re.compile(r"^AND2")
 
 
 def follow(netlist, net, seen):
@@ -114,10 +116,21 @@ def main():
         traced[index] = flops
         print(f"scan chains: chain {index} on {clock}, {len(flops)} flops, {'inverting' if inversions % 2 else 'not inverting'}")
 
-    # Every scan flop must be on exactly one chain. Unused spare flops (D still on their cluster's tie
-    # net) are counted apart, and a spare that an ECO has put to use counts as a scan flop.
+    # Every scan flop must be on exactly one chain. Unused spare flops are counted apart: D still on
+    # their cluster's tie net, or, for the flop with synchronous reset, on its cluster's spare AND2
+    # whose inputs are still on the cluster's tie nets. A spare that an ECO has put to use counts as a
+    # scan flop.
     def unused_spare(name, pins):
-        return SPARE.match(name) and TIE_NET.match(pins.get("D", ""))
+        if not SPARE.match(name):
+            return False
+        data = pins.get("D", "")
+        if TIE_NET.match(data):
+            return True
+        gate, pin = netlist.drivers.get(data, (None, None))
+        if gate is None or not SPARE.match(gate) or not RESET_GATE.match(netlist.instances[gate][0]):
+            return False
+        inputs = [net for gate_pin, net in netlist.instances[gate][1].items() if gate_pin != "Y"]
+        return len(inputs) == 2 and all(TIE_NETS.match(net) for net in inputs)
     scan_flops = [name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.match(cell) and not unused_spare(name, pins)]
     spares = [name for name, (cell, pins) in netlist.instances.items() if SCAN_FLOP.match(cell) and unused_spare(name, pins)]
     missing = [name for name in scan_flops if name not in on_chain]
