@@ -74,3 +74,18 @@ trigger_aligner-inhibit,setup_slack_ns,0.029783
 trigger_aligner-inhibit,synth_cells,32248
 trigger_aligner-inhibit,timed_endpoints,40680
 trigger_aligner-inhibit,wire_length_um,296424
+trigger_aligner-lowpower,bench_cycles,9819
+trigger_aligner-lowpower,bench_samples_per_cycle,8
+trigger_aligner-lowpower,cell_area_um2,6262.42
+trigger_aligner-lowpower,core_area_um2,19466.7
+trigger_aligner-lowpower,die_area_um2,20241.2
+trigger_aligner-lowpower,excepted_endpoints,4672
+trigger_aligner-lowpower,exceptions,14
+trigger_aligner-lowpower,hold_slack_ns,0.006896
+trigger_aligner-lowpower,max_delays_ns,0.889
+trigger_aligner-lowpower,period_ns,0.889
+trigger_aligner-lowpower,power_mw,72.3405
+trigger_aligner-lowpower,setup_slack_ns,0.030527
+trigger_aligner-lowpower,synth_cells,32249
+trigger_aligner-lowpower,timed_endpoints,41562
+trigger_aligner-lowpower,wire_length_um,307923
