@@ -227,3 +227,45 @@ I9     minor     The core reset row gave only the usual return of INHIBIT,     T
                  about 128 rows after the reset, and left out a transfer       core leaves reset                                               case
                  still pending when the core leaves reset
 =====  ========  ============================================================  ==============================================================  ========================================
+
+Review of the low-power base
+----------------------------
+
+The plan of release 1.5 (layout description, The low-power base) with its RTL patch, flow settings
+and sign-off configuration was reviewed against the requirements and the change request on the
+first layout of the plan (run ``lowpower_1``). The review traced the restitched chains in the
+netlist, ran the project's scan, hold-buffer and spare scripts on that layout, reasoned the clock
+gate enables of the RTL patch through reset and the first cycles after it against release 1.4,
+and recomputed the power budget. It found the chains (count, balance, synchronizer order, one
+clock each), the gates' test enables, the enables themselves, the ID ties, the spare reach and
+the power basis sound, and the faults below, which were fixed before the release run.
+
+=====  ========  ============================================================  ==============================================================  ========================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by
+=====  ========  ============================================================  ==============================================================  ========================================
+L1     serious   The write-data copies raise the hold buffers to 1,055         Two BUFx4 behind each write-data gate delay the copies'         ``make lowpower_targets`` (hold buffers
+                 against the target of 600: 671 of them end at the banks'      clocks (their inputs keep over 50 ps of hold and 500 ps of      at most 600), runs/lowpower_base.rst
+                 write-data pins. A copy sits beside its banks, loads the      setup), and hold repair may use the kit's delay cells: 244
+                 next row at the edge on which the bank before writes, and     hold buffers on run ``lowpower_2``
+                 the banks' write clocks arrive about 18 ps after its own
+L2     serious   The spare DFFASRHQNx1 fails the project's scan checks         The flop with reset is a scan flop with an AND2 of its own on   ``make lowpower_check_floorplan``,
+                 (``scan_chains.py``: 32 flops without scan;                   D, the reset input held inactive by the cluster's tie-high      ``make scan_shift`` on the base
+                 ``check_floorplan.tcl`` rejects a plain flop), a used one
+                 could never join a chain, and its asynchronous reset would
+                 fire during shift if driven from a scan flop
+L3     moderate  The goal needs 1.67 mW, not 1.64 mW (73.1 mW less 42 mW        The plan states 1.67 mW and the record's figures, and the       Sign-off's power check on the base
+                 leaves 31.10 mW); the plan's 1,733 quiet flops and 2.33 mW    saving is judged on sign-off's power of the routed base
+                 do not match the record (1,625, 2.2 mW), and the table left
+                 out the hold buffers of L1 and the new spare flops
+L4     minor     The enables' slack was given on ideal clocks. After the       The enables are judged by sign-off's setup at SS on the         Sign-off's slack check on the base
+                 tree a gate's clock arrives up to 185 ps before its last      routed base
+                 register's; ``samp_in_valid`` to the row-index gate's enable
+                 read -26.5 ps at SS before repair
+L5     minor     The plan gave the tree 23 ps of skew from a trial on release  The record gives the base's own tree figures, and port skew     Sign-off's clocks check on the base,
+                 1.4's RTL; on release 1.5's it reads 27.1 ps against the      is judged by sign-off                                           runs/lowpower_base.rst
+                 25 ps bound, 5 to 7 levels and 579 buffers
+L6     minor     Trials named in the plan have no record, ``setup.tcl`` cites  Records of every trial in runs/lowpower_base.rst, the ID row,   documentation, no run
+                 a record that did not exist, the ID table lacks release       and the new reason
+                 1.5, and the configuration's scan reason still said the
+                 chains are stitched only after placement
+=====  ========  ============================================================  ==============================================================  ========================================

@@ -785,3 +785,123 @@ twenty DRC draws on the ECO's layout judged all 34 windows that hold rerouted ne
 marker in a rule that sign-off judges (runs/drc_windows_inhibit.rst). The wire
 grew by 331 um against the estimate of 420 um for the new connections alone, since the rerouted
 nets also gave some up, for example the tie nets of the five used clusters, which lost 44 pins.
+
+The low-power base
+------------------
+
+Release 1.5 lays out release 1.4's function afresh inside release 1.4's outline, pins and pin
+order, so that the chip's four instances take it without a change. Its aim is the workload power
+(sign-off's ``power_mw`` on the bench's ``test=workload`` at the typical corner): at least 5 %
+below release 1.4's 32.77 mW of cells and memories, that is at most 31.13 mW, or 73.1 mW with the
+42 mW of memory power that the drop analysis adds. You run every layout target for it as
+``lowpower_TARGET``. Its sources are built by ``make lowpower_sources`` (release 1.4's patches and
+those of ``eco/lowpower``), its settings are in ``flow/trigger_aligner_lowpower``, and it builds in
+``build/lowpower``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power table of release 1.4 (runs/lowpower_power.rst) gives 21.79 mW to the cells and
+10.98 mW to the memories' own Liberty power. The registers take 10.3 mW, the combinational logic
+7.7 mW (the filter 3.7 mW, and 2.6 mW in the repeaters of long nets, 1.1 mW of them on the write
+bus into the sixteen banks), the clock tree 3.4 mW, the hold buffers 0.27 mW, and the spare cells
+and clock gates 0.1 mW. A flip-flop on the free-running core clock costs about 1.35 uW in its
+clock pin even when its output never changes, and 1,625 such flops hold their value through the
+whole workload, 2.2 mW in all. Most of them are the upper bits of the 45-bit sample index, which
+every pipeline stage of the sample input, filter and edge detector copies, and the event, status
+and settings registers. The memories' power and the 42 mW adder do not depend on the layout, so
+the goal of 73.1 mW leaves the cells and memories at most 31.10 mW, 1.67 mW below release 1.4.
+
+Measures
+~~~~~~~~
+
+The savings below are at the typical corner. The clock tree settings were chosen among seven trials
+by the router's workload estimate (``scripts/power_estimate.tcl``: register outputs and ports
+annotated from sign-off's workload activity of release 1.4, the rest propagated) on clock-tree
+databases. That estimate reads the combinational logic 2.4 times as high as sign-off, so only its
+differences were used.
+
+===================================  ==============  ==================================================
+Measure                              Saving, mW      Cost
+===================================  ==============  ==================================================
+Clock gates on registers that load   1.1 to 1.2      29 ICG cells, 12 flag flops and their enable logic;
+unchanged values (RTL patch): 972                    each enable must settle before the gate's earlier
+flops, 894 of them quiet in release                  clock edge at SS (250 ps of slack at synthesis on
+1.4's workload                                       ideal clocks); 173 port flops behind gates, which
+                                                     the port skew rule must still meet
+A write-data copy for each group of  0.4 to 0.6      192 more flops, each group loaded on 4 rows of 16;
+four banks (RTL patch)                               the row data now runs to four registers. A copy
+                                                     sits beside its banks, so its clock is delayed by
+                                                     two buffers behind its gate to keep the banks'
+                                                     50 ps of write-data hold without hold buffers
+Clock tree of BUFx6f to BUFx12 in    0.46            Clock-pin slew at TT rises from 29.5 ps toward
+clusters of 48 sinks within 60 um,                   40 ps (limit 60 ps); skew at the tree 23 ps
+aimed at 60 ps of slew at SS                         against 17 ps; insertion delay about the same
+Scan chains stitched by leaf after   0.05 of hold    The scan neighbour distance grows from 13,200 um
+the tree, before hold repair         buffers, less   to about 16,500 um, on QN nets that switch with
+                                     about 0.12 of   their data; shift paths lengthen, timed at
+                                     scan wire       100 MHz
+Sum                                  1.9 to 2.2      Goal 1.67 mW
+===================================  ==============  ==================================================
+
+The first two figures are estimates from sign-off's power table of release 1.4 and the gates'
+open time in the workload; the clock tree and scan figures come from sign-off's power check on
+trial ``lowpower_trial_c2``, which laid out release 1.4's RTL with these settings (74.41 mW against
+74.77 mW: clock 2.95 mW against 3.41 mW, registers 10.51 mW against 10.39 mW).
+
+The chains keep their count (nine on ``clk_core``, one on ``clk_reg``), their flops and therefore
+their balance, and each synchronizer's first stage stays directly in front of its second. After
+the tree is built, ``flow/trigger_aligner_lowpower/scan_restitch.tcl`` follows each chain in the
+database from ``scan_in`` through SI and QN, groups its flops by leaf net and the leaves by their
+parent net, and chains them from the chain's old head: the nearest group first, in it the nearest
+leaf, and in the leaf the nearest flop, each time from the flop chained last. It rewires SI, joins
+the new last flop to the scan output's buffer (repairs may have put cells between the old last flop
+and that buffer that also drive logic, so those are never rewired), writes the new order to
+``build/lowpower/flow/scan/chain_N.txt`` for the shift simulation, and removes the buffers that
+served only old scan wires. Hold repair then runs on the new chains. On the first trial the
+neighbours on one leaf rose from 5,344 to 8,494 of 9,051 pairs, and the hold buffers in front of
+scan inputs fell to 17 at the tree stage.
+
+Weighed and left out:
+
+- Power recovery by the router's sizing (``repair_timing -recover_power``) made no change on the
+  tree stage's database: it treated its margin as a setup target and took its own result back
+  (trial ``lowpower_recover``).
+- Activity-driven placement and repair (``set_power_test`` with a price on power) need a VCD of the
+  ports from the workload, which the bench does not write. They stay for a later base.
+- The filter's product registers (2,112 flops, 4.8 mW) change on most cycles, so a gate would not
+  save power, and their quiet bits depend on the coefficients.
+- The memories draw the same power in any layout.
+
+The spare set and the ID ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare cluster carries the compact's cells (two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an
+AOI22x1, an XOR2x1, a scan flop on each clock and a TIELO) and, for the functions that release
+1.4's metal change had to build from smaller spares, an AO22x1, an AND2x2, an OR2x2, a TIEHIx1 and a
+flip-flop with synchronous reset on the core clock. The kit has no two-input multiplexer, so the
+AO22 with one of the cluster's inverters on its select serves as one. The kit's flip-flops with
+reset have no scan twin, so one could never join a chain. The flop with reset is therefore a scan
+flop (SDFHx1) whose D an AND2x2 of its own drives, its B input (the active-low reset) held high by
+the cluster's tie-high and its A input on the tie-low; a metal change wires the data to A and the
+reset to B. The clusters stand on the compact's 20 um grid, so every placed cell has a cluster
+within 15 um.
+
+The ID's low byte comes from eight tie cells of the RTL (``rtl/tie_cell.sv``, instances
+``u_register_port.g_id_tie[N]``), one a bit, which the layout keeps (dont_touch) where the
+placer put them beside the read-back. After the tree stage a spare TIEHI and a spare TIELO are
+placed at their centre. A later metal change sets a new ID by moving a read-back input from its
+tie to the spare tie of the other value.
+
+Flow
+~~~~
+
+The flow is the compact outline's, with the same floorplan, macro places, pins, pin channels,
+reserved tracks and supply grid (its floorplan script sources the compact's), and these changes:
+
+- the spare set and the ID ties above (``spares.tcl``, ``id_ties.tcl``);
+- the clock tree settings above (``setup.tcl``, ``clock.tcl``);
+- two BUFx4 behind each of the four write-data gates, inserted after the tree (``clock.tcl``);
+- the scan restitch between the tree and hold repair (``clock.tcl``);
+- the kit's delay cells (HB1xp67 to HB4xp67), which the compact's dont_use list bars with the
+  other small cells, free for hold repair in the tree and ECO stages.

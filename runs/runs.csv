@@ -117,3 +117,9 @@ ci_lanes,2026-12-21,ci,,,,,,,
 release_1_4_repeat,2026-12-21,sign-off release,29.8,,6.6,,0,6260.1,36411
 ci_1_4_lanes,2026-12-21,ci,,,,,,,
 lowpower_power_analysis,2026-12-21,power groups,,,,,,,
+lowpower_trial_tree,2026-12-21,clock tree trials,29.5,0.0,6.0,,,,
+lowpower_recover,2026-12-21,power recovery trial,17.1,0.0,9.1,,,,
+lowpower_trial_c2,2026-12-21,trial power check,18.7,0.0,6.5,0,0,,
+lowpower_1,2026-12-21,sign-off,26.4,0.0,7.5,0,0,,
+lowpower_2,2026-12-21,eco repair,25.4,0.0,8.2,0,0,,
+lowpower_signoff,2026-12-21,lowpower sign-off,30.5,,6.9,,0,6262.4,35310
