@@ -223,6 +223,51 @@ Cluster         x (um)      y (um)
 ``spare_9_4``   185.760     89.910
 ==============  ==========  ==========
 
+Release 1.5, the low-power base
+-------------------------------
+
+Release 1.5 has release 1.4's function, register map, outline, pins and pin order on new base
+layers laid out for power. The abstract ``views/lowpower/trigger_aligner.lef`` is byte-equal to
+``views/inhibit/trigger_aligner.lef``, so the four instances keep release 1.3's placement, pitch and
+supply connections above, and the chip's routes to the channels stay as they are. Use the views in
+``views/lowpower/`` for release 1.5. Every figure in this section is from run
+``lowpower_signoff``, whose layout the release run rebuilds byte for byte, unless named otherwise.
+These are the changes that you see:
+
+- Software reads ID 0x5445_0007. Every other register and port behaves as in release 1.4, cycle
+  for cycle (``make lowpower_compare``).
+- The workload power is 72.34 mW with the macro adders (30.34 mW without), against 74.77 mW for
+  release 1.4, and the worst static drop 0.59 % (VSS). Take the new figures into the chip's power
+  budget.
+- The timing models and constraint files are rewritten. The ``clk_core`` insertion delay at SS now
+  spans 240.1 to 337.1 ps in the slow model (release 1.4: 239.8 to 280.6 ps): the latest sinks are
+  the four write-data copies of the delay line, whose clocks are delayed on purpose (Trigger
+  aligner layout, The low-power base). No port register is among them, and the port registers'
+  clock arrivals spread by 17.1 ps at SS. ``clk_reg`` spans 219.0 to 246.0 ps (release 1.4: 194.7
+  to 222.1 ps).
+- The scan chains are stitched anew, in the order of the clock tree's leaves. Chains 0 to 8
+  (``clk_core``) hold 942 or 941 flops and chain 9 (``clk_reg``) 791. Chains 2, 4, 6, 8 and 9
+  return their pattern inverted, the others as shifted in. Take the chain lengths, polarities and
+  orders from ``build/lowpower/flow/scan/chain_N.txt`` of the release build.
+- A metal change made for release 1.4 does not apply to release 1.5: its base layers are new.
+
+Release 1.5 carries 32 spare clusters on release 1.3's grid, each with two INVx2, two BUFx2, two
+NAND2x1, two NOR2x1, an AOI22x1, an XOR2x1, an AO22x1, an AND2x2, an OR2x2, a TIELO, a TIEHI, an
+SDFHx1 on each clock, and a flip-flop with synchronous reset on ``clk_core``. Every input is tied
+to the cluster's low net (``spare_C_R_low``), and every placed cell has a cluster within 14.77 um.
+The kit has no two-input multiplexer: make one from the AO22x1 (A1 with A2 and B1 with B2) and
+one of the inverters on the select. The flip-flop with reset is ``spare_C_R_resetflop0``, whose D
+is driven by ``spare_C_R_resetand0``; wire the data to the AND2's A pin and the active-low
+synchronous reset to its B pin, which the cluster's tie-high (``spare_C_R_high``) holds
+inactive. A spare flip-flop that you use must join a chain: the scan check fails otherwise.
+
+The ID's low byte comes from eight tie cells, ``u_register_port.g_id_tie[N].u_tie`` for bit N,
+TIEHI for bits 0 to 2 and TIELO for bits 3 to 7, each driving one input of the read-back. A spare
+TIELO (``spare_id_tie_low``) and a spare TIEHI (``spare_id_tie_high``) stand beside them at
+x 73.5 um, y 47.5 um. To give a later release a new ID in metal alone, move the read-back input of
+each bit that changes from its tie to the spare tie of the other value, and record the new value
+in the ID table of the interface.
+
 Release 1.4, the trigger inhibit
 --------------------------------
 

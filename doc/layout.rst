@@ -905,3 +905,26 @@ reserved tracks and supply grid (its floorplan script sources the compact's), an
 - the scan restitch between the tree and hold repair (``clock.tcl``);
 - the kit's delay cells (HB1xp67 to HB4xp67), which the compact's dont_use list bars with the
   other small cells, free for hold repair in the tree and ECO stages.
+
+Results
+~~~~~~~
+
+=========================================  =======================  ===============================
+Figure                                     Plan                     Run ``lowpower_signoff``
+=========================================  =======================  ===============================
+Workload power (``power_mw``)              at most 73.1 mW          72.34 mW
+Saving against release 1.4's table         at least 1.67 mW         2.43 mW (7.4 %)
+Clock tree buffers, power                  about 0.46 mW less       2.86 mW against 3.36 mW
+Registers on the free clock, power         1.1 to 1.2 mW less       8.40 mW against 9.88 mW
+Top-level repeaters and port buffers       0.4 to 0.6 mW less       1.59 mW against 2.63 mW
+Hold buffers                               at most 600              244 (187 functional, 57 shift)
+Every placed cell from a spare cluster     at most 15 um            14.77 um, 13 types each
+Setup at SS / hold at FF                   at least 0               +30.5 / +6.9 ps
+Port register skew / clock-pin slew, TT    within 44.5 / 60 ps      17.1 / 40.8 ps
+Outline, pins, pin order                   release 1.4's            ``frozen`` PASS, LEF equal
+=========================================  =======================  ===============================
+
+The registers behind gates rose from 0.46 to 0.88 mW and the delay line's logic from 0.06 to 0.34
+mW, which the table's savings include. The scan chains' longer neighbour links added switching on
+the flops' outputs, as the trial on release 1.4's RTL showed. runs/lowpower_base.rst has the whole
+comparison with release 1.4.

@@ -3,9 +3,107 @@ Trigger aligner releases
 
 Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout,
 release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh, release 1.3 is release 1.1 on a
-compact outline, laid out afresh with spare cells, and release 1.4 adds the trigger inhibit to
-release 1.3 in metal alone. Releases 1.0 to 1.3 stay buildable as they were: their RTL, bench,
-model, constraints and flow rebuild the same databases, and ``make signoff`` signs off all five.
+compact outline, laid out afresh with spare cells, release 1.4 adds the trigger inhibit to
+release 1.3 in metal alone, and release 1.5 is a low-power base of release 1.4, laid out afresh in
+its outline and pins. Releases 1.0 to 1.4 stay buildable as they were: their RTL, bench, model,
+constraints and flow rebuild the same databases, and ``make signoff`` signs off all six.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit b279384 of this repository: release 1.4's function with ID 0x5445_0007 on new
+base layers inside release 1.4's outline, pins and pin order, at 7.4 % less workload power. Its
+RTL, bench and model are release 1.4's patched copy with ``eco/lowpower/rtl.patch`` and
+``eco/lowpower/bench.patch`` on top, its constraints are release 1.3's, and its layout is built by
+the flow with the settings of ``flow/trigger_aligner_lowpower`` (Trigger aligner layout, The
+low-power base; runs/lowpower_base.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- ID reads 0x5445_0007. Every port behaves as in release 1.4, cycle for cycle, but for the ID read
+  (``make lowpower_compare``).
+- The RTL patch puts 29 more clock gates in front of 972 registers that load unchanged values in
+  the workload (the upper bits of the sample index in every pipeline stage, the event, status,
+  settings and delay registers), and gives each group of four banks its own copy of the write
+  data, loaded only when the next row goes to that group. The ID's low byte comes from eight kept
+  tie cells.
+- The clock tree is built from BUFx6f to BUFx12 in clusters of 48 sinks, the scan chains are
+  stitched again by clock tree leaf after the tree, the write-data copies' clocks are delayed by
+  two buffers, and hold repair may use the kit's delay cells: 244 hold buffers against 1,164.
+- The spare clusters carry an AO22x1 (the kit has no two-input multiplexer), an AND2x2, an OR2x2,
+  a TIEHIx1 and a flip-flop with synchronous reset beside release 1.3's set, and a spare tie of
+  each value stands beside the ID ties (Trigger aligner integration notes, Release 1.5).
+- The outline, pins, pin order and abstract are release 1.4's: ``frozen`` passed on pins, pin order
+  and outline against release 1.4's final DEF, and the LEF is byte-equal to release 1.4's.
+
+================================  ==================  ==================
+Figure (sign-off)                 Release 1.4         Release 1.5
+================================  ==================  ==================
+``power_mw``                      74.77 mW            72.34 mW
+Power table without the adder     32.77 mW            30.34 mW
+Setup at SS, hold at SS and FF    +29.8, +17.6,       +30.5, +16.1,
+                                  +6.6 ps             +6.9 ps
+Port register skew at SS          8.3 ps              17.1 ps
+Clock-pin slew at TT              29.5 ps             40.8 ps
+Worst static drop                 0.60 %              0.59 %
+Hold buffers                      1,164               244
+================================  ==================  ==================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_5`` rebuilt everything from a clean clone of that commit, placed beside the locked
+limits, with an empty build folder and 8 threads. ``make signoff`` built and signed off release
+1.0, the ECO of release 1.1, the grade, the compact outline, the inhibit ECO and the low-power
+base, each with its own checks, with the base's own targets and release 1.4's mask comparison.
+``signoff run signoff/trigger_aligner_lowpower.toml --release`` followed on the same build
+(runs/release_1_5.rst).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make lowpower_views`` writes these into ``build/lowpower/views``. The sizes and SHA-256 sums are
+those of run ``lowpower_signoff``, whose layout the release run rebuilt byte for byte. The LEF,
+the timing models and the constraints are also committed in ``views/lowpower/``, and the
+``rebuilt`` check of the base's configuration found them equal to the ones built. The LEF is
+byte-equal to release 1.4's. Each SPEF file carries the time it was written in its ``*DATE`` line,
+so its SHA-256 changes with every build.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             59,161,656   c095891ba24d864b7a90c8b62e19ac25cb901c0caea7dfcd19450bc22ba030e1
+``trigger_aligner.v``               10,969,920   8936766c4cdff131140ced664b13ab4cf493ab78b3c7e811fc33144924043f58
+``trigger_aligner.lef``             150,164      677a499dd6afcb2a88891f29a88c5b1dcf2dbb3418e6d7e0cd25f3b54a3597c3
+``trigger_aligner_slow.lib``        1,324,914    9b4d4822ac1708a893ce1f6caacf07603b03014525e41fea465967565c8bb7a5
+``trigger_aligner_typical.lib``     1,338,057    4cb48b2c89ffab9f057523b1774d0a96482f2167ea2188332dbaf2bf53e62c3f
+``trigger_aligner_fast.lib``        1,329,126    59d6725ed3e549472d7b04756c0eae0f13649bdeba773a081c09c26fe36b82a7
+``trigger_aligner_SS.spef``         64,041,726   changes with the build date (see above)
+``trigger_aligner_TT.spef``         64,041,726   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         64,041,726   the same as SS
+``trigger_aligner_func.sdc``        216,659      4e328d1769e624c9a97537b6059736da1283ffcb90faa5aab336dd687b0cb2f2
+``trigger_aligner_shift.sdc``       217,092      28e38828c486b6260a02d9541039aa221cd077f7be9c7ef3452d9929a3e04f6f
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.4's limits hold for release 1.5 too, but for its hold buffers and its inhibit bench
+gaps. In addition:
+
+- The saving rests on the bench's workload at the typical corner, without glitches, and on the
+  memories' typical-only views, so the power figures are estimates.
+- The smaller tree gives more clock-pin slew (40.8 ps at TT, limit 60 ps) and port register skew
+  (17.1 ps, limit 44.5 ps) than release 1.4, and the delayed write-data clocks raise the largest
+  ``clk_core`` insertion delay of the slow model from 280.6 to 337.1 ps.
+- The scan neighbour distance grows from 13,229 to 18,216 um with the chains by leaf.
+- The second inhibit testbench runs in sign-off's coverage and mutant checks only, not at a
+  release or on the netlists.
+- Sign-off's RTL check leaves 30 of 31,000 compare points to random runs.
+- Power recovery by sizing and activity-driven placement were left out (Trigger aligner layout,
+  The low-power base).
+- A metal change made for release 1.4 does not carry over, since the base layers are new.
 
 Release 1.4
 -----------
