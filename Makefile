@@ -422,15 +422,15 @@ eco_own_checks:
 
 # Whole CI run, in two lanes side by side with half the threads each. The source lane runs sign-off's
 # source checks of release 1.0, of the ECO's patched copy, of the inhibit's and of the low-power
-# base's, the ECO at HOLDOFF 0 against release 1.0, the inhibit at INHIBIT 0 against release 1.3 and
-# the low-power base against release 1.4. The flow lane runs the bench from random starts, the flow
-# through placement, equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade
+# base's, and the ECO at HOLDOFF 0 against release 1.0. The flow lane runs the inhibit at INHIBIT 0
+# against release 1.3, the low-power base against release 1.4, the bench from random starts, the
+# flow through placement, equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade
 # through placement, equivalence and its early sign-off, and the compact outline and the low-power
 # base each through placement, equivalence, its early sign-off and its floorplan check. The patched
 # copies, which both lanes read, are made first. Every step runs; the run fails if any step failed.
-CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare inhibit_compare lowpower_bench lowpower_compare
-CI_FLOW_STEPS := bench_random place_detail equiv early check_floorplan grade_place_detail grade_equiv grade_early \
-	compact_place_detail compact_equiv compact_early compact_check_floorplan \
+CI_SOURCE_STEPS := bench eco_bench inhibit_bench lowpower_bench holdoff_compare
+CI_FLOW_STEPS := inhibit_compare lowpower_compare bench_random place_detail equiv early check_floorplan \
+	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan \
 	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))

@@ -123,3 +123,4 @@ lowpower_trial_c2,2026-12-21,trial power check,18.7,0.0,6.5,0,0,,
 lowpower_1,2026-12-21,sign-off,26.4,0.0,7.5,0,0,,
 lowpower_2,2026-12-21,eco repair,25.4,0.0,8.2,0,0,,
 lowpower_signoff,2026-12-21,lowpower sign-off,30.5,,6.9,,0,6262.4,35310
+ci_1_5,2026-12-21,ci,,,,,,,

@@ -137,8 +137,9 @@ It runs two lanes side by side, each with half of `THREADS` (8 unless set).
 The source lane runs the testbench with coverage and mutants through the
 sign-off command, for release 1.0, for the ECO's patched copy, for the
 inhibit's and for the low-power base's (with its second inhibit testbench),
-and the comparisons of release 1.1 at HOLDOFF 0 with release 1.0, of release
-1.4 at INHIBIT 0 with release 1.3, and of release 1.5 with release 1.4. The flow lane runs the bench
+and the comparison of release 1.1 at HOLDOFF 0 with release 1.0. The flow lane
+first compares release 1.4 at INHIBIT 0 with release 1.3 and release 1.5 with
+release 1.4, then runs the bench
 on the RTL from three random starts, the flow through detailed placement,
 equivalence of the placed netlist to the RTL, the early sign-off of the
 constraints on the placed design, and the floorplan and scan check, then the
@@ -154,7 +155,12 @@ them, with `THREADS=6` (run
 `ci_lanes`, beside the same release run): 844 s for the source lane and 849 s
 for the flow lane. With the default threads (4 a lane) and nothing else on the
 machine, it took 12 minutes from a clean clone of commit 2504b5b (run
-`ci_1_4_lanes`: 17 passed, 0 failed, lanes of 701 s and 640 s).
+`ci_1_4_lanes`: 17 passed, 0 failed, lanes of 701 s and 640 s). With the
+low-power base's six steps it took 19.5 minutes from a clean clone of commit
+f62f04d, with the default threads beside the release run's 8 threads and
+three DRC draws of 2 threads (run `ci_1_5`: 23 passed, 0 failed, lanes of
+1,170 s and 964 s); the two comparisons then moved to the flow lane to even
+the lanes out.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
