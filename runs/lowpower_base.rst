@@ -126,6 +126,38 @@ types, and the chains' figures below. The flow's hold slack on extracted wires i
 above sign-off's at FF and 5.8 ps at SS (``make lowpower_hold_correlation``), so the 6 ps
 allowance of the ECO stage holds on the new database.
 
+Bench and comparison
+--------------------
+
+``make lowpower_compare`` (``scripts/lowpower_compare.sh``) runs release 1.4's bench, every run of
+its design file, on release 1.4's RTL and on release 1.5's, and compares every output port cycle by
+cycle. It passed in 56 s on the RTL patch of the release, for example::
+
+    lowpower compare: test=holdoff: 133064 core and 29605 register cycles equal, 1 ID reads differ as expected
+
+``test=registers`` is compared up to release 1.4's bench's eighth ID mismatch, where that bench
+stops, so its last 7 core and 1 register cycles are left out, and the script says so. The scan
+outputs are not traced; the script checks that both RTLs tie them to 0 in the functional mode. It
+was seen to fail on a copy of the 1.5 RTL whose row-index gate lost its marker term::
+
+    lowpower compare: test=tracker: 8 trace lines differ, the first is line 1026
+    lowpower compare:   1.5: TRACE core 845 trig 1 1 1009 d6 31 acq 1 1deec2aec7f62647 0 0 0 0 0 0 0 0 0 0
+    lowpower compare:   1.4: TRACE core 845 trig 1 1 9 d6 31 acq 1 1deec2aec7f62647 0 0 0 0 0 0 0 0 0 0
+    lowpower compare: FAIL, test=tracker differs between the releases
+
+Sign-off's source checks of the base (``make lowpower_bench``: lock, design, bench, coverage and
+mutants) passed with 898 of 898 lines and 284 of 284 branches covered and mutants 30 of 30 and
+20 of 20, with the second inhibit testbench (``tb/inhibit_cases_tb.sv``, five runs) in coverage and
+mutants. Its first run left control mutant 90 (``delay_tracker.sv`` line 206, ``latency_in_range``
+stuck at 1) alive; the new run ``test=tags`` (three tags at a latency of 500, then one at 33,268,
+which must not load the accepted latency) kills it, and fails with the mutant planted by hand. By
+the design's own bench alone the branches read 99.3 % and the control mutants 95 %, the figures
+that bind at a release. A lockstep harness outside the project ran release 1.4 and 1.5 against
+each other for 400,000 to 1,000,000 cycles a run with random traffic and resets of each domain,
+eight runs from all-zero and all-one starts, and found no difference but the ID reads; it caught
+14 of 15 faults planted in the gates' enables (the one missed, the delay gate without its reset
+term, shows only in a status read between a core reset and the first row).
+
 Before and after
 ----------------
 
