@@ -152,8 +152,8 @@ mutants. Its first run left control mutant 90 (``delay_tracker.sv`` line 206, ``
 stuck at 1) alive; the new run ``test=tags`` (three tags at a latency of 500, then one at 33,268,
 which must not load the accepted latency) kills it, and fails with the mutant planted by hand. By
 the design's own bench alone the branches read 99.3 % and the control mutants 95 %, the figures
-that bind at a release. A lockstep harness outside the project ran release 1.4 and 1.5 against
-each other for 400,000 to 1,000,000 cycles a run with random traffic and resets of each domain,
+that bind at a release. On the RTL patch before the write-data copies were added, a lockstep harness outside the project
+ran release 1.4 and 1.5 against each other for 400,000 to 1,000,000 cycles a run with random traffic and resets of each domain,
 eight runs from all-zero and all-one starts, and found no difference but the ID reads; it caught
 14 of 15 faults planted in the gates' enables (the one missed, the delay gate without its reset
 term, shows only in a status read between a core reset and the first row).
