@@ -868,7 +868,8 @@ Weighed and left out:
   tree stage's database: it treated its margin as a setup target and took its own result back
   (trial ``lowpower_recover``).
 - Activity-driven placement and repair (``set_power_test`` with a price on power) need a VCD of the
-  ports from the workload, which the bench does not write. They stay for a later base.
+  ports from the workload, which the bench does not write. The measures above met the goal with
+  0.76 mW to spare, so they were not tried and stay for a later base.
 - The filter's product registers (2,112 flops, 4.8 mW) change on most cycles, so a gate would not
   save power, and their quiet bits depend on the coefficients.
 - The memories draw the same power in any layout.
