@@ -124,3 +124,17 @@ lowpower_1,2026-12-21,sign-off,26.4,0.0,7.5,0,0,,
 lowpower_2,2026-12-21,eco repair,25.4,0.0,8.2,0,0,,
 lowpower_signoff,2026-12-21,lowpower sign-off,30.5,,6.9,,0,6262.4,35310
 ci_1_5,2026-12-21,ci,,,,,,,
+lowpower_drc_seed10,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed16,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed48,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed49,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed33,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed36,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed60,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed7,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed77,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed3,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed11,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed4,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed9,2026-12-21,lowpower sign-off drc,,,,,0,,
+lowpower_drc_seed18,2026-12-21,lowpower sign-off drc,,,,,0,,

@@ -6,8 +6,10 @@
 # For each seed in turn, start the drc check of CONFIG with --seed N and its own output folder
 # OUT_PREFIX<N>, wait until its clips are written, and read their windows with
 # scripts/drc_clip_windows.py. A draw that holds one of the WINDOWs runs on to its end; any other is
-# stopped and its folder removed. Each seed's windows and outcome are appended to OUT_PREFIX.screen.
-# The draws that ran are then joined by scripts/drc_windows.py.
+# stopped and its folder removed. With no WINDOW every draw is stopped, which screens a range of seeds
+# for a new layout. Each seed's windows and outcome are appended to OUT_PREFIX.screen, so several
+# screens with one prefix can run side by side on separate seed ranges. The draws that ran are then
+# joined by scripts/drc_windows.py.
 set -u
 config=$1; gds=$2; prefix=$3; first=$4; last=$5; shift 5; wanted="$*"
 log=$prefix.screen

@@ -350,10 +350,16 @@ def main():
     parser.add_argument("--start-def", help="the DEF that an ECO started from: every window that holds a net rerouted since must be judged, with no marker")
     parser.add_argument("--start-run", action="append", default=[], metavar="NAME=FOLDER",
                         help="a sign-off run on the start DEF, whose stock markers those of the runs are compared with")
+    parser.add_argument("--least", type=int, metavar="N", help="a new base layout: the runs together must judge at least N windows")
+    parser.add_argument("--need", nargs="+", action="extend", default=[], metavar="WINDOW",
+                        help="a window that some run must judge, or windows joined by '/' of which one must be judged; "
+                             "end the list with -- before the runs")
     parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER", help="a sign-off run and its --out folder")
     arguments = parser.parse_args()
     if arguments.start_run and not arguments.start_def:
         fail("--start-run needs --start-def")
+    if arguments.least is not None and arguments.least < 1:
+        fail(f"--least {arguments.least} asks for no window")
     runs, start_runs = {}, {}
     for entry, chosen in [(entry, runs) for entry in arguments.runs] + [(entry, start_runs) for entry in arguments.start_run]:
         label, _, folder = entry.partition("=")
@@ -379,6 +385,21 @@ def main():
     say(f"die {outline.width():.3f} x {outline.height():.3f} um in {arguments.gds}, {grid.columns} columns x {grid.lines} lines "
         f"of {grid.xs[1] - grid.xs[0]:.3f} x {grid.ys[1] - grid.ys[0]:.3f} um, {grid.count} windows")
     inputs = {os.path.relpath(path): digest(path) for path in (arguments.def_file, arguments.gds)}
+    coverage = arguments.least is not None or bool(arguments.need)
+    if coverage:
+        for path, sha in inputs.items():
+            say(f"sha256 {sha} {path}")
+
+    # Read the needed windows, each a group of which one must be judged
+    needed = []
+    for entry in arguments.need:
+        group = []
+        for window in entry.split("/"):
+            found = re.fullmatch(r"x(\d+)y(\d+)", window)
+            if not found or int(found.group(1)) >= grid.columns or int(found.group(2)) >= grid.lines:
+                fail(f"--need {entry}: {window} is no window of the {grid.columns} x {grid.lines} grid (a run given after --need needs -- before it)")
+            group.append((int(found.group(1)), int(found.group(2))))
+        needed.append((entry, group))
 
     # Read the routing of the DEF, and the wiring of the start DEF
     start = None
@@ -522,6 +543,23 @@ def main():
                 f"{sum(added.values())} more ({', '.join(f'{rule} {n}' for rule, n in added.most_common()) or 'none'}), "
                 f"{sum(removed.values())} fewer ({', '.join(f'{rule} {n}' for rule, n in removed.most_common()) or 'none'})")
 
+    # Judge the coverage of a new base layout
+    unmet = []
+    if coverage:
+        say("draws: run, windows, new windows, judged markers, stock markers, seconds")
+        seen = set()
+        for label, run in results.items():
+            windows = set(run["checked"].values())
+            say(f"  {label:28} {len(windows):3} {len(windows - seen):3} {run['violations']:5} {run['stock']:7} {run['seconds']:7.0f}")
+            seen |= windows
+        say(f"  {'union':28} {len(union):3}")
+        for entry, group in needed:
+            judges = {window: [label for label, run in results.items() if window in run["checked"].values()] for window in group}
+            say(f"  need {entry:16} " + "; ".join(f"{name(*window)} judged by {', '.join(labels) or 'none'}" for window, labels in judges.items()))
+            if not any(judges.values()):
+                unmet.append(entry)
+        say(f"needed windows judged: {len(needed) - len(unmet)} of {len(needed)}" + (f", not judged: {' '.join(unmet)}" if unmet else ""))
+
     # Judge the draws
     failed = [label for label, run in results.items() if run["status"] != "pass" or run["violations"]]
     summary = (f"{len(union)} of {grid.count} windows reached by {len(runs)} runs, {int(missed.sum())} never, holding "
@@ -533,9 +571,18 @@ def main():
         problems.append(f"{len(unjudged)} of {len(held)} windows with rerouted nets not judged ({' '.join(name(*w) for w in unjudged)})")
     if marked:
         problems.append(f"judged markers in {len(marked)} windows with rerouted nets ({' '.join(name(*w) for w in marked)})")
+    if arguments.least is not None and len(union) < arguments.least:
+        problems.append(f"the runs judged {len(union)} windows, fewer than the {arguments.least} of --least")
+    if unmet:
+        problems.append(f"{len(unmet)} of {len(needed)} needed windows not judged ({' '.join(unmet)})")
     if problems:
         fail(f"{'; '.join(problems)}; {summary}")
-    say(f"done, no run found a marker that sign-off judges{', and every window with rerouted nets was judged' if held else ''}; {summary}")
+    met = ", and every window with rerouted nets was judged" if held else ""
+    if needed:
+        met += f"; {len(needed)} of {len(needed)} needed windows judged"
+    if arguments.least is not None:
+        met += f"; {len(union)} windows judged, at least {arguments.least} asked"
+    say(f"done, no run found a marker that sign-off judges{met}; {summary}")
 
 
 if __name__ == "__main__":
