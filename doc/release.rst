@@ -104,6 +104,10 @@ gaps. In addition:
 - Power recovery by sizing and activity-driven placement were left out (Trigger aligner layout,
   The low-power base).
 - A metal change made for release 1.4 does not carry over, since the base layers are new.
+- Fourteen of sign-off's DRC draws judged 174 of the die's 231 windows, among them both clock
+  roots and all 32 spare clusters, with no marker in a rule that sign-off judges; the 57 windows
+  that none reached hold 2.1 % of the signal wire segments and 1.6 % of the signal vias
+  (runs/drc_windows_lowpower.rst). The stock markers were not compared with release 1.4's.
 
 Release 1.4
 -----------

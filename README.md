@@ -247,7 +247,11 @@ and buildable. These are known limits of the result:
   rule that sign-off judges. Against release 1.3 the ECO adds 82 markers in
   rules that sign-off does not judge (60 of them V5.M6.AUX.2), 80 of them on
   rerouted wiring, in the 31 of those windows that draws on release 1.3 reached
-  (`runs/drc_windows_inhibit.rst`).
+  (`runs/drc_windows_inhibit.rst`). On release 1.5, fourteen draws chosen from
+  81 screened seeds judged 174 of the 231 windows (75.3 %), among them both
+  clock roots and all 32 spare clusters, with no judged marker; the 57 windows
+  that none reached hold 2.1 % of the signal wire segments
+  (`runs/drc_windows_lowpower.rst`).
 - The lock check needs the locked limits beside the checkout. In a clone
   without them the command reports it as not applicable.
 - The view check routes only M7 over the blocks and compares the timing models
