@@ -99,7 +99,8 @@ gaps. In addition:
   ``clk_core`` insertion delay of the slow model from 280.6 to 337.1 ps.
 - The scan neighbour distance grows from 13,229 to 18,216 um with the chains by leaf.
 - The second inhibit testbench runs in sign-off's coverage and mutant checks only, not at a
-  release or on the netlists.
+  release or on the netlists. A release run therefore leaves control mutant 90 (the tracker's
+  latency range term stuck at 1) alive, with 95 % of the control mutants caught, above the bar.
 - Sign-off's RTL check leaves 30 of 31,000 compare points to random runs.
 - Power recovery by sizing and activity-driven placement were left out (Trigger aligner layout,
   The low-power base).

@@ -163,7 +163,8 @@ Before and after
 
 Power is sign-off's table at the typical corner on ``test=workload``, split by ``make
 power_groups``. Timing is sign-off's, the clock levels ``make lowpower_clock_levels`` at SS on
-sign-off's parasitics, the bank paths ``bank_timing`` (release 1.4 from its record), and the read
+sign-off's parasitics, the bank paths ``bank_timing`` on sign-off's SS parasitics (release 1.5 from
+run ``release_1_5``; on its own extraction the development layout read +86.9 ps), and the read
 address and write-data hold at FF a router session on sign-off's FF parasitics of both layouts
 (the same script on each).
 
@@ -194,7 +195,7 @@ Scan-only wire (nets that feed only SI)         674.5 um, 704 nets (1.3)  361.8 
 Setup, func, SS / TT / FF                       +29.8 / +186.8 / +243.7   +30.5 / +184.9 / +236.3
                                                 ps                        ps
 Hold, func, SS / FF                             +17.6 / +6.6 ps           +16.1 / +6.9 ps
-Lowest bank read path, SS                       +90.2 ps                  +86.9 ps
+Lowest bank read path, SS                       +90.2 ps                  +84.3 ps
 Read address / write-data hold at FF            +11.6 / +6.7 ps           +12.0 / +17.3 ps
 Lowest port slack (outputs, SS setup)           +121.3 ps                 +126.3 ps
 Routed wire                                     296,424 um                307,920 um

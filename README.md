@@ -41,7 +41,7 @@ drop rest on the macros' typical-only Liberty view and are estimates.
 
 | Target | Specification | Release 1.5, low power | Release 1.4, inhibit | Release 1.3, compact | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
 |---|---|---|---|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release`; every own script and own target passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release`; every own script and own target passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
 | Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1, 1.3, 1.4, 1.5) | 889 ps: setup +30.5 ps; hold +16.1 ps at SS, +6.9 ps at FF | 889 ps: setup +29.8 ps; hold +17.6 ps at SS, +6.6 ps at FF | 889 ps: setup +29.8 ps; hold +17.7 ps at SS, +6.6 ps at FF | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
 | Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met in both modes | met in both modes | met in both modes | met | met |
 | Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest output slack +126.3 ps at SS (`trig_index[34]`) | met; lowest port slack +70.3 ps (`samp_in_sync`) | met; lowest port slack +69.6 ps (`samp_in_sync`) | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
@@ -50,7 +50,7 @@ drop rest on the macros' typical-only Liberty view and are estimates.
 | Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
 | Sample input to immediate event | at most 13 cycles | the same | the same | the same | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
 | Read-address launch to east port | at most 7 cycles, equal for all 16 banks | the same | the same | the same | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
-| Bank read paths | positive slack for all 16 banks | lowest +86.9 ps at SS; read address hold +12.0 ps at FF | lowest +90.2 ps at SS; read address hold +11.8 ps at FF | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
+| Bank read paths | positive slack for all 16 banks | lowest +84.3 ps at SS (`make bank_timing` on sign-off's parasitics); read address hold +12.0 ps at FF | lowest +90.2 ps at SS; read address hold +11.8 ps at FF | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
 | Trigger inhibit | INHIBIT = 0 as release 1.3; no event from an inhibited row, fresh arming after it | as release 1.4; `make lowpower_compare` PASS, equal at every port but the ID reads | bench `test=holdoff` part 4; `make inhibit_compare` PASS | no inhibit | no inhibit | no inhibit | no inhibit |
 | Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | the same | the same | the same | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_3`) | no hold-off |
 | Outline and pins | die 224.640 x 112.860 um for 1.0 to 1.2, release 1.1's pins for 1.2; at most 20,282 um2 and release 1.1's pin order for 1.3; release 1.3's base layers, pins and outline for 1.4; release 1.4's outline, pins and pin order for 1.5 | release 1.4's: `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.4's | release 1.3's: `frozen` PASS on base layers, pins, pin order and outline; LEF byte-equal to 1.3's | die 200.448 x 100.980 um, 20,241.2 um2; `frozen` PASS on release 1.1's pin order | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
@@ -160,7 +160,9 @@ low-power base's six steps it took 19.5 minutes from a clean clone of commit
 f62f04d, with the default threads beside the release run's 8 threads and
 three DRC draws of 2 threads (run `ci_1_5`: 23 passed, 0 failed, lanes of
 1,170 s and 964 s); the two comparisons then moved to the flow lane to even
-the lanes out.
+the lanes out, and from a clean clone of commit c31bc84, beside the last part
+of the release run, CI took 13.8 minutes (run `ci_1_5_lanes`: 23 passed, 0
+failed, lanes of 780 s and 828 s).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -260,6 +262,10 @@ and buildable. These are known limits of the result:
 - The ID register reads the same for releases 1.1, 1.2 and 1.3, which share
   their RTL, so software can't tell them apart. Release 1.4 reads its own
   value, 0x5445_0006, and release 1.5 0x5445_0007.
+- A release run judges mutants with the design's own bench alone. On release
+  1.5 that leaves control mutant 90 (the tracker's latency range term stuck at
+  1) alive, 95 % of the control mutants caught, above the bar; the second
+  inhibit testbench kills it in the non-release runs (`runs/release_1_5.rst`).
 - Release 1.4's inhibit bench leaves these gaps: `test=random` never sets
   INHIBIT, a second transfer across a boundary's compare is not driven, and
   the first access after a core reset is a read. For release 1.5 a second
