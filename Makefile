@@ -724,3 +724,71 @@ lowpower_targets:
 		--lef $(CELL_LEFS) $(MACRO_LEFS) || failed="$$failed scan_wire"; \
 	if [ -n "$$failed" ]; then echo "lowpower targets: FAIL,$$failed"; exit 1; fi; \
 	echo "lowpower targets: PASS, hold buffers, spare reach and scan wire"
+
+# The deep derivative (release 1.6): release 1.5's patched sources with the derivative's own units,
+# memory model and bench files laid over them, laid out afresh on its own outline with its own settings
+# and build folder. Every layout target of the flow runs for the derivative as deep_TARGET.
+DEEP := deep
+DEEP_DIR := build/$(DEEP)
+DEEP_SRC := $(DEEP_DIR)/src
+DEEP_CONFIG := signoff/$(DESIGN)_$(DEEP).toml
+DEEP_SIGNOFF_DIR := build/signoff-$(DEEP)
+DEEP_OWN_FILES = $(wildcard deep/rtl/*.sv deep/macros/*.sv deep/tb/*.sv)
+DEEP_PATCHES = $(sort $(wildcard deep/*.patch))
+DEEP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DIR)/design.json"))["files"]))' 2>/dev/null)
+DEEP_MACROS := fakeram_256x64 fakeram7_64x256
+# Utilization of the derivative's floorplan database: its cells, taps and macros on its own core
+DEEP_UTILIZATION_PCT := 52
+DEEP_VARIABLES = BUILD=$(DEEP_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(DEEP) RTL_FILES="$(DEEP_RTL)" MACROS="$(DEEP_MACROS)" \
+	SDC_FILE=constraints/$(DEEP)/func.sdc SHIFT_SDC_FILE=constraints/$(DEEP)/shift.sdc \
+	VIEW_DIR=$(DEEP_DIR)/views VIEW_COMMIT_DIR=views/$(DEEP) SIGNOFF_CONFIG=$(DEEP_CONFIG) \
+	EARLY_DIR=build/signoff-early-$(DEEP) SIGNOFF_DIR=$(DEEP_SIGNOFF_DIR) CHECK_DIR=build/checks-$(DEEP) \
+	START_UTILIZATION_PCT=$(DEEP_UTILIZATION_PCT)
+DEEP_CHECK_VARIABLES = $(DEEP_VARIABLES) DESIGN_FILE=$(DEEP_DIR)/design.json
+DEEP_TARGETS := $(GRADE_TARGETS)
+.PHONY: deep_sources deep_copy deep_bench deep_compare deep_signoff deep_signoff_run deep_own_checks \
+	$(addprefix deep_,$(DEEP_TARGETS))
+
+# Copy of release 1.5's patched sources with the derivative's files and patches on top
+deep_sources: lowpower_sources
+	$(MAKE) --no-print-directory deep_copy
+deep_copy: $(DEEP_DIR)/design.json
+$(DEEP_DIR)/design.json: $(LOWPOWER_SOURCE_DIR)/design.json $(DEEP_OWN_FILES) $(DEEP_PATCHES) scripts/eco_design.py
+	@test -n "$(wildcard deep/rtl/*.sv)" || { echo "deep: deep/rtl holds no unit"; exit 1; }
+	rm -rf $(DEEP_SRC)
+	mkdir -p $(DEEP_SRC)
+	cp -r $(LOWPOWER_SOURCE_DIR)/src/. $(DEEP_SRC)/
+	cp $(wildcard deep/rtl/*.sv) $(DEEP_SRC)/rtl/
+	$(if $(wildcard deep/macros/*.sv),cp $(wildcard deep/macros/*.sv) $(DEEP_SRC)/macros/)
+	$(if $(wildcard deep/tb/*.sv),cp $(wildcard deep/tb/*.sv) $(DEEP_SRC)/tb/)
+	set -e; for patch in $(DEEP_PATCHES); do echo "deep: applying $$patch"; patch -p1 -s -d $(DEEP_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(DEEP_SRC) $@
+
+$(addprefix deep_,$(DEEP_TARGETS)): deep_%: deep_sources
+	$(MAKE) --no-print-directory $* $(DEEP_VARIABLES)
+
+# Sign-off's source checks of the derivative
+deep_bench: deep_sources
+	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench-$(DEEP)
+
+# The derivative against release 1.5 on release 1.5's bench, port by port and cycle by cycle
+deep_compare: deep_sources
+	SIM_ZERO="$(SIM_ZERO)" scripts/deep_compare.sh
+
+# Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
+# views and sources, and its own targets
+deep_signoff: deep_gds deep_views
+	@status=0; \
+	$(MAKE) --no-print-directory deep_signoff_run || status=1; \
+	$(MAKE) --no-print-directory deep_own_checks || status=1; \
+	$(MAKE) --no-print-directory deep_targets || status=1; \
+	exit $$status
+deep_signoff_run:
+	signoff run $(DEEP_CONFIG) -j $(THREADS) --out $(DEEP_SIGNOFF_DIR)
+deep_own_checks: deep_sources
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(DEEP_CHECK_VARIABLES)
+
+# The derivative's own targets on its final layout, those of the low-power base
+.PHONY: deep_targets
+deep_targets:
+	$(MAKE) --no-print-directory lowpower_targets LOWPOWER_FINAL_DIR=$(DEEP_DIR)/flow MACROS="$(DEEP_MACROS)"
