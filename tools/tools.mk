@@ -18,6 +18,10 @@ SIM_RANDOM = bash tools/simulate_random.sh
 # Testbench from a zero start: testbench top, design top and file list, then plusargs
 SIM_ZERO = bash tools/simulate_zero.sh
 
+# Testbench compiled into a program: build (top, file list, folder), then run (folder, top, zero or
+# ones, seed, plusargs)
+SIM_COMPILED = bash tools/simulate_compiled.sh
+
 # Equivalence: eqcheck, through tools/equiv.sh (reference, job file, run)
 EQUIV = bash tools/equiv.sh
 EQUIV_VERSION = eqcheck --version
