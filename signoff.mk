@@ -39,14 +39,16 @@ own_checks:
 	if [ -n "$$failed" ]; then echo "own checks: FAIL,$$failed"; exit 1; fi; \
 	echo "own checks: PASS, $(words $(OWN_CHECKS)) scripts"
 
+# Design file whose bench lists the macros' models
+DESIGN_FILE ?= design.json
+
 # Scan shift through every chain of the final netlist
 scan_shift:
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
+	DESIGN_FILE=$(DESIGN_FILE) scripts/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
 
 # No unknown control output after reset, on the final netlist and on the RTL
 four_state:
-	scripts/four_state.sh $(FINAL_NETLIST) $(CHECK_DIR)/four_state_netlist
-DESIGN_FILE ?= design.json
+	DESIGN_FILE=$(DESIGN_FILE) scripts/four_state.sh $(FINAL_NETLIST) $(CHECK_DIR)/four_state_netlist
 four_state_rtl:
 	DESIGN_FILE=$(DESIGN_FILE) scripts/four_state.sh rtl $(CHECK_DIR)/four_state_rtl
 
@@ -77,7 +79,7 @@ reserved_tracks:
 
 # Workload power by macro and the static drop by rail, from the sign-off run
 power_ir:
-	python3 scripts/power_ir.py $(SIGNOFF_DIR)
+	python3 scripts/power_ir.py $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
 
 # Hand-off views as the chip reads them: four abstracts in a top, routed over on M7, and each
 # corner's timing model against flat timing of the routed block

@@ -111,30 +111,64 @@ proc worst {kind arguments} {
         [get_full_name [$path endpoint]]]
 }
 
+# Pins of each bank master: read clock, read data, address and controls, and the write pins that
+# share the read's clock. The single port's address pins take the read and the write address, so
+# the address figure is the worse of the two and names its register. The register file's write
+# port has a clock of its own and is not timed here.
+set masters {
+    fakeregfile_128x64 {clock rclk data rdata_out* data_bits 64 address raddr_in* address_bits 7
+        write {} write_bits 0}
+    fakeram_256x64 {clock clk data rd_out* data_bits 64 address {addr_in* ce_in} address_bits 9
+        write {we_in wd_in*} write_bits 65}
+}
+
 # Find the banks by their master
 set banks {}
-foreach cell [get_cells -filter "ref_name == fakeregfile_128x64" *] {
-    if {[regexp {g_bank\[(\d+)\]} [get_full_name $cell] -> bank]} {
-        dict set banks $bank [get_full_name $cell]
+set found {}
+dict for {name pins} $masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+        if {[regexp {g_bank\[(\d+)\]} [get_full_name $cell] -> bank]} {
+            dict set banks $bank [get_full_name $cell]
+            dict set found $name 1
+        }
     }
+}
+if {[dict size $found] > 1} {
+    fail "the banks mix the masters [dict keys $found]"
 }
 if {[dict size $banks] != 16} {
     fail "found [dict size $banks] delay banks, expected 16"
 }
+set master [lindex [dict keys $found] 0]
+set pins [dict get $masters $master]
+set writes [expr {[dict get $pins write_bits] > 0}]
 
 # Time each bank's read and its read-address launch
 close [open $::env(REPORT_FILE) w]
 set problems {}
 set rows {}
 set lowest ""
-puts [format "bank timing: %4s %9s %9s %9s %9s %9s  %s" bank read read_hold ends address addr_hold "address launched by"]
+set header [format "bank timing: %4s %9s %9s %9s %9s %9s" bank read read_hold ends address addr_hold]
+if {$writes} {
+    append header [format " %9s %9s" write write_hold]
+}
+puts "$header  address launched by"
 foreach bank [lsort -integer [dict keys $banks]] {
     set macro [dict get $banks $bank]
-    set clock_pin [get_pins $macro/rclk]
-    set data_pins [get_pins $macro/rdata_out*]
-    set address_pins [get_pins $macro/raddr_in*]
-    if {[llength $data_pins] != 64 || [llength $address_pins] != 7} {
-        lappend problems "bank $bank has [llength $data_pins] read data and [llength $address_pins] address pins"
+    set clock_pin [get_pins $macro/[dict get $pins clock]]
+    set data_pins [get_pins $macro/[dict get $pins data]]
+    set address_pins {}
+    foreach pattern [dict get $pins address] {
+        lappend address_pins {*}[get_pins $macro/$pattern]
+    }
+    set write_pins {}
+    foreach pattern [dict get $pins write] {
+        lappend write_pins {*}[get_pins $macro/$pattern]
+    }
+    if {[llength $data_pins] != [dict get $pins data_bits] || [llength $address_pins] != [dict get $pins address_bits]
+            || [llength $write_pins] != [dict get $pins write_bits]} {
+        lappend problems "bank $bank has [llength $data_pins] read data, [llength $address_pins] address and\
+            [llength $write_pins] write pins"
         continue
     }
 
@@ -155,12 +189,22 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set read_hold [worst min [list -from $clock_pin -through $data_pins]]
     set address [worst max [list -to $address_pins]]
     set address_hold [worst min [list -to $address_pins]]
-    puts [format "bank timing: %4d %9s %9s %9s %9s %9s  %s" $bank [lindex $read 0] [lindex $read_hold 0] "$own/64" \
-        [lindex $address 0] [lindex $address_hold 0] [lindex $address 1]]
+    set figures [list read $read "read hold" $read_hold address $address "address hold" $address_hold]
+    set line [format "bank timing: %4d %9s %9s %9s %9s %9s" $bank [lindex $read 0] [lindex $read_hold 0] "$own/64" \
+        [lindex $address 0] [lindex $address_hold 0]]
+
+    # Time the write requests where the write shares the read's clock pin
+    if {$writes} {
+        set write [worst max [list -to $write_pins]]
+        set write_hold [worst min [list -to $write_pins]]
+        lappend figures write $write "write hold" $write_hold
+        append line [format " %9s %9s" [lindex $write 0] [lindex $write_hold 0]]
+    }
+    puts "$line  [lindex $address 1]"
     if {$own != 64} {
         lappend problems "bank $bank drives $own of its 64 bus register bits"
     }
-    foreach {name figure} [list read $read "read hold" $read_hold address $address "address hold" $address_hold] {
+    foreach {name figure} $figures {
         set slack [lindex $figure 0]
         if {$slack eq "none"} {
             lappend problems "bank $bank has no $name path"
@@ -175,6 +219,9 @@ foreach bank [lsort -integer [dict keys $banks]] {
     # Keep the worst paths in the report
     report_checks -from $clock_pin -through $data_pins -path_delay max -digits 1 -fields {cap slew} >> $::env(REPORT_FILE)
     report_checks -to $address_pins -path_delay max -digits 1 -fields {cap slew} >> $::env(REPORT_FILE)
+    if {$writes} {
+        report_checks -to $write_pins -path_delay max -digits 1 -fields {cap slew} >> $::env(REPORT_FILE)
+    }
 }
 
 foreach problem $problems {
@@ -183,4 +230,5 @@ foreach problem $problems {
 if {[llength $problems]} {
     fail "[llength $problems] problems, lowest slack $lowest ps"
 }
-puts "bank timing: PASS, every bank's read and read address have positive slack, lowest $lowest ps"
+puts "bank timing: PASS, every bank's read[expr {$writes ? ", read address and write" : " and read address"}] have\
+    positive slack, lowest $lowest ps"

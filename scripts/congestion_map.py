@@ -10,6 +10,8 @@ import sys
 import numpy
 
 MACRO_LAYERS = ("M1", "M2", "M3", "M4")
+BANK_MASTERS = ("fakeregfile_128x64", "fakeram_256x64")
+TAP_MASTER = "fakeram7_64x256"
 BINS = [(0.0, 0.2), (0.2, 0.4), (0.4, 0.6), (0.6, 0.8), (0.8, 1.0), (1.0, math.inf)]
 BIN_COLORS = [0x2040ff, 0x20b0ff, 0x30d070, 0xf0e030, 0xff8020, 0xff2020]
 ESTIMATE_NOTE = "guides' demand against nominal tracks, an estimate (supply straps not subtracted)"
@@ -277,8 +279,8 @@ def demand(edges_x, edges_y, boxes, layer):
 def regions(design):
     """Floorplan regions from the macros: bank rows, their pin channels, tap memories and what they leave."""
     die = design["die"]
-    banks = [box for _, master, box in design["macros"] if master.startswith("fakeregfile")]
-    taps = [box for _, master, box in design["macros"] if master.startswith("fakeram")]
+    banks = [box for _, master, box in design["macros"] if master in BANK_MASTERS]
+    taps = [box for _, master, box in design["macros"] if master == TAP_MASTER]
     if len(taps) != 2 or len(banks) < 4:
         raise ParseError(f"expected two tap memories and two bank rows, read {len(taps)} and {len(banks)} macros")
     taps.sort()

@@ -16,8 +16,8 @@ for variable in PLATFORM_DIR SIM_GATES; do
     [ -n "${!variable:-}" ] || fail "$variable is not set"
 done
 mkdir -p "$work"
+design_file=${DESIGN_FILE:-design.json}
 if [ "$design" = rtl ]; then
-    design_file=${DESIGN_FILE:-design.json}
     sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
         || fail "$design_file lists no RTL"
 else
@@ -26,11 +26,23 @@ else
 fi
 echo "four state: design $design"
 
+# Take each macro's model from the design file's bench files
+models=$(python3 - "$design_file" << 'MODELS'
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+bench = {os.path.basename(path): path for path in design["bench"]["files"]}
+missing = [name for name in design["macros"] if name + ".sv" not in bench]
+if missing or not design["macros"]:
+    sys.exit("no bench model of " + (" ".join(missing) or "any macro"))
+print("\n".join(bench[name + ".sv"] for name in design["macros"]))
+MODELS
+) || fail "$design_file lists no model of its macros"
+
 # Write the cell models, which the RTL needs for its clock gates
 python3 scripts/cell_models.py "$PLATFORM_DIR/verilog/stdcell" "$work/cells.v" || fail "no cell models"
 
 # Simulate from unknown registers and memories
-printf '%s\n' "$work/cells.v" macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv $sources scripts/four_state_tb.sv \
+printf '%s\n' "$work/cells.v" $models $sources scripts/four_state_tb.sv \
     > "$work/files.f"
 echo "four state: simulating, log in $work/simulation.log"
 timeout 1800 $SIM_GATES four_state_tb "$work/files.f" > "$work/simulation.log" 2>&1

@@ -13,7 +13,7 @@ from hold_buffers import chain_ends, is_hold_buffer, read_netlist
 UNITS = ["u_sample_input", "u_trigger_fir", "u_tap_store", "u_edge_detector", "u_delay_line", "u_bank_crossbar",
          "u_lane_rotator", "u_delay_tracker", "u_register_port"]
 CLOCKS = ["clk_core", "clk_reg"]
-MEMORIES = {"fakeregfile_128x64": "bank memories", "fakeram7_64x256": "tap memories"}
+MEMORIES = {"fakeregfile_128x64": "bank memories", "fakeram_256x64": "bank memories", "fakeram7_64x256": "tap memories"}
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 OUTPUT_PINS = {"Y", "CON", "SN", "H", "L", "Q", "QN", "GCLK"}
 REGISTER_PREFIXES = ("SDF", "DFF", "ASYNC")
@@ -443,7 +443,9 @@ def main():
     # Memories: clock pins and enables
     print()
     for cell, group in MEMORIES.items():
-        names = groups[group]
+        names = [name for name in groups[group] if rows[name][0] == cell]
+        if not names:
+            continue
         clock_rates = Counter()
         for name in names:
             for pin, (rate, duty) in pins.get(name, {}).items():

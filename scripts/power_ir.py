@@ -8,8 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-LIMITS = Path("signoff/trigger_aligner.limits.toml")
-KINDS = {"fakeregfile_128x64": "delay banks", "fakeram7_64x256": "tap memories"}
+CONFIG = Path("signoff/trigger_aligner.toml")
+KINDS = {"fakeregfile_128x64": "delay banks", "fakeram_256x64": "delay banks", "fakeram7_64x256": "tap memories"}
 VT_SUFFIXES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
@@ -32,18 +32,37 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def read_limits(config):
+    """Tables of a sign-off configuration and of the files that it includes"""
+    tables = {}
+    path, seen = config, set()
+    while path is not None and path not in seen:
+        seen.add(path)
+        text = tomllib.loads(path.read_text())
+        for name in ("limits", "power"):
+            for key, value in text.get(name, {}).items():
+                tables.setdefault(name, {}).setdefault(key, value)
+        path = Path(text["include"]) if "include" in text else None
+    return tables
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_ir.py SIGNOFF_DIR")
-    run = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    config = CONFIG
+    if len(arguments) == 3 and arguments[1] == "--config":
+        config = Path(arguments[2])
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        sys.exit("usage: power_ir.py SIGNOFF_DIR [--config SIGNOFF_CONFIG]")
+    run = Path(arguments[0])
 
     # Read the limits of the specification and the sign-off report
     try:
-        limits = tomllib.loads(LIMITS.read_text())
+        limits = read_limits(config)
         drop_limit = float(limits["limits"]["ir_drop_pct"])
         adders = {cell: float(mw) for cell, mw in limits["power"]["macro_mw"].items()}
     except (OSError, KeyError, ValueError) as error:
-        fail(f"{LIMITS} gives no ir_drop_pct or macro_mw ({error})")
+        fail(f"{config} and its includes give no ir_drop_pct or macro_mw ({error})")
     try:
         report = json.loads((run / "report.json").read_text())
     except (OSError, ValueError) as error:
@@ -104,6 +123,8 @@ def main():
               f"{power_mw + adders.get(cell, 0.0):13.3f}")
     for cell, kind in KINDS.items():
         own = [m[2] for m in macros if m[1] == cell]
+        if not own:
+            continue
         print(f"power and ir: {len(own)} {kind}: {sum(own):.2f} mW of workload ({100 * sum(own) / workload_mw:.1f} %), "
               f"{sum(own) / len(own):.3f} mW each, plus {adders.get(cell, 0.0):g} mW each for the drop")
 

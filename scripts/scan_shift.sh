@@ -18,6 +18,19 @@ done
 [ -s "$netlist" ] || fail "no netlist $netlist"
 mkdir -p "$work"
 echo "scan shift: netlist $netlist"
+design_file=${DESIGN_FILE:-design.json}
+
+# Take each macro's model from the design file's bench files
+models=$(python3 - "$design_file" << 'MODELS'
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+bench = {os.path.basename(path): path for path in design["bench"]["files"]}
+missing = [name for name in design["macros"] if name + ".sv" not in bench]
+if missing or not design["macros"]:
+    sys.exit("no bench model of " + (" ".join(missing) or "any macro"))
+print("\n".join(bench[name + ".sv"] for name in design["macros"]))
+MODELS
+) || fail "$design_file lists no model of its macros"
 
 # Write the cell models in every threshold flavour
 python3 scripts/cell_models.py "$PLATFORM_DIR/verilog/stdcell" "$work/cells.v" || fail "no cell models"
@@ -31,8 +44,7 @@ python3 scripts/scan_chains.py "$netlist" --lef $CELL_LEFS $MACRO_LEFS --plusarg
 # Flush a pattern through every chain
 cat > "$work/files.f" <<FILES
 $work/cells.v
-macros/fakeregfile_128x64.sv
-macros/fakeram7_64x256.sv
+$models
 $netlist
 scripts/scan_shift_tb.sv
 -f $work/chains.args

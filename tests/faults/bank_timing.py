@@ -1,4 +1,4 @@
-"""Deliberate bad input for bank_timing: bank 5 read through wires 30 times as long"""
+"""Deliberate bad input for bank_timing: bank 5 read, or written, through wires 30 times as long"""
 
 import os
 import re
@@ -6,10 +6,14 @@ import sys
 
 MACRO = r"u_delay_line\.g_bank\[5\]\.u_delay_bank\.u_macro"
 SCALE = 30.0
+# Pins of the nets to scale, and their count, for the read data or the single port's write request
+PINS = {"read": ("rdata_out|rd_out", 64, "read data"), "write": ("wd_in|we_in", 65, "write request")}
 
-if len(sys.argv) != 2:
-    sys.exit("usage: bank_timing.py SPEF")
+if len(sys.argv) not in (2, 3) or sys.argv[2:] not in ([], ["read"], ["write"]):
+    sys.exit("usage: bank_timing.py SPEF [read|write]")
 path = sys.argv[1]
+side = sys.argv[2] if len(sys.argv) == 3 else "read"
+pins, expected, label = PINS[side]
 
 
 def scaled(line, column):
@@ -41,7 +45,7 @@ with open(path) as spef, open(path + ".bad", "w") as output:
             output.write(line)
         if not line.startswith("*END"):
             continue
-        if any(re.match(rf"\*I {re.escape(macro)}:rdata_out\[", text) for text in block):
+        if any(re.match(rf"\*I {re.escape(macro)}:({pins})\b", text) for text in block):
             nets += 1
             section = None
             for number, text in enumerate(block):
@@ -53,7 +57,7 @@ with open(path) as spef, open(path + ".bad", "w") as output:
                     block[number] = scaled(text, -1)
         output.writelines(block)
         block = []
-if nets != 64:
-    sys.exit(f"bad input: {nets} read data nets of {MACRO}, expected 64")
+if nets != expected:
+    sys.exit(f"bad input: {nets} {label} nets of {MACRO}, expected {expected}")
 os.replace(path + ".bad", path)
-print(f"bad input: {nets} read data nets of bank 5 with {SCALE:g} times their R and C in {path}")
+print(f"bad input: {nets} {label} nets of bank 5 with {SCALE:g} times their R and C in {path}")
