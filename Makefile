@@ -725,6 +725,16 @@ lowpower_targets:
 	if [ -n "$$failed" ]; then echo "lowpower targets: FAIL,$$failed"; exit 1; fi; \
 	echo "lowpower targets: PASS, hold buffers, spare reach and scan wire"
 
+# Release 1.5 against release 1.4 in lockstep, on random traffic with resets of each domain, and
+# the same with each fault of the list planted in release 1.5
+LOCKSTEP_DIR ?= build/checks/$(LOWPOWER)_lockstep
+.PHONY: lowpower_lockstep lowpower_lockstep_faults
+lowpower_lockstep: lowpower_sources
+	SIM_COMPILED="$(SIM_COMPILED)" WORK=$(LOCKSTEP_DIR) scripts/lockstep.sh
+lowpower_lockstep_faults: lowpower_sources
+	SIM_COMPILED="$(SIM_COMPILED)" WORK=$(LOCKSTEP_DIR)_faults FAULTS=tests/cases/lockstep_faults.txt \
+		scripts/lockstep.sh
+
 # The deep derivative (release 1.6): release 1.5's patched sources with the derivative's own units,
 # memory model and bench files laid over them, laid out afresh on its own outline with its own settings
 # and build folder. Every layout target of the flow runs for the derivative as deep_TARGET.

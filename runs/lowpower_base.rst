@@ -156,7 +156,66 @@ that bind at a release. On the RTL patch before the write-data copies were added
 ran release 1.4 and 1.5 against each other for 400,000 to 1,000,000 cycles a run with random traffic and resets of each domain,
 eight runs from all-zero and all-one starts, and found no difference but the ID reads; it caught
 14 of 15 faults planted in the gates' enables (the one missed, the delay gate without its reset
-term, shows only in a status read between a core reset and the first row).
+term, shows only in a status read between a core reset and the first row). That harness is now
+part of the repository, and its run on the release's patch follows.
+
+Lockstep harness
+----------------
+
+``make lowpower_lockstep`` (``scripts/lockstep.sh``, testbench ``scripts/lockstep_tb.sv``) runs
+release 1.4 and release 1.5 side by side in one testbench. Release 1.4 comes from a copy of its
+patched RTL in which every module and package name takes the prefix ``older_``. Both releases get
+the same random traffic: a noisy triangle signal with gaps in ``samp_in_valid`` and markers, tags
+at a latency that changes now and then with random tags among them, writes and reads of every
+register and of unused addresses, and resets of each domain, of random length, in mid-traffic.
+After half of the core resets the samples stop for 300 cycles and DELAY_STATUS is read, so that the
+delay in force after the reset is seen before a boundary row moves it. Every output port is
+compared at every falling edge of either clock. Only the data of an ID read may differ, and only
+by the two IDs. The testbench is built once into a program (``SIM_COMPILED`` in ``tools/tools.mk``)
+and runs eight times, four at a time. A run fails on a mismatch, and also when it saw no ID read,
+no event or no status read after a core reset.
+
+Run ``lowpower_lockstep_1`` on the patched copies of the release (``build/eco/inhibit`` and
+``build/eco/lowpower``) passed in 7 s for the eight runs, 5.6 million core cycles in all::
+
+    lockstep: seed 7 from zero, 1000000 cycles: PASS
+      lockstep: IDs 54450006 and 54450007, variables without a value start at 00000000
+      lockstep: 1000000 core cycles, 28 core and 21 register resets, 24932 tags, 307450 south events, 21518 east event cycles
+      lockstep: locked 233155, tracking 229024, late 895, overflow 283212, held 83642 cycles
+      lockstep: 545 ID reads differ as expected, 18 status reads after a core reset, 0 mismatches
+    lockstep: PASS, 8 runs equal at every port but the ID reads (7 s)
+
+====  =====  ===========  ===========  ======  ============  ========  ============  ==========
+Seed  Start  Core cycles  Core / reg.  Tags    South events  ID reads  Status reads  Mismatches
+                          resets
+====  =====  ===========  ===========  ======  ============  ========  ============  ==========
+1     zeros  400,000      12 / 7       7,062   81,554        231       11            0
+2     ones   400,000      11 / 7       6,650   100,826       228       4             0
+3     zeros  600,000      19 / 11      11,881  164,761       358       14            0
+4     ones   600,000      16 / 11      11,232  169,585       407       9             0
+5     zeros  800,000      20 / 16      13,431  231,635       503       11            0
+6     ones   800,000      21 / 16      17,248  204,723       481       13            0
+7     zeros  1,000,000    28 / 21      24,932  307,450       545       18            0
+8     ones   1,000,000    29 / 19      16,830  255,129       485       16            0
+====  =====  ===========  ===========  ======  ============  ========  ============  ==========
+
+``make lowpower_lockstep_faults`` plants each fault of ``tests/cases/lockstep_faults.txt`` in a
+copy of release 1.5's RTL, builds it and runs the same eight runs. The target fails when a fault
+is missed or when a run stops without a verdict. Run ``lowpower_lockstep_faults_1`` caught 16 of
+16 faults, each in all eight runs (a run stops at its tenth mismatch), in 30 s. The first fifteen
+are those of the earlier run. The sixteenth, a write-data copy whose gate opens for the next
+group's rows, came with the copies.
+
+The figures differ from the earlier ones. The delay gate without its reset term, missed before, is
+now caught in every run by the status read after a core reset, for example::
+
+    lockstep: MISMATCH on clk_core at 37295.450 ns, core cycle 41905
+    lockstep:   acq older v0 0000000000000000 e00, newer v0 0000000000000000 e00; reg ack 1 1 data 00000400 0000005c
+
+With that read taken out of the testbench by hand (not kept), seeds 4, 7 and 8 still caught it
+through the random register reads. The earlier harness ran on the RTL patch before the write-data
+copies were added, and its seeds and run lengths were not kept, so its figure of 14 of 15 cannot
+be reproduced from the repository. The runs above replace it.
 
 Before and after
 ----------------

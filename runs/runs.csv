@@ -140,3 +140,5 @@ lowpower_drc_seed9,2026-12-21,lowpower sign-off drc,,,,,0,,
 lowpower_drc_seed18,2026-12-21,lowpower sign-off drc,,,,,0,,
 release_1_5,2026-12-21,sign-off release,30.5,,6.9,,0,6262.4,35310
 ci_1_5_lanes,2026-12-21,ci,,,,,,,
+lowpower_lockstep_1,2026-12-21,lockstep 1.4 against 1.5,,,,,,,
+lowpower_lockstep_faults_1,2026-12-21,lockstep planted faults,,,,,,,
