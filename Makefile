@@ -802,3 +802,14 @@ deep_own_checks: deep_sources
 .PHONY: deep_targets
 deep_targets:
 	$(MAKE) --no-print-directory lowpower_targets LOWPOWER_FINAL_DIR=$(DEEP_DIR)/flow MACROS="$(DEEP_MACROS)"
+
+# Release 1.6 against release 1.5 in lockstep. Manual delays stay within both clamps, tag latencies
+# within both ranges by a margin of two rows, because the testbench's sample count may differ from the
+# tracker's by up to a row, and random tags lie far outside both.
+DEEP_LOCKSTEP_PLUSARGS := +delay_low=33 +delay_high=16376 +latency_low=113 +latency_high=16424 +far_tags
+DEEP_LOCKSTEP_DIR ?= build/checks/$(DEEP)_lockstep
+.PHONY: deep_lockstep
+deep_lockstep: deep_sources
+	SIM_COMPILED="$(SIM_COMPILED)" WORK=$(DEEP_LOCKSTEP_DIR) OLDER_DESIGN=$(LOWPOWER_SOURCE_DIR)/design.json \
+		NEWER_DESIGN=$(DEEP_DIR)/design.json OLDER_ID=54450007 NEWER_ID=54450008 \
+		LOCKSTEP_PLUSARGS="$(DEEP_LOCKSTEP_PLUSARGS)" scripts/lockstep.sh
