@@ -41,6 +41,24 @@ reason = "scan chains are stitched by location after global placement and again 
 [power]
 workload = "test=workload"
 
+# The derivative's own cases: every bank at the least and the greatest delay, D swept over one rotation
+# of 16 rows at every lane offset near both ends, delay moves with rows waiting in the write buffer,
+# the buffer at its bound, boundaries close to a move, and each reset alone in mid-traffic. Sign-off
+# runs an extra bench in coverage and mutants only, and not at a release.
+[[extra_bench]]
+top = "deep_cases_tb"
+files = ["build/deep/src/model/trigger_aligner_model.sv", "build/deep/src/macros/fakeram_256x64.sv",
+         "build/deep/src/macros/fakeram7_64x256.sv", "build/deep/src/tb/deep_cases_tb.sv"]
+plusargs = ["+test=banks", "+test=sweep_low", "+test=sweep_high", "+test=moves", "+test=bound", "+test=close_sync",
+            "+test=core_reset_refill", "+test=reg_reset_running"]
+
+# Release 1.5's inhibit cases, which the derivative carries unchanged
+[[extra_bench]]
+top = "inhibit_cases_tb"
+files = ["build/deep/src/model/trigger_aligner_model.sv", "build/deep/src/macros/fakeram_256x64.sv",
+         "build/deep/src/macros/fakeram7_64x256.sv", "build/deep/src/tb/inhibit_cases_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=sweep", "+test=core_reset", "+test=tags"]
+
 # Scan ports in the functional mode, where they carry no data: the budgets of the north inputs and
 # the east outputs, which the scan ports of both clocks meet or exceed
 [[timing.port]]
