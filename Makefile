@@ -777,6 +777,12 @@ $(DEEP_DIR)/design.json: $(LOWPOWER_SOURCE_DIR)/design.json $(DEEP_OWN_FILES) $(
 $(addprefix deep_,$(DEEP_TARGETS)): deep_%: deep_sources
 	$(MAKE) --no-print-directory $* $(DEEP_VARIABLES)
 
+# Exhaustive search of the derivative's write schedule at its design figures, where every valid row
+# holds back the banks of its two rows
+.PHONY: deep_schedule
+deep_schedule:
+	python3 scripts/deep_schedule.py --all-filled
+
 # Sign-off's source checks of the derivative
 deep_bench: deep_sources
 	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench-$(DEEP)

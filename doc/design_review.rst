@@ -253,7 +253,7 @@ L2     serious   The spare DFFASRHQNx1 fails the project's scan checks         T
                  ``check_floorplan.tcl`` rejects a plain flop), a used one
                  could never join a chain, and its asynchronous reset would
                  fire during shift if driven from a scan flop
-L3     moderate  The goal needs 1.67 mW, not 1.64 mW (73.1 mW less 42 mW        The plan states 1.67 mW and the record's figures, and the       Sign-off's power check on the base
+L3     moderate  The goal needs 1.67 mW, not 1.64 mW (73.1 mW less 42 mW       The plan states 1.67 mW and the record's figures, and the       Sign-off's power check on the base
                  leaves 31.10 mW); the plan's 1,733 quiet flops and 2.33 mW    saving is judged on sign-off's power of the routed base
                  do not match the record (1,625, 2.2 mW), and the table left
                  out the hold buffers of L1 and the new spare flops
@@ -269,3 +269,55 @@ L6     minor     Trials named in the plan have no record, ``setup.tcl`` cites  R
                  1.5, and the configuration's scan reason still said the
                  chains are stitched only after placement
 =====  ========  ============================================================  ==============================================================  ========================================
+
+Review of the deep derivative
+-----------------------------
+
+The plan of the deep derivative (specification, The deep derivative) was
+reviewed against the requirements and the whole plan. The review worked the access schedule cycle by cycle and recomputed
+the area, the outline, the bank read path and the field widths. It found the
+area and outline (11,236 um2 of banks and 3,112 um2 of tap memories), the bank
+geometry against the LEF, the bank read path and the M7 load (about 2.9 bus
+bits per um against 10.4 free tracks per um) sound, and the faults DD-1 to
+DD-4 below, which were fixed in the plan. It also judged the write schedule
+sound for moves, gaps and the whole delay range, but the exhaustive search of
+that schedule (``make deep_schedule``) later found DD-5 and DD-6. The last
+column gives what has run so far, and "open" names the run that will give the
+figure.
+
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+DD-1   serious   The first plan read the banks in pairs every other row and    Every word reads both its rows from banks r mod 16 and (r + 1)  The bench's bank cases at D = 33 and      Search PASS with 5 cycles, 2 rows a
+                 took a word's older row from the bus register loaded for the  mod 16 in its own launch cycle, as release 1.5 does. Writes     32,703, D swept over 128 samples at       buffer and 3 in all. Bench open,
+                 word before. With D = 100 and no gaps, a row kept for the     wait in a buffer of 2 rows for each bank row, and the oldest    every lane offset, moves with rows        ``make deep_bench``
+                 next word reached the east port 8 and 9 cycles after its      row whose bank is not read goes. The search gives waits of at   waiting and with gaps, and the RTL's
+                 bank read, and a gap before that word made it 10, against 7   most 5 cycles, and the least delay rises from 9 to 33 samples   collision and overflow assertions.
+                 for every bank                                                                                                                ``make deep_schedule``
+DD-2   minor     The 15-bit M field of DELAY_STATUS caps D at 32,703, below    No change. The register map stays release 1.5's with the D      The bench at D = 32,703 and a tag that    open, ``make deep_bench``
+                 the 32,768 samples that the banks hold. Widening M would      fields one bit wider. The range is 33 to 32,703 (3.63 us), and  would give D = 32,704, which is rejected
+                 move DELAY_STATUS bit 31 and break the chip's software        the tracker accepts M from 97 to 32,767 only, compared at its   and counted
+                                                                               full width
+DD-3   minor     52 % of release 1.0's die (25,352.9 um2) less its macros      The 52 % applies to the core (221.184 by 110.700 um), which     The derivative's first synthesis and the  open, ``make deep_synth`` and
+                 gives 5,577 um2 of cells, against the plan's 5,400 um2 for    gives about 5,130 um2, so the plan's estimate with the write    floorplan check's utilization, which set  ``make deep_check_floorplan``
+                 the derivative                                                buffer stands. The plan now shows the figure from the core      the outline
+DD-4   minor     About 87 % of the north edge and 63 % of the south edge lie   Pins in release 1.5's order within ranges from which their      Sign-off's port budgets and port          open, the derivative's first placed
+                 along macros, so port registers cannot stand at their pins    registers are reached, and the port margins restated in the     register skew on the derivative           run, then ``make deep_signoff``
+                 as the budgets assume. The plan's estimate is about 42 um of  specification (The deep derivative, Port margins)
+                 extra wire, within the budgets
+DD-5   serious   With strict first-in, first-out order in each buffer, a row   Each buffer writes its oldest row whose bank is not read, so a  ``make deep_schedule``, which fails with  Search PASS with the oldest free
+                 blocked by a read holds back younger rows whose banks are     blocked row never holds back a younger one                      ``--order fifo``, and the bench's moves   row, FAIL with ``--order fifo`` (a
+                 free, and every move lengthens the queue. With D = 129 in                                                                     with rows waiting                         wait beyond 16 cycles). Bench open,
+                 force, rows 128 and 129, a move to D = 145 at row 130, rows                                                                                                             ``make deep_bench``
+                 131 to 133 and a move to D = 33 at row 134, row 130 waits
+                 behind row 128 and is read by row 134 before its write. With
+                 64 rows a buffer and moves 128 rows apart the longest wait
+                 kept growing, to 30 cycles when the search stopped at
+                 5,000,000 states
+DD-6   serious   Release 1.5 moves D at every boundary, and a sync row in      A boundary fewer than 4 valid rows after the last move keeps D  ``make deep_schedule`` (``--spacing 3``   Search PASS at 4 rows, FAIL at 3 and
+                 mid-stream can make a boundary at any row, so two moves can   in force, and the target is taken at the first boundary at      fails), and a bench case with boundaries  2. RTL, model and bench open,
+                 come 2 rows apart. With D = 129 in force, rows 128 and 129,   least 4 rows after the move. The search passes with moves 4     2 and 4 rows after a move that carry new  ``make deep_bench``
+                 a move to D = 145 at row 130, row 131 and a move to D = 33    rows apart. At 3 rows it fails only with a row whose word is    targets
+                 at row 132, row 128 waits while rows 129 to 131 read its      not yet filled between the moves
+                 bank 0, and row 132 reads it before its write
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================

@@ -150,7 +150,8 @@ The ID register tells the releases apart as far as their register maps
 differ. Releases 1.1, 1.2 and 1.3 have the same register map and function and
 read the same value. Release 1.5 has release 1.4's register map and function
 and reads its own value, so that software can tell the new base from the metal
-change:
+change. Release 1.6, the deep derivative, has release 1.5's register map with
+wider delay fields (Registers of the deep derivative) and reads its own value:
 
 =======  ============  ========================================
 Release  ID            Difference
@@ -161,9 +162,32 @@ Release  ID            Difference
 1.3      0x5445_0002   compact outline of release 1.1
 1.4      0x5445_0006   INHIBIT, metal-only change of release 1.3
 1.5      0x5445_0007   low-power base of release 1.4
+1.6      0x5445_0008   deep derivative of release 1.5, D to 32,703
 =======  ============  ========================================
 
 Staging registers have no reset. Read them back at any time.
+
+Registers of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 holds delays up to 32,703 samples, so the delay fields of DELAY and
+DELAY_STATUS are one bit wider. Every other register and field is release
+1.5's. The accepted M keeps its 15 bits and its place, so bit 31 of
+DELAY_STATUS does not move.
+
+========  ==============  ======  ============  ===================================================================================
+Address   Name            Access  Reset         Fields in release 1.6
+========  ==============  ======  ============  ===================================================================================
+0x0000    ID              RO      0x5445_0008   Block identifier of release 1.6
+0x000C    DELAY           RW      1024          bits 14:0 manual delay in samples, clamped in the core to 33 to 32,703
+0x001C    DELAY_STATUS    RO      core          bits 14:0 D in force, bit 15 reads 0, bits 30:16 accepted M (97 to 32,767), bit 31 in reset
+========  ==============  ======  ============  ===================================================================================
+
+DELAY reads back the value written. The core clamps a value of 0 to 32 to 33
+and one of 32,704 to 32,767 to 32,703. The tracker accepts M only from
+97 to 32,767. A tag that would give a latency outside that range, such as
+M = 32,768 for D = 32,704, is rejected and counted in OTHER_COUNT bits 30:16,
+and D stays as it is (Trigger aligner specification, The deep derivative).
 
 Where requests meet
 -------------------
@@ -201,4 +225,6 @@ Core reset while inhibited                                 The core's copies of 
 Register reset while inhibited                             CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
 CONTROL written in the first cycle after a register reset  Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
 Register access in the first cycle after a core reset      Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset
+A bank read and a buffered write to it in one cycle (1.6)  The read goes. The write waits in its buffer for a cycle in which the bank is not read, at most 5 cycles in all
+New target at a boundary under 4 rows after a move (1.6)   The boundary keeps D in force. The target is taken at the first boundary at least 4 rows after the move
 =========================================================  =====================================================================

@@ -767,3 +767,273 @@ open, and they carry no function. They are named and counted as spares, apart
 from the design's cells, and the spare flip-flops drive nothing. Equivalence
 of the placed netlist with release 1.1's patched RTL therefore proves the
 functional netlist unchanged.
+
+The deep derivative
+-------------------
+
+Release 1.6 serves a chip whose acquisition path carries a longer equalizer and
+needs about twice the delay. Its delay reaches 32,703 samples (3.63 us at
+9 GS/s) in 32,768 samples of storage. Its function is release 1.5's, with the event
+hold-off, the trigger inhibit, the ID byte from kept tie cells and the clock
+gates of the low-power base, but its delay line has sixteen single-port
+``fakeram_256x64`` banks in place of the 1R1W ``fakeregfile_128x64``. Clocks,
+uncertainties, 5 % OCV, modes, ports and their budgets, latencies in cycles,
+SLVT share, IR limit, routing layers, the M7 reservation and the tap store are
+release 1.5's. The derivative is laid out afresh on its own outline at 52 %
+starting utilization, and its pins keep release 1.5's edges and their order
+along each edge, spread over the new edges. Releases 1.0 to 1.5 keep
+rebuilding unchanged, because the derivative's changed units are whole files
+in ``deep/rtl`` that ``make deep_sources`` lays over a copy of release 1.5's
+patched sources.
+
+============================  ==========================================  ==================================================
+Item                          Release 1.5                                 Deep derivative
+============================  ==========================================  ==================================================
+Delay banks                   16 ``fakeregfile_128x64``, 1R1W             16 ``fakeram_256x64``, one port, 16.72 by 42.0 um
+Rows held                     2,048 (16,384 samples)                      4,096 (32,768 samples)
+Delay range                   9 to 16,376 samples                         33 to 32,703 samples
+Accepted latency M            73 to 16,440                                97 to 32,767
+Bank write                    end of cycle 2                              end of cycle 3 to 8, from a write buffer
+Delay moves                   at every boundary row                       at boundary rows at least 4 rows after the last
+                                                                          move
+D in DELAY and DELAY_STATUS   bits 13:0                                   bits 14:0
+ID register                   0x5445_0007                                 0x5445_0008
+Sign-off configuration        ``signoff/trigger_aligner_lowpower.toml``   ``signoff/trigger_aligner_deep.toml``, named
+                                                                          ``trigger_aligner-deep``
+Build and views               ``build/lowpower``                          ``build/deep`` and ``views/deep``, with every flow
+                                                                          target as ``make deep_TARGET``
+============================  ==========================================  ==================================================
+
+Storage
+~~~~~~~
+
+Row r (row count) is written to bank r mod 16 at address (r / 16) mod 256, so
+the banks hold the last 4,096 rows. Even rows are in the north bank row and
+odd rows in the south one, as before. A bank makes one access at each edge of
+its ``clk`` at which ``ce_in`` is high, either a read of a whole row, whose
+data then holds on ``rd_out`` until the next read, or a write of a whole row
+with ``we_in`` high, since the macro has no write mask. Each bank's ``clk`` is
+gated to its own read and write cycles, because the kit's views charge
+clock-pin energy on every edge. The macro's pins are on its west edge on M4,
+and its Liberty view is typical-only, so every figure that rests on its timing
+or power is an estimate.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Reads are release 1.5's (Read path). The row at the delay line's input, which
+was on ``samp_in_*`` in cycle 0 and is in the input register during cycle 1,
+has row count n and reads rows r = floor((8n - D) / 8) and r + 1 from banks
+r mod 16 and (r + 1) mod 16, if it is valid and its word is filled. The read
+requests are registered at the end of cycle 1 and both banks are read at the
+end of cycle 2. One of the two banks is even and one odd.
+
+Writes wait in two buffers near the banks, one for each bank row, and each
+buffer has its own write bus, so an even and an odd row can be written in one
+cycle.
+
+* A valid row enters the buffer of its parity at the end of cycle 1, even rows
+  the north buffer and odd rows the south one.
+* In every cycle each buffer writes at most one row, the oldest that it holds
+  whose bank is not read in that cycle. A blocked row never holds back a
+  younger row of its buffer whose bank is free.
+* The chosen row's bank, address and data are registered at the end of the
+  cycle, and the bank writes the row at the next edge, together with the reads
+  of that cycle in two other banks.
+* A cycle without a valid row reads nothing, so each buffer then writes its
+  oldest row. A valid row whose word is not yet filled reads nothing either,
+  but it still holds back the banks of its two rows, so that the choice does
+  not wait for the fill test (the sign of 8n - D).
+
+Reads always win, because their latency is fixed. No bank is ever asked for a
+read and a write in one cycle. The RTL asserts this, and it asserts that no
+row arrives at a full buffer from which no row leaves in the same cycle.
+
+D moves at boundary rows as in release 1.5, with one restriction. A boundary
+row that comes fewer than 4 valid rows after the row at which D last moved
+keeps D in force, and the TRACKING status with it, and the target is taken at
+the first boundary row at least 4 rows after that move. After a core reset the
+first move can come at any boundary. Boundaries are 128 rows apart unless a row
+with ``samp_in_sync`` starts a new block, so the rule acts only where two
+boundaries with different targets fall within 4 rows. Without it, two moves 2
+rows apart can make a row wait under one delay and be read under the next
+before its write (Trigger aligner design review, DD-6).
+
+Write wait and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row waits only while its bank is read or an older row of its buffer goes
+first. The read rows lie k - 1 and k rows behind the row at the input
+(k = ceil(D / 8)), so a buffered row d rows behind it is blocked when d equals
+k - 1 or k modulo 16. At a fixed delay that needs k of 17 or more (D above
+128), because at a shorter delay a waiting row and the rows read are fewer
+than 16 rows apart and lie in other banks. The
+worst cases come from a move with rows waiting, from gaps in
+``samp_in_valid``, and from moves between the minimum and the maximum delay.
+
+The figures come from an exhaustive search of this schedule,
+``scripts/deep_schedule.py``, which ``make deep_schedule`` runs with the
+design's options. Its option ``--all-filled`` stands for the rule that every
+valid row holds back its banks. Without it, the search also takes valid rows
+whose word is not filled as rows that read nothing and hold back nothing, and
+it passes with the same figures. Its state is the delay, each buffered row's distance behind
+the input and the cycles it has waited, whether the last word was filled, and
+the rows since the last move. From every state it takes a valid row, a cycle
+without one (in any pattern, although the deinterleaver drops
+``samp_in_valid`` for single cycles only), a row whose word is not yet filled
+(after a core reset, or after a move to a longer delay within the first 4,088
+rows), and a move to any k from 5 to 22 at a row at least 4 rows after the
+last move. A delay acts on the schedule as k modulo 16 once k - 1 lies beyond
+every buffered row, and no buffered row is more than 4 rows behind the input,
+so k from 5 to 22 stands for every delay from 33 to 32,703. The search checks
+that bound itself and fails if a row is read before its write, if a buffer
+would need more rows than given, or if it cannot finish. It prints the
+shortest input that reaches each figure, which you can drive in the testbench
+as it stands.
+
+The design's options are two write buses, 2 rows a buffer, the oldest free row
+first, moves at least 4 rows apart and k from 5. The other rows of the table
+change one option each.
+
+========================================  ============  ===============  =======================================
+Search                                    Longest wait  Rows a buffer,   Result
+                                                        rows in all
+========================================  ============  ===============  =======================================
+``make deep_schedule``, design            5 cycles      2, 3             PASS at k = 5 (D 33), a read before the
+                                                                         write at k = 4 (``--kmin 4 5``)
+``--fixed``, no moves                     3 cycles      2, 3             PASS
+``--spacing 128``, moves 128 rows apart   5 cycles      2, 3             PASS
+``--buses 1 --depth 3 --kmin 5 6 7``      6 cycles      3, 3             reads before the write at k = 5 and 6,
+                                                                         PASS at k = 7 (D 49)
+========================================  ============  ===============  =======================================
+
+Each buffer therefore holds 2 rows, and a row is written at most 5 cycles
+after its first chance. The longest wait needs a move with a row waiting. For
+example, with D = 137 in force (k = 18), rows 128 to 130, a gap, rows 131 and
+132, a move to D = 153 at row 133, row 134 and a gap, row 130 first lets row
+128 go and then finds its bank 2 read by rows 131 to 134, so it is written in
+the fifth cycle after its first chance. At a fixed D = 137 the buffers already
+reach 2 and 3 rows.
+
+Delay limits
+~~~~~~~~~~~~
+
+A row that is on ``samp_in_*`` in cycle 0 enters its buffer at the end of
+cycle 1, can first be chosen in cycle 2, and is written at the end of cycle
+3 + w after waiting w cycles. The read for row n is requested in its own cycle
+1 and made at the end of its cycle 2. A row is therefore read correctly when
+its write was chosen before the cycle in which the read is requested, and a
+row that is still buffered in that cycle is read before its write, because its
+bank is read and so cannot be written in that cycle. Without waits, row n - 2
+is chosen in row n's cycle 0 at the latest, and row n - 1 only in row n's cycle
+1, too late, so k would have to be at least 3.
+
+Waits make it larger, because a row that waits under a long delay can be read
+early after a move to a short one. This sequence fails at k = 4. D = 137 (k =
+18) is in force, both buffers are empty, and rows 128 to 131 come back to back
+on ``samp_in_*`` in cycles 0 to 3, with row 131 a boundary that moves D to 25
+(k = 4).
+
+=====  ===================================================================
+Cycle  Delay line
+=====  ===================================================================
+1      Row 128 reads rows 110 and 111 and enters the north buffer
+2      Row 129 reads rows 111 and 112 in banks 15 and 0, so row 128 (bank 0)
+       waits
+3      Row 130 reads rows 112 and 113 in banks 0 and 1, so row 128 waits
+       again and row 129 (bank 1) waits too
+4      Row 131, at k = 4, reads rows 127 and 128 while row 128 is still in
+       the north buffer
+5      Bank 0 is read at the end of the cycle, before row 128 is written
+=====  ===================================================================
+
+At k = 5 the search finds no such case under any pattern of gaps and moves, so
+the least delay is D = 33 (ceil(33 / 8) = 5, ceil(32 / 8) = 4).
+
+The oldest row must not be overwritten before the edge that reads it. Row r
+is overwritten by row r + 4,096, in the same bank at the same address. Row n's
+own write is chosen in its cycle 2 at the earliest and made at the end of its
+cycle 3, after its read at the end of cycle 2, so row n can still read row
+n - 4,096, and the banks hold k up to 4,096 (D up to 32,768). At k = 4,097,
+row n - 1 overwrites the row that row n reads, and after a gap before row n it
+does so at the end of row n's cycle 1, before the read.
+
+The register map sets a tighter maximum. M = D + 64 must fit the 15 bits of
+DELAY_STATUS bits 30:16, so D is at most 32,767 - 64 = 32,703 (k = 4,088,
+3.63 us). The delay in force is clamped to 33 to 32,703, and 65 samples of the
+storage stay unused. The least event delay stays D = 56, so from D = 33 to 55
+the events of the first lanes of a row reach the queue late and are dropped
+and counted, as in release 1.5 below D = 56.
+
+Latency range
+~~~~~~~~~~~~~
+
+The tracker forms M as in release 1.5 and rejects a tag whose M lies outside
+97 to 32,767 (D = M - K outside 33 to 32,703). M is compared with that range
+at its full width, so a tag that would give D = 32,704 (M = 32,768) is
+rejected, as any tag out of range is: the agreement count is cleared, the
+rejected-tags counter (OTHER_COUNT bits 30:16) rises by one, and the lock, the
+accepted latency and D stay as they are. An accepted M always fits DELAY_STATUS
+bits 30:16. A manual delay that you write to DELAY bits 14:0 (0 to 32,767) is
+clamped to 33 to 32,703.
+
+Pipeline
+~~~~~~~~
+
+The read path keeps release 1.5's stages and cycles for every bank (Read
+path), so every bank delivers seven cycles after read-address launch, and
+``acq_*`` carries the word of a row in cycle 8. The per-bank bus registers at
+the crossbar stay as they are. The write path has these cycles.
+
+=========  ================================================================
+Cycle      Write stage (row on ``samp_in_*`` in cycle 0)
+=========  ================================================================
+0          input register captures the row at the end of the cycle
+1          row at the delay line's input, enters its buffer at the end of
+           the cycle
+2 + w      chosen after waiting w cycles (w from 0 to 5), and its bank,
+           address and data are registered at the end of the cycle
+3 + w      bank writes the row at the end of the cycle
+=========  ================================================================
+
+A row is therefore in its bank at the end of cycle 3 at the earliest and of
+cycle 8 at the latest. The write path has no latency limit of its own, and
+its depth enters only the minimum delay.
+
+Valid output after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset empties both buffers, whose rows are lost with the rest of the
+core's state, and restarts the row count at 0. As in release 1.5, the word of
+row n is valid only if n >= ceil(D / 8), now with 4,096 rows of storage. At
+the reset delay of 1,024 the first valid word is that of row 128, and from row
+4,088 on every delay in range is filled. Before that, a move to a longer delay
+can make words invalid again until n >= ceil(D / 8). A valid word's two rows
+have always been written since the reset (Delay limits).
+
+Port margins
+~~~~~~~~~~~~
+
+The north and south edges run along the bank rows for most of their length,
+so port registers cannot all stand at their pins as in release 1.5 (Trigger
+aligner design review, DD-4). The pins keep release 1.5's order within ranges
+from which their port registers are reached within the budgets. The margins
+come from the derivative's first placed run and then from its sign-off. No
+placed run exists yet, so the last column is open.
+
+==================================  ==================  ==================  =======================
+Path                                Budget              Internal share at   Margin
+                                                        889 ps
+==================================  ==================  ==================  =======================
+West input to first register        355 ps in           507 ps              open, first placed run
+North tag input to first register   490 ps in           372 ps              open, first placed run
+Register port (``clk_reg``)         1.6 ns in and out   2.3 ns              open, first placed run
+East output from its register       400 ps out          462 ps              open, first placed run
+South output from its register      445 ps out          417 ps              open, first placed run
+Port register skew                  5 % of the period                       open, sign-off of the
+                                    or 30 ps of the                         derivative
+                                    mean arrival
+==================================  ==================  ==================  =======================
+
+The internal share is the period less the budget and the setup uncertainty,
+as in the 1.2 GHz grade's table (Budgets at 833 ps).
