@@ -374,8 +374,8 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's and the low-power base's;
-# every part always runs
+# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's, the low-power base's and
+# the deep derivative's; every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
@@ -386,6 +386,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory compact_signoff || status=1; \
 	$(MAKE) --no-print-directory inhibit_signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
+	$(MAKE) --no-print-directory deep_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
@@ -420,23 +421,28 @@ eco_signoff_run:
 eco_own_checks:
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
 
-# Whole CI run, in two lanes side by side with half the threads each. The source lane runs sign-off's
+# Whole CI run, in three lanes side by side with half the threads each. The source lane runs sign-off's
 # source checks of release 1.0, of the ECO's patched copy, of the inhibit's and of the low-power
 # base's, and the ECO at HOLDOFF 0 against release 1.0. The flow lane runs the inhibit at INHIBIT 0
 # against release 1.3, the low-power base against release 1.4, the bench from random starts, the
 # flow through placement, equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade
 # through placement, equivalence and its early sign-off, and the compact outline and the low-power
-# base each through placement, equivalence, its early sign-off and its floorplan check. The patched
-# copies, which both lanes read, are made first. Every step runs; the run fails if any step failed.
+# base each through placement, equivalence, its early sign-off and its floorplan check. The deep
+# lane runs the deep derivative's write-schedule search, its source checks, its comparison with
+# release 1.5, and its flow
+# through placement, equivalence, early sign-off and floorplan check. The patched copies, which
+# every lane reads, are made first. Every step runs; the run fails if any step failed.
 CI_SOURCE_STEPS := bench eco_bench inhibit_bench lowpower_bench holdoff_compare
 CI_FLOW_STEPS := inhibit_compare lowpower_compare bench_random place_detail equiv early check_floorplan \
 	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan \
 	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
-CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
+CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_place_detail deep_equiv deep_early deep_check_floorplan
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS) $(CI_DEEP_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:
-	@$(MAKE) --no-print-directory lowpower_sources > /dev/null || { echo "ci: the patched copies could not be made"; exit 1; }
-	@scripts/ci_lanes.sh "$(MAKE) THREADS=$(CI_LANE_THREADS)" build/ci "$(CI_SOURCE_STEPS)" "$(CI_FLOW_STEPS)"
+	@$(MAKE) --no-print-directory deep_sources > /dev/null || { echo "ci: the patched copies could not be made"; exit 1; }
+	@scripts/ci_lanes.sh "$(MAKE) THREADS=$(CI_LANE_THREADS)" build/ci "$(CI_SOURCE_STEPS)" "$(CI_FLOW_STEPS)" \
+		"$(CI_DEEP_STEPS)"
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
