@@ -335,9 +335,11 @@ foreach inst [$block getInsts] {
         continue
     }
     # Walk back from the enable through buffers and inverter pairs to the port
+    # The bound only ends a walk round a loop. Timing-driven placement strings up to 46 cells on
+    # parts of the deep derivative's scan enable, which are still a path to the port.
     set net [$enable getNet]
     set inversions 0
-    for {set depth 0} {$net ne "NULL" && $depth < 30} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
         if {[llength [$net getBTerms]]} break
         set driver {}
         foreach iterm [$net getITerms] {
