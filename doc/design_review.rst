@@ -289,35 +289,35 @@ figure.
 Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
 DD-1   serious   The first plan read the banks in pairs every other row and    Every word reads both its rows from banks r mod 16 and (r + 1)  The bench's bank cases at D = 33 and      Search PASS with 5 cycles, 2 rows a
-                 took a word's older row from the bus register loaded for the  mod 16 in its own launch cycle, as release 1.5 does. Writes     32,703, D swept over 128 samples at       buffer and 3 in all. Bench open,
-                 word before. With D = 100 and no gaps, a row kept for the     wait in a buffer of 2 rows for each bank row, and the oldest    every lane offset, moves with rows        ``make deep_bench``
-                 next word reached the east port 8 and 9 cycles after its      row whose bank is not read goes. The search gives waits of at   waiting and with gaps, and the RTL's
-                 bank read, and a gap before that word made it 10, against 7   most 5 cycles, and the least delay rises from 9 to 33 samples   collision and overflow assertions.
-                 for every bank                                                                                                                ``make deep_schedule``
-DD-2   minor     The 15-bit M field of DELAY_STATUS caps D at 32,703, below    No change. The register map stays release 1.5's with the D      The bench at D = 32,703 and a tag that    open, ``make deep_bench``
-                 the 32,768 samples that the banks hold. Widening M would      fields one bit wider. The range is 33 to 32,703 (3.63 us), and  would give D = 32,704, which is rejected
-                 move DELAY_STATUS bit 31 and break the chip's software        the tracker accepts M from 97 to 32,767 only, compared at its   and counted
+                 took a word's older row from the bus register loaded for the  mod 16 in its own launch cycle, as release 1.5 does. Writes     32,703, D swept over 128 samples at       buffer and 3 in all. Bench, coverage
+                 word before. With D = 100 and no gaps, a row kept for the     wait in a buffer of 2 rows for each bank row, and the oldest    every lane offset, moves with rows        (100 %) and mutants (30 of 30, 20 of
+                 next word reached the east port 8 and 9 cycles after its      row whose bank is not read goes. The search gives waits of at   waiting and with gaps, and the RTL's      20) PASS with the derivative's
+                 bank read, and a gap before that word made it 10, against 7   most 5 cycles, and the least delay rises from 9 to 33 samples   collision and overflow assertions.        cases, run ``deep_freeze``; each
+                 for every bank                                                                                                                ``make deep_schedule``                    assertion seen to fire on a bad copy
+DD-2   minor     The 15-bit M field of DELAY_STATUS caps D at 32,703, below    No change. The register map stays release 1.5's with the D      The bench at D = 32,703 and a tag that    Bench PASS (``test=tracker``,
+                 the 32,768 samples that the banks hold. Widening M would      fields one bit wider. The range is 33 to 32,703 (3.63 us), and  would give D = 32,704, which is rejected  ``test=banks`` and the derivative's
+                 move DELAY_STATUS bit 31 and break the chip's software        the tracker accepts M from 97 to 32,767 only, compared at its   and counted                               banks case), run ``deep_freeze``
                                                                                full width
-DD-3   minor     52 % of release 1.0's die (25,352.9 um2) less its macros      The 52 % applies to the core (221.184 by 110.700 um), which     The derivative's first synthesis and the  open, ``make deep_synth`` and
-                 gives 5,577 um2 of cells, against the plan's 5,400 um2 for    gives about 5,130 um2, so the plan's estimate with the write    floorplan check's utilization, which set  ``make deep_check_floorplan``
-                 the derivative                                                buffer stands. The plan now shows the figure from the core      the outline
-DD-4   minor     About 87 % of the north edge and 63 % of the south edge lie   Pins in release 1.5's order within ranges from which their      Sign-off's port budgets and port          open, the derivative's first placed
-                 along macros, so port registers cannot stand at their pins    registers are reached, and the port margins restated in the     register skew on the derivative           run, then ``make deep_signoff``
-                 as the budgets assume. The plan's estimate is about 42 um of  specification (The deep derivative, Port margins)
+DD-3   minor     52 % of release 1.0's die (25,352.9 um2) less its macros      The 52 % applies to the core (221.184 by 110.700 um), which     The derivative's first synthesis and the  32,806 cells, floorplan 51.88 %,
+                 gives 5,577 um2 of cells, against the plan's 5,400 um2 for    gives about 5,130 um2, so the plan's estimate with the write    floorplan check's utilization, which set  floorplan check PASS, run
+                 the derivative                                                buffer stands. The plan now shows the figure from the core      the outline                               ``deep_freeze``
+DD-4   minor     About 87 % of the north edge and 63 % of the south edge lie   Pins in release 1.5's order within ranges from which their      Sign-off's port budgets and port          Port margins +74.4 ps or more, port
+                 along macros, so port registers cannot stand at their pins    registers are reached, and the port margins restated in the     register skew on the derivative           register skew 27.2 ps against 44.45
+                 as the budgets assume. The plan's estimate is about 42 um of  specification (The deep derivative, Port margins)                                                         ps at SS, run ``deep_freeze``
                  extra wire, within the budgets
 DD-5   serious   With strict first-in, first-out order in each buffer, a row   Each buffer writes its oldest row whose bank is not read, so a  ``make deep_schedule``, which fails with  Search PASS with the oldest free
                  blocked by a read holds back younger rows whose banks are     blocked row never holds back a younger one                      ``--order fifo``, and the bench's moves   row, FAIL with ``--order fifo`` (a
-                 free, and every move lengthens the queue. With D = 129 in                                                                     with rows waiting                         wait beyond 16 cycles). Bench open,
-                 force, rows 128 and 129, a move to D = 145 at row 130, rows                                                                                                             ``make deep_bench``
-                 131 to 133 and a move to D = 33 at row 134, row 130 waits
+                 free, and every move lengthens the queue. With D = 129 in                                                                     with rows waiting                         wait beyond 16 cycles). Bench PASS
+                 force, rows 128 and 129, a move to D = 145 at row 130, rows                                                                                                             (``test=moves``), run
+                 131 to 133 and a move to D = 33 at row 134, row 130 waits                                                                                                               ``deep_freeze``
                  behind row 128 and is read by row 134 before its write. With
                  64 rows a buffer and moves 128 rows apart the longest wait
                  kept growing, to 30 cycles when the search stopped at
                  5,000,000 states
 DD-6   serious   Release 1.5 moves D at every boundary, and a sync row in      A boundary fewer than 4 valid rows after the last move keeps D  ``make deep_schedule`` (``--spacing 3``   Search PASS at 4 rows, FAIL at 3 and
-                 mid-stream can make a boundary at any row, so two moves can   in force, and the target is taken at the first boundary at      fails), and a bench case with boundaries  2. RTL, model and bench open,
-                 come 2 rows apart. With D = 129 in force, rows 128 and 129,   least 4 rows after the move. The search passes with moves 4     2 and 4 rows after a move that carry new  ``make deep_bench``
-                 a move to D = 145 at row 130, row 131 and a move to D = 33    rows apart. At 3 rows it fails only with a row whose word is    targets
+                 mid-stream can make a boundary at any row, so two moves can   in force, and the target is taken at the first boundary at      fails), and a bench case with boundaries  2. RTL, model and bench keep the
+                 come 2 rows apart. With D = 129 in force, rows 128 and 129,   least 4 rows after the move. The search passes with moves 4     2 and 4 rows after a move that carry new  rule, ``test=close_sync`` PASS, run
+                 a move to D = 145 at row 130, row 131 and a move to D = 33    rows apart. At 3 rows it fails only with a row whose word is    targets                                   ``deep_freeze``
                  at row 132, row 128 waits while rows 129 to 131 read its      not yet filled between the moves
                  bank 0, and row 132 reads it before its write
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================

@@ -929,3 +929,72 @@ The registers behind gates rose from 0.46 to 0.88 mW and the delay line's logic 
 mW, which the table's savings include. The scan chains' longer neighbour links added switching on
 the flops' outputs, as the trial on release 1.4's RTL showed. runs/lowpower_base.rst has the whole
 comparison with release 1.4.
+
+The deep derivative
+-------------------
+
+Release 1.6 lays out release 1.5's function with sixteen single-port ``fakeram_256x64`` banks and
+a write buffer on an outline of its own, at the mission's 52 % starting utilization. You run every
+layout target for it as ``deep_TARGET``. Its sources come from ``make deep_sources``, its settings
+are in ``flow/trigger_aligner_deep`` (which sources the low-power base's), its constraints are
+``constraints/deep`` (release 1.5's, with the typical-only derate on the new macro), and it builds
+in ``build/deep``.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's first synthesis needed 19,762.1 um2 of cells, taps and macros, so the core is
+38,004 um2 at 52 %. At about 2 to 1 on the site and three M7 pitches (1.728 um) in width and whole
+rows in height, that gives a core of 276.480 by 137.430 um and a die of 279.936 by 139.590 um.
+
+============================  =====================================================================
+Item                          Choice
+============================  =====================================================================
+Banks                         Two rows of four mirrored pairs, even banks north (MY, R0) and odd
+                              banks south (R180, MX), read pins toward the strip, never turned
+Pair and channel              43.008 um a pair, sixteen M5 strap pitches, with a 9.568 um pin
+                              channel for the 278 nets of its two banks on about half its tracks
+Rows                          x 80.244 to 252.276 um, east of the tap memories
+Centre strip                  53.4 um high, for the crossbar, rotator and write buffer
+East end                      25.9 um wide, for the tracker, event queue and east registers
+Tap memories                  North-west corner, MY and R0 about a 10 um pin channel
+Bank-side cells               A region at each channel's mouth holds the bank's clock gate and the
+                              drivers of its address and enable pins, which sit at the channel's
+                              far end where no row is left
+Pins                          Release 1.5's order on every edge, with the tag inputs over the east
+                              end of the north edge (0.905 to 0.99 of it), where the tracker takes
+                              them
+Supply                        The base's grid: M5 straps of 0.120 um on a 2.688 um pitch between
+                              the reserved M7 tracks (at least six of each net over every bank),
+                              M6 on 5.4 um, M8 and M9 on 10.8 um, supply pins on M9
+============================  =====================================================================
+
+Without the regions, the first placement missed by 157.3 ps: legalizing moved the bank-side cells
+round the row ends after repair had sized their nets. The write-data copies now load from the
+write buffer's slots, whose own gates are not delayed, so one BUFx4 behind each write-data gate
+(not the base's two) gave the fewest hold buffers: 195 at the tree stage, against 331 with none
+and 518 with two. The tree, the scan restitch by leaf, the spare set and the ID ties are the
+base's.
+
+.. image:: layout_deep.png
+
+Results
+~~~~~~~
+
+=========================================  ===============================
+Figure                                     Run ``deep_freeze``
+=========================================  ===============================
+Floorplan utilization                      51.88 %
+Setup at SS / hold at SS and FF            +31.4 / +17.1 and +7.0 ps
+Port register skew at SS / slew at TT      27.2 ps / 39.5 ps
+Workload power (``power_mw``)              73.22 mW
+Drop                                       0.30 %
+Hold buffers                               300 of at most 600
+Every placed cell from a spare cluster     13.96 um, 13 types each
+Lowest bank path (read, address, write)    +83.5 ps
+Global route                               no edge short of tracks
+=========================================  ===============================
+
+Part of the scan enable reaches 53 flip-flops through 46 buffers and inverters that timing-driven
+placement strung. The chain is legal and shift timing passes, and a balanced tree for it is left
+to closure. runs/deep_derivative.rst has every run.

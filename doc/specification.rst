@@ -804,6 +804,16 @@ Build and views               ``build/lowpower``                          ``buil
                                                                           target as ``make deep_TARGET``
 ============================  ==========================================  ==================================================
 
+Six units differ from release 1.5, each as a whole file in ``deep/rtl``:
+``delay_line`` (the write buffers and their choice, 8-bit bank addresses, the
+four-row move rule and the schedule's assertions), ``delay_bank`` (the
+single-port macro behind one clock gate), ``trigger_aligner_pkg`` (the delay
+limits and the 15-bit fields), ``delay_tracker`` (the 15-bit target, the clamp
+and the latency range), ``register_port`` (the wider DELAY fields and the ID)
+and ``trigger_aligner`` (the wider nets and the move strobe). The memory model
+is ``deep/macros/fakeram_256x64.sv``, written from the macro's LEF and Liberty
+pins.
+
 Storage
 ~~~~~~~
 
@@ -1017,23 +1027,26 @@ Port margins
 The north and south edges run along the bank rows for most of their length,
 so port registers cannot all stand at their pins as in release 1.5 (Trigger
 aligner design review, DD-4). The pins keep release 1.5's order within ranges
-from which their port registers are reached within the budgets. The margins
-come from the derivative's first placed run and then from its sign-off. No
-placed run exists yet, so the last column is open.
+from which their port registers are reached within the budgets, and the tag
+inputs come down over the east end of the north edge, where the tracker takes
+them. The margins are the worst path of each class at SS on sign-off's layout
+and parasitics of run ``deep_freeze`` (``make deep_port_margins``), and the
+skew is sign-off's.
 
-==================================  ==================  ==================  =======================
+==================================  ==================  ==================  ======================
 Path                                Budget              Internal share at   Margin
                                                         889 ps
-==================================  ==================  ==================  =======================
-West input to first register        355 ps in           507 ps              open, first placed run
-North tag input to first register   490 ps in           372 ps              open, first placed run
-Register port (``clk_reg``)         1.6 ns in and out   2.3 ns              open, first placed run
-East output from its register       400 ps out          462 ps              open, first placed run
-South output from its register      445 ps out          417 ps              open, first placed run
-Port register skew                  5 % of the period                       open, sign-off of the
-                                    or 30 ps of the                         derivative
+==================================  ==================  ==================  ======================
+West input to first register        355 ps in           507 ps              +74.4 ps
+North tag input to first register   490 ps in           372 ps              +122.6 ps
+Register port inputs (``clk_reg``)  1.6 ns in           2.3 ns              +1,041.7 ps
+Register port outputs               1.6 ns out          2.3 ns              +2,072.6 ps
+East output from its register       400 ps out          462 ps              +231.3 ps
+South output from its register      445 ps out          417 ps              +132.7 ps
+Port register skew                  5 % of the period                       27.2 ps at SS
+                                    or 30 ps of the
                                     mean arrival
-==================================  ==================  ==================  =======================
+==================================  ==================  ==================  ======================
 
 The internal share is the period less the budget and the setup uncertainty,
 as in the 1.2 GHz grade's table (Budgets at 833 ps).

@@ -142,3 +142,8 @@ release_1_5,2026-12-21,sign-off release,30.5,,6.9,,0,6262.4,35310
 ci_1_5_lanes,2026-12-21,ci,,,,,,,
 lowpower_lockstep_1,2026-12-21,lockstep 1.4 against 1.5,,,,,,,
 lowpower_lockstep_faults_1,2026-12-21,lockstep planted faults,,,,,,,
+deep_synth_first,2026-12-21,synthesis,,,,,,,33173
+deep_place_first,2026-12-21,detailed placement,-157.3,,,,,,
+deep_place_regions,2026-12-21,detailed placement,14.7,0.0,3.7,,,,
+deep_signoff_first,2026-12-21,sign-off,29.1,,4.6,,0,6538.0,33159
+deep_freeze,2026-12-21,sign-off,31.4,,7.0,0,0,6533.9,32788

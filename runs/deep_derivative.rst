@@ -1,0 +1,212 @@
+Deep derivative: first synthesis to the first full pass
+=======================================================
+
+The deep derivative (release 1.6) holds the delay line in sixteen single-port ``fakeram_256x64``
+banks behind a write buffer (Trigger aligner specification, The deep derivative). This record
+covers its first synthesis, floorplan, placement and first full pass through GDS and sign-off, up
+to its RTL freeze. Every run here used 8 threads. The runs before commit 00890a5 were made on the
+working tree while the RTL was written, and are named for what they showed, not as results.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen as of commit ceaee16, the source of run ``deep_freeze``. Its first
+synthesis there has 32,806 cells (sign-off counts 32,788) and 9,606 flip-flops, and the outline
+below is kept from now on. The core is set so that the floorplan database (synthesized cells, taps
+and macros, before scan swap and buffering) fills 52 % of it, by release 1.0's rule. The first
+synthesis of the written RTL needed 19,762.1 um2 of cells, taps and macros, so the core needs
+38,004 um2. At about 2 to 1, on multiples of 1.728 um (site and three M7 pitches) in width and on
+whole rows in height, that is:
+
+===========  ==========  ==========  ============
+Outline      Width       Height      Area
+===========  ==========  ==========  ============
+Core         276.480 um  137.430 um  37,996.6 um2
+Die          279.936 um  139.590 um  39,076.3 um2
+===========  ==========  ==========  ============
+
+The frozen RTL fills 51.88 % of that core at the floorplan (``make deep_own_checks``, utilization
+PASS within its 0.5-point tolerance). The locked limits of the derivative take the die area as a
+goal from here on.
+
+First synthesis
+---------------
+
+The first version of the RTL that synthesized had 33,173 cells and 9,604 flip-flops (run
+``deep_synth_first``). The frozen RTL has later versions of the delay line's write choice and the
+four-row move rule, and comes out as below against release 1.5's synthesis (``make
+lowpower_synth``):
+
+====================  ================  ================  ==================================================
+Unit                  Release 1.5       Deep, run         Why
+                      cells / flops     ``deep_freeze``
+====================  ================  ================  ==================================================
+``u_delay_line``      865 / 334         1,589 / 669       two write buffers of 2 rows (306 flops), the
+                                                          per-bank write enables, 8-bit addresses
+``u_delay_tracker``   5,568 / 1,902     5,520 / 1,903     15-bit delay target and clamp
+``u_register_port``   2,315 / 951       2,336 / 956       15-bit DELAY and status fields
+Other units           23,519 / 6,078    23,361 / 6,078    unchanged sources; the filter maps 184 cells fewer
+Total                 32,267 / 9,265    32,806 / 9,606
+====================  ================  ================  ==================================================
+
+``TAPS`` stays 6. The derivative adds 341 flip-flops, 335 of them in the delay line, and the
+cells take 5,290.2 um2 against 5,165.2 um2 (+2.4 %). The macros take 14,348.0 um2 (sixteen banks of
+702.2 um2 and two tap memories of 1,556.1 um2), against 7,606.5 um2 in release 1.5.
+
+Floorplan
+---------
+
+The banks stand in two rows of four mirrored pairs: even banks north at MY and R0, odd banks south
+at R180 and MX, so that every bank's read data, in the lowest 18.2 um of its pin edge, faces the
+strip between the rows. A pair spans 43.008 um, sixteen M5 strap pitches, with a pin channel of
+9.568 um that carries the 278 signal nets of its two banks on about half of its vertical tracks.
+The rows run from x 80.244 to 252.276 um east of the tap memories in the north-west corner, leave
+a strip of 53.4 um for the crossbar, rotator and write buffer, and an east end of 25.9 um for the
+tracker, queue and east registers. The pins keep release 1.5's order on every edge, with the tag
+inputs over the east end of the north edge, where the tracker takes them (``pin_order.txt`` of the
+derivative). ``make deep_check_floorplan``::
+
+    check utilization: PASS core 276.480 x 137.430 um, floorplan 51.88 %, placed 54.75 %
+    check macro_orientation: PASS 18 macros
+    check macro_pairs: PASS channel 9.568 um
+    check reserved_tracks: PASS 1458 tracks, 5150 supply shapes on M7
+    check pin_sides: PASS 495 ports from pin_order.txt
+    check chains: PASS 10 chains of 980, 979, 979, 979, 979, 979, 979, 979, 979, 794 flops
+
+.. image:: ../doc/layout_deep.png
+
+The first placement missed by 157.3 ps (run ``deep_place_first``): without a region, the address
+multiplexer of bank 3 and other cells that drive a bank's address, enable and clock pins, which
+lie at the far end of its pin channel where no row is left, were placed over the channel or round
+the end of the row, and legalizing moved them up to 50 um after repair had sized their nets. Each
+bank's own cells now stand in a region at the mouth of its channel, and the next placement met
+timing (+14.7 ps). The base's two BUFx4 behind each write-data gate gave 518 hold buffers at the
+tree stage, mostly at the copies' inputs, since the copies now load from the buffer slots, whose
+gates are not delayed. Trials with none, one and two gave 331, 195 and 518, and one was kept.
+
+Global routing of run ``deep_freeze`` ended with 217 tracks on 202 gcell edges above the quarter
+that it holds back, and no edge short of tracks. The congestion map (``make
+deep_congestion_map``) puts 0.15 % of the gcells over 100 %, 0.04 % in the centre strip, and the
+tightest window of 4 by 4 gcells at 108 %, at the foot of the tap memories, as in release 1.3.
+
+.. image:: deep_congestion.png
+
+======================  ===============================================================
+Stage, ``deep_freeze``  Result
+======================  ===============================================================
+Detailed placement      setup +10.1 ps, TNS 0, hold +4.8 ps (SS, flow's estimate)
+Clock tree              scan chains restitched by leaf: 5,528 -> 8,986 neighbours on one
+                        leaf; 35 hold buffers
+Global route            setup +6.1 ps, hold +0.5 ps, no edge short of tracks
+Detailed route          0 violations, 381,002 um of wire
+ECO                     setup +24.4 ps, hold +7.8 ps on the flow's extraction
+Flow to GDS and views   159 s
+======================  ===============================================================
+
+First full pass
+---------------
+
+The first whole sign-off ran on the working tree of the RTL before the move rule (run
+``deep_signoff_first``). All checks passed but one::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for trigger_aligner-deep: run once with --record, and commit it
+    SIGNOFF FAIL trigger_aligner-deep (not signed off): 28 passed; failed: record
+
+Run ``deep_freeze`` then built the committed sources of ceaee16 in a clean clone from an empty build
+folder: ``make deep_gds deep_views``, ``signoff run signoff/trigger_aligner_deep.toml --record``,
+``make deep_own_checks``, ``make deep_targets`` and ``make deep_check_floorplan``. Sign-off passed
+every check in both modes, with the derivative's own testbench and release 1.5's inhibit cases as
+extra benches::
+
+    figures: bench_samples_per_cycle=8 bench_cycles=9819 synth_cells=32788 die_area_um2=39076
+      core_area_um2=37997 cell_area_um2=6533.9 wire_length_um=3.81e+05 power_mw=73.223 period_ns=0.889
+      setup_slack_ns=0.031431 hold_slack_ns=0.00704 timed_endpoints=42710 exceptions=14
+    SIGNOFF PASS trigger_aligner-deep: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own script passed (``own checks: PASS, 9 scripts``), among them scan shift through all ten
+chains, both four-state runs, bank timing (lowest slack 83.5 ps, over read, read address and write
+of all sixteen banks), SLVT 12.0 %, drop 0.30 %, and the view check at all three corners. The
+base's own targets passed: 300 hold buffers of at most 600, every placed cell within 13.96 um of a
+spare cluster with all 13 types, and the chains' scan wire. The first run of the floorplan check
+failed on 53 flip-flops whose scan enable reached the port through 46 buffers and inverters, more
+than the 30 its walk allowed. The chain is legal and its shift timing passes, so the walk's bound
+now only stops a loop (commit f95aace), and a cut enable still fails the check.
+
+Failing lines by class, before they were fixed:
+
+================  ======================================================================  ==========
+Class             Line                                                                    Fixed by
+================  ======================================================================  ==========
+Sign-off record   ``runs/signoff.csv has no row for trigger_aligner-deep``                f86fafd
+Own check         ``view check``: 12 tag pins outside release 1.5's range 0.78 to 0.97    ed0496d
+                  of the north edge, since the floorplan had moved them to 0.905 to 0.99
+                  without its own pin order file
+Own check         ``check scan: FAIL ... SE is not on scan_en`` (53 flip-flops)            f95aace
+================  ======================================================================  ==========
+
+Worst paths of run ``deep_freeze``, by sign-off's timing reports:
+
+=====  ======  ========  ==========  ==========================================================================
+Mode   Corner  Check     Slack       Start point and end point
+=====  ======  ========  ==========  ==========================================================================
+func   SS      setup     +31.4 ps    ``u_tap_store.shadow_q[73]`` to ``u_trigger_fir.product_low_q[1][1][12]``
+func   SS      hold      +17.1 ps    ``reg_wdata[16]`` to ``u_register_port.g_staging[12].staging_q[16]``
+func   SS      hold      +21.1 ps    ``u_trigger_fir.history_q[34]`` to ``u_trigger_fir.history_q[39]``
+                                     (``clk_core``)
+func   FF      setup     +242.5 ps   ``scan_in[0]`` to ``u_tap_store.next_set_q[21]``
+func   FF      hold      +7.0 ps     ``u_delay_line.g_write_bus[1].g_slot[1].data_q[17]`` to
+                                     ``u_delay_line.write_data_q[209]``
+func   FF      hold      +8.3 ps     ``u_register_port.commit_number_q[1]`` to
+                                     ``u_register_port.delay_q[3]`` (``clk_reg``)
+shift  SS      setup     +5641.7 ps  ``reg_addr[11]`` to ``u_register_port.reg_rdata_q[7]``
+shift  FF      hold      +7.0 ps     as in func at FF
+=====  ======  ========  ==========  ==========================================================================
+
+Port margins at SS on sign-off's layout and slow parasitics of run ``deep_freeze``, worst path of
+each class (``make deep_port_margins``): west inputs +74.4 ps (``samp_in`` to ``u_sample_input.next_index_upper_q[32]``), tag
+inputs +122.6 ps, register port inputs +1,041.7 ps and outputs +2,072.6 ps, east outputs
++231.3 ps, south outputs +132.7 ps. Port register skew at SS is 27.2 ps for ``clk_core`` against
+44.45 ps, and the clock-pin slew at TT 39.5 ps against 60 ps.
+
+Before and after
+----------------
+
+============================  =========================  =========================
+Figure                        Release 1.5                Deep derivative
+                              (``release_1_5``)          (``deep_freeze``)
+============================  =========================  =========================
+Delay range                   9 to 16,376 samples        33 to 32,703 samples
+Die                           20,241.2 um2               39,076.3 um2
+Floorplan utilization         65.84 %                    51.88 %
+Synthesized cells             32,267                     32,806
+``power_mw``                  72.34 mW                   73.22 mW
+Setup slack SS                +30.5 ps                   +31.4 ps
+Hold slack SS / FF            +16.1 / +6.9 ps            +17.1 / +7.0 ps
+Port register skew SS         17.1 ps                    27.2 ps
+Clock-pin slew TT             40.8 ps                    39.5 ps
+Hold buffers                  244                        300
+Wire                          307,923 um                 381,002 um
+SLVT share                    7.3 %                      12.0 %
+Drop                          0.59 %                     0.30 %
+Lowest bank path              +84.3 ps                   +83.5 ps
+============================  =========================  =========================
+
+Not done or not checked
+-----------------------
+
+- The power and drop rest on the memories' typical-only views and on the workload without
+  glitches, as in every release. The 2.5 mW that the locked limits add for each
+  ``fakeram_256x64`` is the register files' figure.
+- Sign-off's RTL check leaves 13 of 30,871 compare points (the late-event counter) on 64 random
+  runs of 20,000 cycles.
+- The DRC deck ran on 79 of the die's 392 windows. No further draws were made.
+- The scan enable of 53 flip-flops passes 46 buffers and inverters from timing-driven placement.
+  A balanced tree for it is left to closure.
+- The core chains hold 979 or 980 flip-flops against the limit of 1,000, so about 180 more core
+  flip-flops would need an eleventh chain and a new scan port.
+- The extra benches run only in sign-off's coverage and mutant checks, not at a release. By the
+  main bench alone, branches read 99.3 % and mutants 30 of 30 and 20 of 20 (control mutant 90 of
+  release 1.5 is now caught by the main bench).
+- Views were written for the view check but are not committed; they follow at the derivative's
+  release.
