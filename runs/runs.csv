@@ -147,3 +147,4 @@ deep_place_first,2026-12-21,detailed placement,-157.3,,,,,,
 deep_place_regions,2026-12-21,detailed placement,14.7,0.0,3.7,,,,
 deep_signoff_first,2026-12-21,sign-off,29.1,,4.6,,0,6538.0,33159
 deep_freeze,2026-12-21,sign-off,31.4,,7.0,0,0,6533.9,32788
+ci_1_6_lanes,2026-12-21,ci,,,,,,,

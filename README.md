@@ -24,7 +24,12 @@ with its own ID, laid out afresh inside release 1.4's outline and pins with
 clock gates on registers that hold their value, a write-data copy for each
 group of four banks, a smaller clock tree, scan chains stitched by clock tree
 leaf and a wider spare set, for 7.4 % less workload power. `make signoff`
-rebuilds and signs off all six, and `doc/release.rst` describes them.
+rebuilds and signs off all six, and `doc/release.rst` describes them. The deep
+derivative (release 1.6, not yet released) holds twice the delay, up to 32,703
+samples, in sixteen single-port `fakeram_256x64` banks behind a write buffer,
+on its own outline; its changed units are whole files in `deep/`, laid over
+release 1.5's patched sources (Trigger aligner specification, The deep
+derivative).
 
 ![Release 1.5: the low-power base on the compact outline](doc/layout_lowpower.png)
 
@@ -118,6 +123,16 @@ the floorplan:
 | Core | 196.992 um | 98.820 um | 19,466.7 um2 |
 | Die | 200.448 um | 100.980 um | 20,241.2 um2 |
 
+The deep derivative's RTL is frozen as of commit ceaee16 (run `deep_freeze`,
+`runs/deep_derivative.rst`): 32,806 cells at its first synthesis, filling
+51.88 % of its core at the floorplan by `make deep_own_checks`. Its outline is
+kept from then on:
+
+| Outline, deep derivative | Width | Height | Area |
+|---|---|---|---|
+| Core | 276.480 um | 137.430 um | 37,996.6 um2 |
+| Die | 279.936 um | 139.590 um | 39,076.3 um2 |
+
 ## Documents
 
 - `doc/specification.rst`: function, pipeline, floorplan and clocking, resets.
@@ -126,6 +141,7 @@ the floorplan:
 - `doc/design_review.rst`: the review findings and the run that covers each.
 - `doc/layout.rst`: floorplan, supply, clocks, scan chains, routing and the views.
 - `doc/release.rst`: what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, with the hand-off files, their checksums and release 1.4's changed masks.
+- `runs/deep_derivative.rst`: the deep derivative from its first synthesis to its first full pass and RTL freeze.
 
 ## Building and testing
 
@@ -133,7 +149,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs two lanes side by side, each with half of `THREADS` (8 unless set).
+It runs three lanes side by side, each with half of `THREADS` (8 unless set).
 The source lane runs the testbench with coverage and mutants through the
 sign-off command, for release 1.0, for the ECO's patched copy, for the
 inhibit's and for the low-power base's (with its second inhibit testbench),
@@ -147,7 +163,11 @@ constraints on the placed design, and the floorplan and scan check, then the
 netlist and its early sign-off, and last the same four steps for the compact
 outline (its flow through detailed placement with the spare cells,
 equivalence, early sign-off and its floorplan and scan check) and for the
-low-power base. Each lane's log
+low-power base. The deep lane runs the exhaustive search of the deep
+derivative's write schedule, its testbench with coverage and mutants (with its
+own second testbench and release 1.5's inhibit cases), its comparison with
+release 1.5 on release 1.5's bench, and its flow through detailed placement,
+equivalence, early sign-off and floorplan and scan check. Each lane's log
 gives the time of each step. In one lane, with 4 threads, CI took 22 minutes
 (run `ci_1_4_sequential`, commit adbc1e3, beside the release run's 8 threads).
 In two lanes it took 14 minutes from a clean clone of the commit that adds
@@ -162,7 +182,9 @@ three DRC draws of 2 threads (run `ci_1_5`: 23 passed, 0 failed, lanes of
 1,170 s and 964 s); the two comparisons then moved to the flow lane to even
 the lanes out, and from a clean clone of commit c31bc84, beside the last part
 of the release run, CI took 13.8 minutes (run `ci_1_5_lanes`: 23 passed, 0
-failed, lanes of 780 s and 828 s).
+failed, lanes of 780 s and 828 s). With the deep lane, from a clean clone of
+commit 7cf5569 and nothing else on the machine, it took 10.3 minutes (run
+`ci_1_6_lanes`: 30 passed, 0 failed, lanes of 617 s, 617 s and 396 s).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -194,7 +216,10 @@ inhibit's, builds the low-power base in `build/lowpower` (`make lowpower_gds
 lowpower_views`), signs it off under `signoff/trigger_aligner_lowpower.toml`,
 and runs the own checks and the base's own targets (`make lowpower_targets`:
 hold buffers, the spare clusters' reach and set, and the scan chains'
-figures). It took 88 minutes with 8 threads in run `release_1_4`, before the
+figures). Last it builds the deep derivative in `build/deep` from `make
+deep_sources` (`make deep_gds deep_views`), signs it off under
+`signoff/trigger_aligner_deep.toml`, and runs the own checks and the same own
+targets on it. It took 88 minutes with 8 threads in run `release_1_4`, before the
 low-power base. Every flow target runs for the derivative as `compact_TARGET`,
 and `make compact_congestion_map`, `make compact_clock_levels` and `make
 compact_hold_chains` draw its congestion map, break down its clock tree and
@@ -206,6 +231,15 @@ simulation and equivalence tools described in `tools/README.rst`, which also
 says which tool runs each step.
 
 ## Status
+
+The deep derivative (release 1.6) is laid out and not yet signed off as a
+release: its outline still has to join its locked limits, and its views,
+release run and release notes follow. In run `deep_freeze`, from a clean clone
+of commit ceaee16, its first full pass through GDS gave SIGNOFF PASS in both
+modes with every check, and every own script and the low-power base's own
+targets passed: setup +31.4 ps at SS, hold +17.1 ps at SS and +7.0 ps at FF,
+port register skew 27.2 ps, 73.22 mW of workload power, drop 0.30 %, 300 hold
+buffers, SLVT 12.0 %, lowest bank path +83.5 ps (`runs/deep_derivative.rst`).
 
 Release 1.5 is signed off: in run `release_1_5`, `make signoff` from a clean
 checkout of commit b279384 gave SIGNOFF PASS in both modes for release 1.0,
