@@ -169,6 +169,49 @@ inputs +122.6 ps, register port inputs +1,041.7 ps and outputs +2,072.6 ps, east
 +231.3 ps, south outputs +132.7 ps. Port register skew at SS is 27.2 ps for ``clk_core`` against
 44.45 ps, and the clock-pin slew at TT 39.5 ps against 60 ps.
 
+Every bank's paths at SS on sign-off's parasitics (``make deep_own_checks``, bank timing; slacks
+in ps, the read to its bus register at the crossbar, the address and the write at the macro)::
+
+    bank timing: bank      read read_hold      ends   address addr_hold     write write_hold
+    bank timing:    0     564.6     128.6     64/64     334.7     126.9     430.2     102.9
+    bank timing:    3     551.8     145.1     64/64     398.4     115.5     334.9      91.4
+    bank timing:    7     581.8     153.1     64/64     444.1     122.7     459.5      98.0
+    bank timing:   12     562.3     132.7     64/64     205.3     156.8     236.0     112.3
+    bank timing:   13     520.0     145.9     64/64     375.3      99.6     317.3      83.5
+    bank timing:   15     565.5     147.6     64/64     356.0     115.8     309.9      93.5
+    bank timing: PASS, every bank's read, read address and write have positive slack, lowest 83.5 ps
+
+Reads range from +520.0 ps (bank 13) to +583.5 ps (bank 4), so even the farthest bank's read bus
+leaves more than half a period in hand, and the row select needs no split.
+
+Bench and comparisons
+---------------------
+
+The derivative's bench is release 1.5's with ``deep/bench.patch`` (12 runs, 2.2 s of simulation)
+and its own testbench ``deep_cases_tb`` (eight runs: every bank at D = 33 and 32,703, the two
+sweeps of 128 delays near both ends, 25 moves onto the banks of waiting rows with and without
+gaps and between both limits, the buffer at its bound, boundaries 1 to 5 rows after a move, and
+each reset alone in mid-traffic with an access in the first cycle after it). In run
+``deep_freeze`` sign-off's bench, coverage (918 of 918 lines, 299 of 299 branches) and mutants (30
+of 30, 20 of 20) passed, and by the main bench alone the branches read 99.3 % and both mutant
+draws are caught in full, control mutant 90 of release 1.5 among them.
+
+Each of the delay line's assertions was seen to fire on a bad copy of the delay line, made outside
+the repository and not kept: a scheduler that ignores reads trips the collision assertion in run
+``bound``, buffers of one row trip the overflow assertion, and a least delay of 32 trips the
+assertion against reading a waiting row in run ``moves``. Without assertions, the least delay of
+32 and a blocked row written one cycle late each end in data mismatches, and with the move rule
+taken out run ``close_sync`` fails against the model.
+
+``make deep_compare`` (run ``deep_compare_1``, on the RTL of commit 00890a5) runs release 1.5's
+twelve bench runs on release 1.5 and on the derivative and compares every port cycle for cycle, with only the ID reads masked, up to the first setting
+that the releases take differently (a delay outside 33 to 16,376 or a tag latency that only one
+of them accepts): 188,364 core and 41,891 register cycles equal, 19,559 core cycles after such a
+setting not compared. It failed on a copy whose lane offset was off by one (``test=workload: 6
+trace lines differ``). ``make deep_lockstep`` (run ``deep_lockstep_1``, the same RTL) ran both releases side by side for eight runs of
+400,000 to 1,000,000 cycles on delays and latencies that both take, with no difference but the ID
+reads.
+
 Before and after
 ----------------
 

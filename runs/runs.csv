@@ -148,3 +148,5 @@ deep_place_regions,2026-12-21,detailed placement,14.7,0.0,3.7,,,,
 deep_signoff_first,2026-12-21,sign-off,29.1,,4.6,,0,6538.0,33159
 deep_freeze,2026-12-21,sign-off,31.4,,7.0,0,0,6533.9,32788
 ci_1_6_lanes,2026-12-21,ci,,,,,,,
+deep_compare_1,2026-12-21,comparison 1.5 against 1.6,,,,,,,
+deep_lockstep_1,2026-12-21,lockstep 1.5 against 1.6,,,,,,,
