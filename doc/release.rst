@@ -8,6 +8,30 @@ release 1.3 in metal alone, and release 1.5 is a low-power base of release 1.4, 
 its outline and pins. Releases 1.0 to 1.4 stay buildable as they were: their RTL, bench, model,
 constraints and flow rebuild the same databases, and ``make signoff`` signs off all six.
 
+Release 1.6, the deep derivative (not yet released)
+---------------------------------------------------
+
+The deep derivative holds up to 32,703 samples of delay in sixteen single-port ``fakeram_256x64``
+banks behind a write buffer, on an outline of its own (Trigger aligner specification, The deep
+derivative). Its RTL is frozen as of commit ceaee16, with a die of 279.936 by 139.590 um
+(39,076.3 um2), and its first full pass gave SIGNOFF PASS with every own script and target in run
+``deep_freeze`` (runs/deep_derivative.rst). It is not released: its outline joins its locked
+limits first, and its views, release run and hand-off files follow. ``make signoff`` builds and
+signs it off after the six releases. These limits are known so far:
+
+- The memories have typical-only views, as in every release, and the drop analysis adds 2.5 mW
+  for each ``fakeram_256x64``, the register files' figure.
+- The scan enable of 53 flip-flops passes 46 buffers and inverters that timing-driven placement
+  strung; a balanced tree is left to closure.
+- The core scan chains hold 979 or 980 flip-flops against the limit of 1,000.
+- The derivative's own testbench runs only in sign-off's coverage and mutant checks, not at a
+  release or on the netlists.
+- Sign-off's RTL check leaves 13 of 30,871 compare points to random runs, and its DRC deck judged
+  79 of the die's 392 windows.
+- ``make deep_compare`` compares release 1.5's bench runs only up to the first setting that the
+  two releases take differently, so release 1.5's bank case at D = 16,376 is left to the
+  derivative's own bench.
+
 Release 1.5
 -----------
 

@@ -240,6 +240,10 @@ modes with every check, and every own script and the low-power base's own
 targets passed: setup +31.4 ps at SS, hold +17.1 ps at SS and +7.0 ps at FF,
 port register skew 27.2 ps, 73.22 mW of workload power, drop 0.30 %, 300 hold
 buffers, SLVT 12.0 %, lowest bank path +83.5 ps (`runs/deep_derivative.rst`).
+Its known limits so far are listed in `doc/release.rst` (Release 1.6): among
+them a scan enable that reaches 53 flip-flops through 46 buffers and inverters,
+core scan chains of 980 flip-flops against the limit of 1,000, and its own
+testbench run only in sign-off's coverage and mutant checks.
 
 Release 1.5 is signed off: in run `release_1_5`, `make signoff` from a clean
 checkout of commit b279384 gave SIGNOFF PASS in both modes for release 1.0,
