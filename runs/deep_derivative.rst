@@ -212,6 +212,32 @@ trace lines differ``). ``make deep_lockstep`` (run ``deep_lockstep_1``, the same
 400,000 to 1,000,000 cycles on delays and latencies that both take, with no difference but the ID
 reads.
 
+All seven in make signoff
+-------------------------
+
+Run ``signoff_1_6_part1`` ran ``make signoff`` from a clean clone of commit d203328 with an empty
+build folder and 8 threads (beside CI's run at commit bbc39bd for its first 13 minutes). It ended
+with exit 0 after 94 minutes::
+
+    SIGNOFF PASS trigger_aligner: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS trigger_aligner-holdoff: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trigger_aligner-1200mhz: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trigger_aligner-compact: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS trigger_aligner-inhibit: 31 passed; not applicable: antenna, levels, faults
+    mask compare: PASS, 12 layers changed (M2 drawing 20/0 ... M7 drawing 70/0), no front-end change
+    SIGNOFF PASS trigger_aligner-lowpower: 31 passed; not applicable: antenna, levels, faults
+    lowpower targets: PASS, hold buffers, spare reach and scan wire
+    SIGNOFF PASS trigger_aligner-deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lowpower targets: PASS, hold buffers, spare reach and scan wire
+
+Every own script passed on all seven layouts (``own checks: PASS, 9 scripts`` seven times), and
+every sign-off's record check held its figures within 2 % of ``runs/signoff.csv``, the
+derivative's among them. Release 1.4's final DEF and GDS are byte-equal to those of its release
+(sha256 beginning ``7e51f992`` and ``9eb7ee6b``), release 1.5's to those of run ``release_1_5``
+(``2b574f64`` and ``c095891b``), and the derivative's to those of run ``deep_freeze``
+(``32794f6e`` and ``cd01373e``), so the changes to the shared scripts and the Makefile left the
+earlier databases as they were.
+
 Before and after
 ----------------
 

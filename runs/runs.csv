@@ -150,3 +150,5 @@ deep_freeze,2026-12-21,sign-off,31.4,,7.0,0,0,6533.9,32788
 ci_1_6_lanes,2026-12-21,ci,,,,,,,
 deep_compare_1,2026-12-21,comparison 1.5 against 1.6,,,,,,,
 deep_lockstep_1,2026-12-21,lockstep 1.5 against 1.6,,,,,,,
+signoff_1_6_part1,2026-12-22,sign-off all seven,31.4,,7.0,,0,6533.9,32788
+ci_1_6_final,2026-12-21,ci,,,,,,,

@@ -184,7 +184,9 @@ the lanes out, and from a clean clone of commit c31bc84, beside the last part
 of the release run, CI took 13.8 minutes (run `ci_1_5_lanes`: 23 passed, 0
 failed, lanes of 780 s and 828 s). With the deep lane, from a clean clone of
 commit 7cf5569 and nothing else on the machine, it took 10.3 minutes (run
-`ci_1_6_lanes`: 30 passed, 0 failed, lanes of 617 s, 617 s and 396 s).
+`ci_1_6_lanes`: 30 passed, 0 failed, lanes of 617 s, 617 s and 396 s), and
+from a clean clone of commit bbc39bd beside a whole `make signoff` run with 8
+threads, 13.0 minutes (run `ci_1_6_final`: 30 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -240,7 +242,10 @@ modes with every check, and every own script and the low-power base's own
 targets passed: setup +31.4 ps at SS, hold +17.1 ps at SS and +7.0 ps at FF,
 port register skew 27.2 ps, 73.22 mW of workload power, drop 0.30 %, 300 hold
 buffers, SLVT 12.0 %, lowest bank path +83.5 ps (`runs/deep_derivative.rst`).
-Its known limits so far are listed in `doc/release.rst` (Release 1.6): among
+In run `signoff_1_6_part1`, `make signoff` from a clean clone of commit
+d203328 signed off all six releases again and the derivative, with every own
+script passing on all seven and the derivative's DEF and GDS byte-equal to run
+`deep_freeze`'s. Its known limits so far are listed in `doc/release.rst` (Release 1.6): among
 them a scan enable that reaches 53 flip-flops through 46 buffers and inverters,
 core scan chains of 980 flip-flops against the limit of 1,000, and its own
 testbench run only in sign-off's coverage and mutant checks.
