@@ -26,8 +26,9 @@ signs it off after the six releases. These limits are known so far:
 - The core scan chains hold 979 or 980 flip-flops against the limit of 1,000.
 - The derivative's own testbench runs only in sign-off's coverage and mutant checks, not at a
   release or on the netlists.
-- Sign-off's RTL check leaves 13 of 30,871 compare points to random runs, and its DRC deck judged
-  79 of the die's 392 windows.
+- Sign-off's RTL check leaves 13 of 30,871 compare points to random runs. Seven DRC draws judged
+  211 of the die's 392 windows with no judged marker; the 181 that none reached hold 5.0 % of the
+  signal wire segments (runs/drc_windows_deep.rst).
 - ``make deep_compare`` compares release 1.5's bench runs only up to the first setting that the
   two releases take differently, so release 1.5's bank case at D = 16,376 is left to the
   derivative's own bench.

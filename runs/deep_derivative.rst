@@ -269,7 +269,9 @@ Not done or not checked
   ``fakeram_256x64`` is the register files' figure.
 - Sign-off's RTL check leaves 13 of 30,871 compare points (the late-event counter) on 64 random
   runs of 20,000 cycles.
-- The DRC deck ran on 79 of the die's 392 windows. No further draws were made.
+- The DRC deck ran on 79 of the die's 392 windows in each run. Six more draws brought the windows
+  judged to 211, with no judged marker, and the 181 never reached hold 5.0 % of the signal wire
+  segments (runs/drc_windows_deep.rst).
 - The scan enable of 53 flip-flops passes 46 buffers and inverters from timing-driven placement.
   A balanced tree for it is left to closure.
 - The core chains hold 979 or 980 flip-flops against the limit of 1,000, so about 180 more core

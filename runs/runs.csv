@@ -152,3 +152,9 @@ deep_compare_1,2026-12-21,comparison 1.5 against 1.6,,,,,,,
 deep_lockstep_1,2026-12-21,lockstep 1.5 against 1.6,,,,,,,
 signoff_1_6_part1,2026-12-22,sign-off all seven,31.4,,7.0,,0,6533.9,32788
 ci_1_6_final,2026-12-21,ci,,,,,,,
+deep_drc_seed1,2026-12-22,deep sign-off drc,,,,,0,,
+deep_drc_seed2,2026-12-22,deep sign-off drc,,,,,0,,
+deep_drc_seed3,2026-12-22,deep sign-off drc,,,,,0,,
+deep_drc_seed4,2026-12-22,deep sign-off drc,,,,,0,,
+deep_drc_seed5,2026-12-22,deep sign-off drc,,,,,0,,
+deep_drc_seed6,2026-12-22,deep sign-off drc,,,,,0,,
