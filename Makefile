@@ -83,7 +83,7 @@ $(NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) $(SYNTH_TARGET_SDC)
 $(BUILD)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.txt
 $(BUILD)/2_2_power_grid.odb: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl
 $(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power_grid.odb flow/scan_swap.tcl
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl flow/check_design.tcl $(wildcard $(BLOCK_DIR)/spares.tcl)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_scan_swap.odb flow/global_place.tcl flow/check_design.tcl $(wildcard $(BLOCK_DIR)/spares.tcl $(BLOCK_DIR)/scan_enable_tree.tcl)
 $(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_global_place.odb flow/scan_chains.tcl flow/check_design.tcl
 $(BUILD)/3_3_resize.odb: $(BUILD)/3_2_scan_chains.odb flow/resize.tcl flow/check_design.tcl
 $(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl

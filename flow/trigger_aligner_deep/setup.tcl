@@ -22,6 +22,19 @@ set bank_channel 9.568
 set bank_mouth_depth 4.32
 set bank_mouth_overhang 5.0
 
+# Scan enable: a tree built after global placement in place of what placement's repair strings, and
+# kept from later repair as the clock tree is. Leaves of 32 enable pins (about 40 fF at global
+# route), branches of 20 leaves and one root give three levels for up to 12,800 pins. The floorplan
+# check fails above those three levels (release 1.5's repair left twelve). With BUFx4 leaves and
+# BUFx8 branches the enable reached the clk_reg flops 334 ps after the port with 162 ps of slew, so
+# that the flow's crossing bound on the freed enable missed by 26 ps on placement estimates.
+set scan_enable_leaf_fanout 32
+set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_branch_fanout 20
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_R
+set scan_enable_levels 3
+
 # Clock trees: one BUFx4 behind each write-data gate instead of the base's two. The copies now load
 # from the write buffer's slots, whose own gates are not delayed, so each buffer behind the copies'
 # gates costs hold at the copies' inputs what it saves at the banks' write data. Trials from one
