@@ -817,10 +817,16 @@ deep_signoff_run:
 deep_own_checks: deep_sources
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(DEEP_CHECK_VARIABLES)
 
-# The derivative's own targets on its final layout, those of the low-power base
+# The derivative's own targets on its final layout: those of the low-power base, and the depth of the
+# scan enable tree, whose three levels the flow plans (flow/trigger_aligner_deep/setup.tcl)
+DEEP_SCAN_ENABLE_LEVELS := 3
 .PHONY: deep_targets
 deep_targets:
-	$(MAKE) --no-print-directory lowpower_targets LOWPOWER_FINAL_DIR=$(DEEP_DIR)/flow MACROS="$(DEEP_MACROS)"
+	@status=0; \
+	$(MAKE) --no-print-directory lowpower_targets LOWPOWER_FINAL_DIR=$(DEEP_DIR)/flow MACROS="$(DEEP_MACROS)" || status=1; \
+	python3 scripts/scan_enable_levels.py --max $(DEEP_SCAN_ENABLE_LEVELS) $(DEEP_DIR)/flow/final.v \
+		--lef $(CELL_LEFS) $(foreach macro,$(DEEP_MACROS),$(LEF_DIR)/$(macro).lef) || status=1; \
+	exit $$status
 
 # Release 1.6 against release 1.5 in lockstep. Manual delays stay within both clamps, tag latencies
 # within both ranges by a margin of two rows, because the testbench's sample count may differ from the

@@ -314,6 +314,8 @@ set flops 0
 set gates 0
 set spares 0
 set scan_port [$block findBTerm $scan_enable_port]
+set enable_levels 0
+set deepest_enable ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -334,9 +336,8 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    # Walk back from the enable through buffers and inverter pairs to the port
-    # The bound only ends a walk round a loop. Timing-driven placement strings up to 46 cells on
-    # parts of the deep derivative's scan enable, which are still a path to the port.
+    # Walk back from the enable through buffers and inverter pairs to the port, counting the levels
+    # The bound only ends a walk round a loop.
     set net [$enable getNet]
     set inversions 0
     for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
@@ -355,6 +356,9 @@ foreach inst [$block getInsts] {
     }
     if {$net eq "NULL" || [lsearch -exact [$net getBTerms] $scan_port] < 0 || $inversions % 2} {
         lappend problems "[$inst getName]/SE is not on $scan_enable_port"
+    } elseif {$depth > $enable_levels} {
+        set enable_levels $depth
+        set deepest_enable [$inst getName]
     }
     if {$input ne "" && [$input getNet] eq "NULL"} {
         lappend problems "[$inst getName]/SI is open"
@@ -365,6 +369,18 @@ if {$flops == 0} {
 }
 set spare_note [expr {$spares ? ", $spares spare flip-flops apart" : ""}]
 verdict scan $problems "$flops scan flip-flops, $gates clock gates$spare_note"
+
+# Depth of the scan enable: buffer and inverter levels from the port to the deepest enable pin,
+# against the block's bound where it sets one
+set problems {}
+set enable_bound "no bound set"
+if {[info exists scan_enable_levels]} {
+    set enable_bound "at most $scan_enable_levels"
+    if {$enable_levels > $scan_enable_levels} {
+        lappend problems "$deepest_enable/SE is $enable_levels levels from $scan_enable_port"
+    }
+}
+verdict scan_enable $problems "$enable_levels buffer and inverter levels from $scan_enable_port to $deepest_enable/SE, $enable_bound"
 
 # Returns the scan loads reached from a net through buffers and inverters: SI pins and scan outputs.
 proc scan_loads {net} {
