@@ -838,3 +838,12 @@ deep_lockstep: deep_sources
 	SIM_COMPILED="$(SIM_COMPILED)" WORK=$(DEEP_LOCKSTEP_DIR) OLDER_DESIGN=$(LOWPOWER_SOURCE_DIR)/design.json \
 		NEWER_DESIGN=$(DEEP_DIR)/design.json OLDER_ID=54450007 NEWER_ID=54450008 \
 		LOCKSTEP_PLUSARGS="$(DEEP_LOCKSTEP_PLUSARGS)" scripts/lockstep.sh
+
+# The delay line's assertions against the faults of the list, each planted in its own copy of the
+# derivative's sources and run on its case of the derivative's own testbench, after the unpatched
+# copy passes the same cases. A fault counts only when its assertion fires.
+DEEP_ASSERTION_FAULTS := tests/cases/deep_assertion_faults.txt
+.PHONY: deep_assertion_faults
+deep_assertion_faults: deep_sources
+	SIM_ZERO="$(SIM_ZERO)" SOURCE=$(DEEP_SRC) DESIGN_FILE=$(DEEP_DIR)/design.json CONFIG=$(DEEP_CONFIG) \
+		FAULTS=$(DEEP_ASSERTION_FAULTS) WORK=build/checks/$(DEEP)_assertion_faults scripts/deep_assertion_faults.sh
