@@ -436,14 +436,14 @@ eco_own_checks:
 # through placement, equivalence and its early sign-off, and the compact outline and the low-power
 # base each through placement, equivalence, its early sign-off and its floorplan check. The deep
 # lane runs the deep derivative's write-schedule search, its source checks, its comparison with
-# release 1.5, and its flow
+# release 1.5, its delay line assertions against their planted faults, and its flow
 # through placement, equivalence, early sign-off and floorplan check. The patched copies, which
 # every lane reads, are made first. Every step runs; the run fails if any step failed.
 CI_SOURCE_STEPS := bench eco_bench inhibit_bench lowpower_bench holdoff_compare
 CI_FLOW_STEPS := inhibit_compare lowpower_compare bench_random place_detail equiv early check_floorplan \
 	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan \
 	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
-CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_place_detail deep_equiv deep_early deep_check_floorplan
+CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_assertion_faults deep_place_detail deep_equiv deep_early deep_check_floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS) $(CI_DEEP_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:
