@@ -196,12 +196,48 @@ each reset alone in mid-traffic with an access in the first cycle after it). In 
 of 30, 20 of 20) passed, and by the main bench alone the branches read 99.3 % and both mutant
 draws are caught in full, control mutant 90 of release 1.5 among them.
 
-Each of the delay line's assertions was seen to fire on a bad copy of the delay line, made outside
-the repository and not kept: a scheduler that ignores reads trips the collision assertion in run
+Each of the delay line's assertions was first seen to fire on a bad copy of the delay line made
+outside the repository: a scheduler that ignores reads trips the collision assertion in run
 ``bound``, buffers of one row trip the overflow assertion, and a least delay of 32 trips the
 assertion against reading a waiting row in run ``moves``. Without assertions, the least delay of
 32 and a blocked row written one cycle late each end in data mismatches, and with the move rule
 taken out run ``close_sync`` fails against the model.
+
+The three bad copies are now kept as patches on ``build/deep/src`` in
+``tests/cases/deep_assertion_faults``, and ``tests/cases/deep_assertion_faults.txt`` names for each
+patch the run of ``deep_cases_tb`` that must trip it and the assertion's message. In the first
+patch the write choice ignores the reads of its cycle. In the second each bus keeps one slot and
+counts as full while that slot holds a row. In the third the manual delay's clamp in
+``delay_tracker`` is 32 in place of 33. ``make deep_assertion_faults`` runs the unpatched copy on
+``test=bound`` and ``test=moves``, which must pass, and then each patch on its own copy under
+``build/checks``, with the simulator from a zero start. A fault counts as caught only when its
+message appears and the run fails, so a run that passes, fails by mismatches alone or does not
+build fails the target. CI's deep lane runs it. Run ``deep_assertion_faults_1`` (commit 072d691,
+an empty build folder, ``THREADS=4``) passed in 4.6 s, the patched copies included::
+
+    deep assertion faults: unpatched copy, test=bound: passes, 4250 words checked against the samples in 5023 core cycles, 1 s
+    deep assertion faults: unpatched copy, test=moves: passes, 8614 words checked against the samples in 9815 core cycles, 1 s
+    deep assertion faults: write_ignores_reads.patch, test=bound: caught, the assertion fired 7 times and the run failed (BENCH FAIL, 8 mismatch lines), 0 s
+    deep assertion faults: one_row_buffers.patch, test=bound: caught, the assertion fired 7 times and the run failed (BENCH FAIL, 8 mismatch lines), 0 s
+    deep assertion faults: least_delay_32.patch, test=moves: caught, the assertion fired 2 times and the run failed (BENCH FAIL, 8 mismatch lines), 1 s
+    deep assertion faults: PASS, 3 of 3 faults caught by their assertions, and the unpatched copy passes test=bound, test=moves (3 s)
+
+The buffers of one row trip the south bus's assertion 7 times as well, and the list names the north
+bus's. The least delay of 32 also fails ``test=core_reset_refill``, but there by mismatches alone
+(the first word valid a row early, then every word a sample off), so the list names ``test=moves``.
+A list outside the repository with a patch that changes only a comment, a wrong message, that
+case, a patch whose context no longer matches and a patch with a syntax error made the target fail
+with one line for each::
+
+    deep assertion faults: comment_only.patch, test=bound: MISSED, the run passes (BENCH PASS, 0 mismatch lines), 1 s
+    deep assertion faults: least_delay_32.patch, test=moves: MISSED, the run fails without the assertion (exit 1, BENCH FAIL, 8 mismatch lines), 1 s
+    deep assertion faults: least_delay_32.patch, test=core_reset_refill: MISSED, the run fails without the assertion (exit 1, BENCH FAIL, 8 mismatch lines), 0 s
+    deep assertion faults: stale_context.patch, test=bound: MISSED, the patch does not apply to build/deep/src (see build/checks/deep_assertion_faults_bad/fault_5_stale_context/patch.log)
+    deep assertion faults: syntax_error.patch, test=bound: MISSED, the bench did not start (exit 1, see build/checks/deep_assertion_faults_bad/fault_6_syntax_error/test_bound.log), 0 s
+    deep assertion faults: FAIL, 1 of 6 faults caught by their assertions, missed comment_only.patch on test=bound, least_delay_32.patch on test=moves, least_delay_32.patch on test=core_reset_refill, stale_context.patch on test=bound, syntax_error.patch on test=bound (5 s)
+
+With the unpatched copy replaced by one that carries the buffers of one row, the target stops
+before any fault (``FAIL, the unpatched copy fails test=bound``).
 
 ``make deep_compare`` (run ``deep_compare_1``, on the RTL of commit 00890a5) runs release 1.5's
 twelve bench runs on release 1.5 and on the derivative and compares every port cycle for cycle, with only the ID reads masked, up to the first setting
@@ -281,3 +317,5 @@ Not done or not checked
   release 1.5 is now caught by the main bench).
 - Views were written for the view check but are not committed; they follow at the derivative's
   release.
+- ``make deep_assertion_faults`` plants no fault on one write bus alone, so the south bus's
+  overflow assertion is seen to fire only together with the north bus's.
