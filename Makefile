@@ -769,8 +769,8 @@ DEEP_VARIABLES = BUILD=$(DEEP_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(DEEP) RTL_FIL
 	START_UTILIZATION_PCT=$(DEEP_UTILIZATION_PCT)
 DEEP_CHECK_VARIABLES = $(DEEP_VARIABLES) DESIGN_FILE=$(DEEP_DIR)/design.json
 DEEP_TARGETS := $(GRADE_TARGETS)
-.PHONY: deep_sources deep_copy deep_bench deep_compare deep_signoff deep_signoff_run deep_own_checks \
-	$(addprefix deep_,$(DEEP_TARGETS))
+.PHONY: deep_sources deep_copy deep_bench deep_compare deep_cases deep_cases_netlist deep_signoff deep_signoff_run \
+	deep_own_checks $(addprefix deep_,$(DEEP_TARGETS))
 
 # Copy of release 1.5's patched sources with the derivative's files and patches on top
 deep_sources: lowpower_sources
@@ -804,12 +804,25 @@ deep_bench: deep_sources
 deep_compare: deep_sources
 	SIM_ZERO="$(SIM_ZERO)" scripts/deep_compare.sh
 
+# The derivative's own cases, those of its extra bench, on its RTL and on its final netlist with the
+# kit's cell models. Both start from unknown registers and memories, and scan_en and scan_in stay at 0.
+DEEP_CASES_DIR := build/checks-$(DEEP)
+deep_cases: deep_sources
+	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) scripts/deep_cases.sh rtl \
+		$(DEEP_CASES_DIR)/deep_cases_rtl
+deep_cases_netlist: FINAL_NETLIST = $(DEEP_DIR)/flow/final.v
+deep_cases_netlist: deep_sources
+	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) scripts/deep_cases.sh $(FINAL_NETLIST) \
+		$(DEEP_CASES_DIR)/deep_cases_netlist
+
 # Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
-# views and sources, and its own targets
+# views and sources, its own cases on the RTL and the final netlist, and its own targets
 deep_signoff: deep_gds deep_views
 	@status=0; \
 	$(MAKE) --no-print-directory deep_signoff_run || status=1; \
 	$(MAKE) --no-print-directory deep_own_checks || status=1; \
+	$(MAKE) --no-print-directory deep_cases || status=1; \
+	$(MAKE) --no-print-directory deep_cases_netlist || status=1; \
 	$(MAKE) --no-print-directory deep_targets || status=1; \
 	exit $$status
 deep_signoff_run:
