@@ -4,8 +4,9 @@ Deep derivative: first synthesis to the first full pass
 The deep derivative (release 1.6) holds the delay line in sixteen single-port ``fakeram_256x64``
 banks behind a write buffer (Trigger aligner specification, The deep derivative). This record
 covers its first synthesis, floorplan, placement and first full pass through GDS and sign-off, up
-to its RTL freeze. Every run here used 8 threads. The runs before commit 00890a5 were made on the
-working tree while the RTL was written, and are named for what they showed, not as results.
+to its RTL freeze, and its own cases on the final netlist. Every run here used 8 threads unless it
+says otherwise. The runs before commit 00890a5 were made on the working tree while the RTL was
+written, and are named for what they showed, not as results.
 
 RTL freeze
 ----------
@@ -274,6 +275,93 @@ derivative's among them. Release 1.4's final DEF and GDS are byte-equal to those
 (``32794f6e`` and ``cd01373e``), so the changes to the shared scripts and the Makefile left the
 earlier databases as they were.
 
+Own cases on the RTL and the final netlist
+------------------------------------------
+
+Sign-off runs ``deep_cases_tb`` only in its coverage and mutant checks, on the RTL. Two targets now
+run its eight cases, as the ``[[extra_bench]]`` of ``signoff/trigger_aligner_deep.toml`` lists them
+with their files and the memory models, and ``make deep_signoff`` runs both after the own checks, so
+``make signoff`` fails if either fails:
+
+======================  =============================================================================
+Target                  Design
+======================  =============================================================================
+``deep_cases``          the RTL of ``build/deep/src``, with the kit's cell models for its clock gates
+                        and ties
+``deep_cases_netlist``  ``FINAL_NETLIST`` (default ``build/deep/flow/final.v``) with the kit's cell
+                        models and the RTL's package, which the bench and the model import
+======================  =============================================================================
+
+Both run ``scripts/deep_cases.sh`` in the four-state simulator with specify blocks off, as the scan
+shift and four-state checks do, and the bench holds ``scan_en`` and ``scan_in`` at 0. A case passes
+only with exit 0, a last verdict of ``BENCH PASS``, no error line and its closing count of words and
+core cycles, so a mismatch, an assertion, a time-out of 600 s, a missing file or a case that stops
+early fails the target. Every register and memory starts unknown, on the netlist as on the RTL, and
+the cases pass so, because reset and the traffic set everything that they read. A random or zero
+start would only hide a register that stays unknown, so neither is used. The four-state simulator
+takes about a second a case on the netlist's 33,000 cells, so the compiled one is not needed.
+
+The bench reads only the ports and its own model, and reaches into no hierarchy, so the netlist run
+needs no switch and makes every check of the bench. These are not checked on the netlist:
+
+- The RTL's assertions are not in the netlist. These are the delay line's four (no bank asked for a
+  read and a write in one cycle, no row arriving at a full write buffer of either bus, no row read
+  while it still waits), the crossbar's and the rotator's position checks, the tracker's free queue
+  entry at each accept, and the filter's whole-row count. On the netlist their faults show only
+  where they reach a port.
+- Timing, since the netlist runs at zero delay. Setup and hold are sign-off's timing checks.
+- The scan path, which is not driven, and ``scan_out``, which is not compared, on the RTL either.
+  The scan shift simulation covers the chains.
+- The banks and tap memories themselves, which are the behavioural models of sign-off's
+  configuration, as on the RTL.
+
+Run ``deep_cases_1`` ran ``make deep_cases THREADS=4`` at commit 1fa5e5c, and run
+``deep_cases_netlist_1`` ran ``make deep_cases_netlist THREADS=4`` with ``FINAL_NETLIST`` set to run
+``deep_freeze``'s ``final.v`` (sha256 beginning ``a64023f7``). Both passed, with the same counts,
+in 5.0 s and 11.7 s of make::
+
+    deep cases: PASS, 8 cases on rtl, 53595 words checked in 75272 core cycles (4.0 s)
+    deep cases: PASS, 8 cases on /var/cache/chirk/freeze/build/deep/flow/final.v, 53595 words checked in 75272 core cycles (10.7 s)
+
+=====================  ======  ===========  =========  =============
+Case                   Words   Core cycles  RTL        Netlist
+=====================  ======  ===========  =========  =============
+``banks``              3,180   7,271        0.4 s      1.3 s
+``sweep_low``          16,696  19,518       0.7 s      1.7 s
+``sweep_high``         16,740  23,572       0.8 s      1.7 s
+``moves``              8,614   9,815        0.5 s      1.3 s
+``bound``              4,250   5,023        0.4 s      1.2 s
+``close_sync``         1,390   1,711        0.3 s      1.0 s
+``core_reset_refill``  1,546   6,709        0.4 s      1.0 s
+``reg_reset_running``  1,179   1,653        0.2 s      1.0 s
+=====================  ======  ===========  =========  =============
+
+Each target failed on a bad input, made outside the repository and not kept. A copy of the final
+netlist with bank 5's ``we_in`` tied to 0 failed all eight cases, each on its first words from that
+bank::
+
+    deep cases: banks FAIL, simulator exit 1, BENCH FAIL stopped after 8 mismatches in test banks (0.8 s)
+        MISMATCH 265.220 ns: core cycle 299 acq_valid/acq_data: expected 1 387c36608a3dd068, seen 1 xxxxxxxxxxxxxx68
+    deep cases: FAIL, 8 of 8 cases on build/scratch/final_bank5_no_write.v: banks sweep_low sweep_high moves bound close_sync core_reset_refill reg_reset_running (5.8 s)
+
+A copy with the D pin of ``u_delay_line.delay_q[3]`` tied to 0 failed all eight as well, for
+example ``reg_reset_running`` at delay 137::
+
+    MISMATCH 873.980 ns: core cycle 983 acq_data d42d60c35dcbcb1d for row 641 at delay 137: lane 0 is 1d, sample 4991 was 4b
+
+On the RTL, a copy of the bench that expects the ID 0x5445_0007 after the register reset failed
+that case alone, and a copy of the delay line whose write choice ignores the reads fired the
+collision assertion in seven cases. ``banks`` passed, because at its delays of 33 and 32,703 no
+waiting row lies in a bank that is read::
+
+    deep cases: reg_reset_running FAIL, simulator exit 1, BENCH FAIL 1 mismatches in test reg_reset_running (0.2 s)
+        MISMATCH 1031.313 ns: read 0000 gave 54450008 right after the register reset, expected 54450007
+    deep cases: sweep_low FAIL, simulator exit 1, BENCH FAIL stopped after 8 mismatches in test sweep_low (0.5 s)
+        ERROR: build/deep/src/rtl/delay_line.sv:251: delay line: a bank was asked for a read and a write in one cycle
+
+A netlist path that does not exist ends in ``deep cases: FAIL, no netlist build/scratch/none.v``,
+and ``CASE_TIMEOUT=0.5`` ends every case in ``FAIL, timed out after 0.5 s``.
+
 Before and after
 ----------------
 
@@ -312,7 +400,9 @@ Not done or not checked
   A balanced tree for it is left to closure.
 - The core chains hold 979 or 980 flip-flops against the limit of 1,000, so about 180 more core
   flip-flops would need an eleventh chain and a new scan port.
-- The extra benches run only in sign-off's coverage and mutant checks, not at a release. By the
+- Sign-off runs the extra benches only in its coverage and mutant checks, not at a release. The
+  derivative's own cases also run on the RTL and the final netlist in ``make signoff``
+  (``deep_cases`` and ``deep_cases_netlist``), but release 1.5's inhibit cases do not. By the
   main bench alone, branches read 99.3 % and mutants 30 of 30 and 20 of 20 (control mutant 90 of
   release 1.5 is now caught by the main bench).
 - Views were written for the view check but are not committed; they follow at the derivative's
