@@ -223,6 +223,237 @@ Cluster         x (um)      y (um)
 ``spare_9_4``   185.760     89.910
 ==============  ==========  ==========
 
+The deep derivative
+-------------------
+
+Release 1.6, the deep derivative, holds up to 32,703 samples of delay (3.63 us at 9 GS/s) in
+sixteen single-port ``fakeram_256x64`` banks (Trigger aligner specification, The deep derivative).
+Its ports, clocks, port budgets and latencies in cycles are release 1.5's, its function is release
+1.5's but for the delay range, the spacing of delay moves and the ID, and it has an outline of its
+own. Its abstract is built as before, as a BLOCK with its origin at the lower left corner, the pins
+on the same layers and edges in the team's order, every third M7 track free and the supply pins on
+M9, so the rules of the sections below hold for it. ``make deep_views`` writes its views into
+``build/deep/views``, and ``make deep_views_commit`` copies the LEF, the timing models and the
+constraints into ``views/deep`` for the release. Every figure in this section is from run
+``deep_freeze``, the derivative's first full pass on its frozen RTL (runs/deep_derivative.rst), and
+names that run, so that the release run's figures can replace them. The figures of release 1.5 are
+those of run ``lowpower_signoff``, as in its section below.
+
+What you change
+~~~~~~~~~~~~~~~
+
+A chip that takes release 1.6 in place of a release 1.5 instance changes these items:
+
+===========================  ================================  ==========================================
+Item                         Release 1.5                       Release 1.6 (run ``deep_freeze``)
+===========================  ================================  ==========================================
+Outline                      200.448 by 100.980 um             279.936 by 139.590 um (39,076.3 um2)
+Instance pitch in a row      202.176 um                        281.664 um
+Pins                         release 1.3's positions           every pin moves, the tag inputs to the east
+                                                               end of the north edge (Pins, below)
+Reserved M7 tracks           1,044                             1,458
+Supply pins on M9            19 VDD and 18 VSS straps          26 VDD and 25 VSS straps
+Delay banks                  16 ``fakeregfile_128x64``, 1R1W   16 ``fakeram_256x64``, single port
+Delay range                  9 to 16,376 samples               33 to 32,703 samples
+D in DELAY and DELAY_STATUS  bits 13:0                         bits 14:0
+ID                           0x5445_0007                       0x5445_0008
+Power for the drop analysis  72.34 mW                          73.22 mW
+Worst static drop            0.59 % (VSS)                      0.30 % (VDD)
+``clk_core`` insertion at    240.1 to 337.1 ps                 265.8 to 323.1 ps
+SS
+Scan chains                  942 or 941 flops, and 791         980 or 979 flops, and 794
+===========================  ================================  ==========================================
+
+- Give each instance a site of its new outline, with the placement rules of Outline and
+  placement. The view check of ``make deep_own_checks`` placed four instances in a row at
+  x = 3.456 + N x 281.664 um and y = 4.32 um, 1.728 um apart. The die width is 162 times 1.728 um,
+  so that pitch keeps the reserved tracks on the chip's 0.192 um grid and the cells on whole sites.
+  Do not abut the instances, because five west pins lie on the same M4 tracks as east pins.
+- Route every port to its new pin (Pins of the deep derivative, below). The tag inputs now arrive
+  over the east end of the north edge, where the tracker takes them.
+- Balance your tree to the derivative's clock arrivals (Clocks of the deep derivative).
+- Merge and check the banks as ``fakeram_256x64``. The GDS holds them as empty cells of that name,
+  as it holds every memory, so the chip's merge, DRC and LVS need that macro's layout or its LEF
+  pins in place of the register file's.
+- Change the driver software for the wider delay fields, the new range and the new ID (Registers
+  of the deep derivative).
+- Take the new power, chains and supply pins into the chip's budgets and test program.
+
+Pins of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 495 signal pins moves, and none changes its edge, layer, size or place in the
+order. Each group but one keeps its fraction of its edge, so its pins spread over the longer edge.
+The tag inputs (``eq_tag_valid``, ``eq_tag[0:47]``) move from 0.78 to 0.97 of the north edge to
+0.905 to 0.99 of it, because the north bank row covers the edge up to there. The table compares
+the pin centres of ``views/lowpower/trigger_aligner.lef`` with those of the derivative's abstract
+of run ``deep_freeze``. The order within each group is the one given in Pins, below.
+
+=====  =====  ==================================================  =====  ====================  ====================
+Edge   Layer  Ports, in order                                     Pins   Span, release 1.5     Span, release 1.6
+                                                                         (um)                  (um)
+=====  =====  ==================================================  =====  ====================  ====================
+West   M4     ``samp_in_*``                                       66     y 8.460 to 55.164     y 11.676 to 76.284
+North  M5     ``reg_*``                                           83     x 70.284 to 88.092    x 98.124 to 123.036
+North  M5     ``clk_reg``, ``rst_reg_n``                          2      x 90.684, 91.692      x 126.684, 128.076
+North  M5     ``clk_core``, ``rst_core_n``                        2      x 100.716, 101.724    x 140.652, 142.044
+North  M5     ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``    21     x 108.636 to 123.900  x 151.692 to 173.004
+North  M5     ``eq_tag_valid``, ``eq_tag[0:47]``                  49     x 156.732 to 194.028  x 253.596 to 276.876
+East   M4     ``acq_*``                                           203    y 3.276 to 97.740     y 4.524 to 135.084
+South  M5     ``trig_*``                                          69     x 10.380 to 59.772    x 14.508 to 83.484
+=====  =====  ==================================================  =====  ====================  ====================
+
+The pin order file is ``flow/trigger_aligner_deep/pin_order.txt``.
+
+Reserved tracks and supply of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserved M7 tracks keep their rule, at x = 0.016 um and every 0.192 um from each instance's
+origin, so the block keeps 1,458 of its 4,374 M7 tracks free. In the view check of run
+``deep_freeze`` the detailed router took one net on each of the 5,832 reserved tracks of four
+instances straight and clean, and every one of the 11,664 other tracks gave a violation.
+
+The supply pins are 1.6 um wide straps on M9, every 10.8 um, from y = 1.071 to 138.519 um. ``VDD``
+has 26 of them from x = 2.928 um and ``VSS`` 25 from x = 8.328 um. The pitch of 281.664 um is not a
+multiple of 10.8 um, so the pins of neighbouring instances do not share one strap grid. M8 is closed
+over the block's 25 straps and open between them, and the block's grid inside is release 1.5's
+(Trigger aligner layout, The deep derivative).
+
+Registers of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three register rows differ from release 1.5. Every other register, field and address is release
+1.5's (Trigger aligner interface, Registers of the deep derivative).
+
+========  ==============  =========================================  ==========================================
+Address   Name            Release 1.5                                Release 1.6
+========  ==============  =========================================  ==========================================
+0x0000    ID              0x5445_0007                                0x5445_0008
+0x000C    DELAY           bits 13:0 manual delay, clamped to 9 to    bits 14:0 manual delay, clamped to 33 to
+                          16,376                                     32,703
+0x001C    DELAY_STATUS    bits 13:0 D in force, bits 30:16           bits 14:0 D in force, bit 15 reads 0, bits
+                          accepted M (73 to 16,440), bit 31 in       30:16 accepted M (97 to 32,767), bit 31 in
+                          reset                                      reset
+========  ==============  =========================================  ==========================================
+
+DELAY reads back the value written, and the core clamps it. A tag whose latency would give a delay
+outside 33 to 32,703 samples is rejected and counted in OTHER_COUNT bits 30:16, and D stays as it
+is. The ID's low byte comes from eight kept tie cells, as in release 1.5, with TIEHI for bit 3 and
+TIELO for the others. The spare ties ``spare_id_tie_low`` and ``spare_id_tie_high`` stand beside
+them at x 108.5 um, y 81.0 um (final DEF of run ``deep_freeze``).
+
+Delay and latency at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay D runs from 33 to 32,703 samples, and the accepted latency M = D + 64 from 97 to 32,767
+samples. Every other latency is release 1.5's in cycles.
+
+==========================================  ====================================================================
+Path                                        Latency
+==========================================  ====================================================================
+``samp_in_*`` to ``acq_*``                  sample p leaves as lane (p + D) mod 8 of the word read at the row
+                                            that holds p + D, eight cycles after that row was on ``samp_in_*``
+``samp_in_*`` to ``trig_*``                 12 cycles, or 13 with one invalid cycle after the row
+Immediate event to ``acq_evt0_*`` and       with its sample for D of 56 or more. From D = 33 to 55 the events
+``acq_evt1_*``                              of the first lanes of a row are dropped and counted late
+``eq_tag`` to the delay in force            judged at the end of cycle c + 2 for a tag in cycle c, in force from
+                                            the first boundary row in cycle c + 3 or later that comes at least 4
+                                            rows after the last move
+``reg_req`` to ``reg_ack``                  one ``clk_reg`` cycle after the request is first sampled
+Settings write to the settings in force     the first boundary row at least 64 core cycles after the acknowledge
+==========================================  ====================================================================
+
+After a core reset the word of row n is valid only once n >= ceil(D / 8). At the reset delay of
+1,024 the first valid word is that of row 128, and from row 4,088 on every delay in range is
+filled.
+
+Clocks of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, uncertainties and port budgets are release 1.5's, and so are the rules of Clock
+insertion delay. The arrivals are the derivative's own.
+
+========================================  ========  ===============  ===============  ===============
+Figure (ps), run ``deep_freeze``          Clock     SS               TT               FF
+========================================  ========  ===============  ===============  ===============
+Insertion delay, rising edge, least to    clk_core  265.8 to 323.1   193.4 to 231.7   147.3 to 179.1
+largest                                   clk_reg   206.7 to 239.3   147.7 to 171.6   113.2 to 133.0
+Mean arrival at the registers, the        clk_core  315.8            223.9            171.7
+budgets' reference                        clk_reg   244.8            172.6            131.5
+Port register skew from that mean         clk_core  27.2             17.8             12.1
+                                          clk_reg   10.4             8.3              7.5
+========================================  ========  ===============  ===============  ===============
+
+The insertion delays are those of the flat timing in the view check, which the timing models
+matched within 0.80 ps on every port figure at every corner. The mean arrival and the skew are
+sign-off's, against limits of 44.45 ps on ``clk_core`` and 200 ps on ``clk_reg``. The largest
+``clk_core`` insertion at SS is 323.1 ps against release 1.5's 337.1 ps, whose latest sinks were
+the write-data copies behind two delay buffers. The derivative has one behind each write-data gate.
+
+Setup in the functional mode has +31.4 ps at SS and hold +7.0 ps at FF, and shift setup +456.5 ps
+at SS. Every port budget is met at every corner in both modes, and the margin of each port class is
+given in the specification (Port margins), the least +74.4 ps on the west inputs.
+
+Power and drop of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is at TT on the workload run with the macro adders of the locked limits, 2.5 mW for each
+``fakeram_256x64`` (the register files' figure) and 1 mW for each tap memory. The drop is static,
+with ideal supplies at the M9 pins.
+
+=======================================  ==================================
+Figure                                   Run ``deep_freeze``
+=======================================  ==================================
+Workload power without the adders        31.22 mW
+Macro adders                             42.0 mW (16 x 2.5, 2 x 1)
+Power for the drop                       73.22 mW, 105 mA a rail
+Of which in the macros                   53.02 mW
+Worst drop, VDD                          2.13 mV (0.30 %)
+Worst drop, VSS                          2.09 mV (0.30 %)
+=======================================  ==================================
+
+Release 1.5 drew 72.34 mW with the adders and dropped 0.59 % (VSS). The block uses 2.13 mV of the
+21 mV limit, so your grid may drop at most 18.8 mV from the supply to the block's M9 pins. Four
+instances draw about 293 mW with the adders. Every figure rests on the memories' typical-only
+views and is an estimate.
+
+Resets and scan of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets keep the rules of Resets. Each pin still reaches only the first stage of its
+synchronizer, and these are its delays into that stage, with the wire, the input buffer and the
+setup time (view check of run ``deep_freeze``).
+
+========================  ===========  ===========  ===========
+Pin into the first stage  SS           TT           FF
+========================  ===========  ===========  ===========
+``rst_core_n``            68.5 ps      46.7 ps      38.0 ps
+``rst_reg_n``             75.0 ps      49.7 ps      39.5 ps
+========================  ===========  ===========  ===========
+
+The ten chains keep their clocks and scan ports, and are stitched by clock tree leaf as in release
+1.5. They were traced on the final netlist and shifted through in the scan check of run
+``deep_freeze``.
+
+==========  ========  =========  ================
+Chain       Clock     Flops      Pattern at out
+==========  ========  =========  ================
+0           clk_core  980        as shifted in
+1 to 8      clk_core  979        inverted
+9           clk_reg   794        as shifted in
+==========  ========  =========  ================
+
+Take the chain orders from ``build/deep/flow/scan/chain_N.txt`` of the release build. The core
+chains hold 979 or 980 flops against the limit of 1,000, so about 180 more core flip-flops would
+need an eleventh chain and a new scan port. In run ``deep_freeze`` part of ``scan_en`` reached 53
+flip-flops through 46 buffers and inverters that timing-driven placement had strung. The enable
+is being rebuilt as a planned buffer tree for the release, FIGURE-TBD levels deep from the pin to
+every flip-flop and clock gate. Hold ``scan_en`` low in the functional mode, as before.
+
+Release 1.6 carries 58 spare clusters of release 1.5's set on its own grid, and every placed cell
+has a cluster within 13.96 um (run ``deep_freeze``). A metal change made for release 1.5 does not
+apply to release 1.6, whose layers are all new.
+
 Release 1.5, the low-power base
 -------------------------------
 
