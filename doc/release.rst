@@ -8,30 +8,206 @@ release 1.3 in metal alone, and release 1.5 is a low-power base of release 1.4, 
 its outline and pins. Releases 1.0 to 1.4 stay buildable as they were: their RTL, bench, model,
 constraints and flow rebuild the same databases, and ``make signoff`` signs off all six.
 
-Release 1.6, the deep derivative (not yet released)
----------------------------------------------------
+Release 1.6
+-----------
 
-The deep derivative holds up to 32,703 samples of delay in sixteen single-port ``fakeram_256x64``
-banks behind a write buffer, on an outline of its own (Trigger aligner specification, The deep
-derivative). Its RTL is frozen as of commit ceaee16, with a die of 279.936 by 139.590 um
-(39,076.3 um2), and its first full pass gave SIGNOFF PASS with every own script and target in run
-``deep_freeze`` (runs/deep_derivative.rst). It is not released: its outline joins its locked
-limits first, and its views, release run and hand-off files follow. ``make signoff`` builds and
-signs it off after the six releases. These limits are known so far:
+Release 1.6 is the deep derivative of release 1.5. It holds up to 32,703 samples of delay in
+sixteen single-port ``fakeram_256x64`` banks behind a write buffer, on an outline of its own
+(Trigger aligner specification, The deep derivative). Its RTL is frozen as of commit ceaee16, and
+the release is commit FIGURE-TBD of this repository. Its sources are release 1.5's patched copy with
+the units of ``deep/rtl``, the memory model of ``deep/macros`` and the bench files and patches of
+``deep/`` laid over it by ``make deep_sources``. Its constraints are ``constraints/deep``, and its
+layout is built by the flow with the settings of ``flow/trigger_aligner_deep`` (Trigger aligner
+layout, The deep derivative; runs/deep_derivative.rst). The figures below are from run
+``deep_freeze``, the first full pass on the frozen RTL, unless another run is named, and the
+release run's figures replace them.
+
+What changed
+~~~~~~~~~~~~
+
+- The delay line holds 4,096 rows (32,768 samples) in sixteen single-port ``fakeram_256x64``
+  banks in place of release 1.5's 1R1W ``fakeregfile_128x64``. Each row passes through one of two
+  write buffers of two rows, one for each bank row, and is written at most 5 cycles after its
+  first chance, since a read always takes its bank first.
+- D runs from 33 to 32,703 samples and the accepted latency M from 97 to 32,767. D fills bits 14:0
+  of DELAY and DELAY_STATUS, and a tag outside the range is rejected and counted. A new target at a
+  boundary row fewer than 4 rows after the last move waits for the first boundary at least 4 rows
+  after it.
+- ID reads 0x5445_0008. Every other register and every port behaves as in release 1.5, cycle for
+  cycle, on the settings that both releases take (``make deep_compare`` and ``make
+  deep_lockstep``).
+- Six units are replaced as whole files (``delay_line``, ``delay_bank``, ``trigger_aligner_pkg``,
+  ``delay_tracker``, ``register_port`` and ``trigger_aligner``), and the constraints put the
+  typical-only derate on ``fakeram_256x64`` in place of the register files.
+- The die is 279.936 by 139.590 um (39,076.3 um2), from 52 % starting utilization, against
+  release 1.5's 200.448 by 100.980 um. The pins keep release 1.5's edges, layers and order, spread
+  over the longer edges, and the tag inputs move to the east end of the north edge. The LEF, the
+  reserved tracks and the supply pins are therefore new (Trigger aligner integration notes, The deep
+  derivative).
+- The banks stand in two rows of four mirrored pairs, each bank's own cells are held at the mouth
+  of its pin channel, and one BUFx4 (not the base's two) delays each write-data gate. The clock
+  tree, the scan restitch by leaf, the spare set and the ID ties are release 1.5's, with 58 spare
+  clusters.
+
+================================  ==================  ==================
+Figure (sign-off)                 Release 1.5         Release 1.6
+                                  (``release_1_5``)   (``deep_freeze``)
+================================  ==================  ==================
+Die                               20,241.2 um2        39,076.3 um2
+Floorplan utilization             65.84 %             51.88 %
+``power_mw``                      72.34 mW            73.22 mW
+Power table without the adder     30.34 mW            31.22 mW
+Setup at SS, hold at SS and FF    +30.5, +16.1,       +31.4, +17.1,
+                                  +6.9 ps             +7.0 ps
+Port register skew at SS          17.1 ps             27.2 ps
+Clock-pin slew at TT              40.8 ps             39.5 ps
+Worst static drop                 0.59 %              0.30 %
+Hold buffers                      244                 300
+SLVT share                        7.3 %               12.0 %
+Lowest bank path                  +84.3 ps            +83.5 ps
+Routed wire                       307,923 um          381,002 um
+================================  ==================  ==================
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+========================================  ========  ==========================================================
+Item                                      State     Figure and run
+========================================  ========  ==========================================================
+First full pass on the frozen RTL         closed    SIGNOFF PASS with 28 checks in both modes, every own script
+                                                    and the base's targets (run ``deep_freeze``)
+Outline in the locked limits              closed    goal of 39,076 to 39,077 um2 on ``die_area_um2``, the die of
+                                                    run ``deep_freeze``
+``make signoff`` with all seven           closed    SIGNOFF PASS for release 1.0 to 1.5 and the derivative,
+                                                    every own script on all seven, the derivative's figures
+                                                    within 2 % of its record (run ``signoff_1_6_part1``)
+Write schedule                            closed    ``make deep_schedule`` passed with a longest wait of 5
+                                                    cycles and 2 rows a buffer (CI run ``ci_1_6_final``)
+Function against release 1.5              closed    188,364 core and 41,891 register cycles equal on the
+                                                    frozen RTL (run ``deep_compare_1``), eight lockstep runs
+                                                    with no difference but the ID (run ``deep_lockstep_1``)
+Bank paths and port margins               closed    lowest bank path +83.5 ps, lowest port margin +74.4 ps
+                                                    (west inputs), run ``deep_freeze``
+Scan enable as a planned tree             open      53 flip-flops behind 46 buffers and inverters (run
+                                                    ``deep_freeze``), being rebuilt
+Own testbench on the RTL and the final    open      runs only in coverage and mutants, 918 of 918 lines, 299
+netlist                                             of 299 branches (run ``deep_freeze``)
+Final netlist proved equal to the RTL     open      13 of 30,871 compare points rest on random runs (run
+                                                    ``deep_freeze``)
+DRC draws to three quarters of the die    open      211 of 392 windows judged by seven draws, no judged marker
+                                                    (runs ``deep_freeze`` and ``deep_drc_seed1`` to ``6``)
+Delay line assertion faults committed     open      each assertion seen to fire on a bad copy that was not kept
+Core scan chains near their limit         stays     979 or 980 flip-flops of 1,000, because the scan ports,
+                                          open      and so the ten chains, are release 1.5's (run
+                                                    ``deep_freeze``)
+Memories with typical-only views          stays     the kit has one Liberty view of ``fakeram_256x64``, so
+                                          open      timing, power and drop are estimates
+``make deep_compare`` up to the first     stays     19,559 core cycles after such a setting not compared (run
+differing setting                         open      ``deep_compare_1``), left to the derivative's own bench
+========================================  ========  ==========================================================
+
+Work still running
+~~~~~~~~~~~~~~~~~~
+
+Five items are still running on the frozen RTL. The first changes the layout, so every figure of
+run ``deep_freeze`` above is taken again from the release run.
+
+Scan enable tree. In run ``deep_freeze`` part of ``scan_en`` reached 53 flip-flops through 46
+buffers and inverters that timing-driven placement had strung. The chain is legal and shift timing
+passed, but the enable's delay and slew followed the placement. The enable is being rebuilt as a
+planned buffer tree from the pin to every flip-flop and clock gate. Result: FIGURE-TBD levels, worst
+``scan_en`` slew FIGURE-TBD ps at TT, shift setup FIGURE-TBD ps at SS and hold FIGURE-TBD ps at FF
+(run FIGURE-TBD).
+
+Own testbench in ``make signoff``. The derivative's own testbench (``deep_cases_tb``, eight cases
+over every bank at both delay limits, the sweeps near both ends, moves onto waiting rows, the
+buffer at its bound, boundaries close to a move and each reset alone) runs today only in
+sign-off's coverage and mutant checks. ``make signoff`` will run it on the RTL and on the final
+netlist. Result: FIGURE-TBD of 8 cases on the RTL and FIGURE-TBD of 8 on the final netlist, in
+FIGURE-TBD s with 4 threads, and the checks that the netlist run leaves out: FIGURE-TBD (run
+FIGURE-TBD).
+
+Final-netlist equivalence. Sign-off's RTL check proves the final netlist equal to the RTL but for
+13 of 30,871 compare points (the late-event counter), which it leaves to 64 random runs of 20,000
+cycles, and CI proves only the placed netlist with the equivalence checker (``make deep_equiv``).
+``make signoff`` will prove the final netlist equal to the RTL with the equivalence checker, with
+scan held off and the memories compared at their pins. Result: FIGURE-TBD, the 13 points decided as
+FIGURE-TBD, in FIGURE-TBD s with 4 threads (run FIGURE-TBD).
+
+DRC draws. Seven draws on the layout of run ``deep_freeze`` judged 211 of the die's 392 windows
+(53.8 %) with no marker in a rule that sign-off judges, and the 181 that none reached hold 5.0 % of
+the signal wire segments (runs/drc_windows_deep.rst). Release 1.5 reached three quarters of its
+die. The draws on the release layout aim at 294 of 392 windows. Result: FIGURE-TBD windows judged
+by FIGURE-TBD draws, FIGURE-TBD judged markers, and FIGURE-TBD % of the signal wire segments in the
+windows never reached (run FIGURE-TBD).
+
+Assertion faults. The delay line asserts that no bank is read and written in one cycle, that no
+row arrives at a full write buffer, and that no row is read while it still waits in a buffer. Each
+assertion was seen to fire on a bad copy of the delay line (a scheduler that ignores reads,
+buffers of one row, a least delay of 32), but the copies were made outside the repository and not
+kept. They will be committed as patches with the case that must trip each assertion, and a make
+target will require each assertion to fire and the unpatched copy to pass. Result: FIGURE-TBD of 3
+faults caught, in FIGURE-TBD s (run FIGURE-TBD).
+
+Release run
+~~~~~~~~~~~
+
+The release run, run FIGURE-TBD, will rebuild everything from a clean clone of the release commit,
+placed beside the locked limits, with an empty build folder. ``make signoff`` builds and signs off
+release 1.0, the ECO of release 1.1, the grade, the compact outline, the inhibit ECO, the low-power
+base and the deep derivative, each with its own checks, and ``signoff run
+signoff/trigger_aligner_deep.toml --release`` follows on the same build. Result: FIGURE-TBD.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make deep_views`` writes these into ``build/deep/views``. The sizes and SHA-256 sums are those of
+run ``deep_freeze``, whose DEF and GDS run ``signoff_1_6_part1`` rebuilt byte for byte. The release
+run's replace them, and ``make deep_views_commit`` copies the LEF, the timing models and the
+constraints into ``views/deep``. The LEF is new, since the outline and the pins are. Each SPEF
+file carries the time it was written in its ``*DATE`` line, so its SHA-256 changes with every build.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             88,741,442   cd01373efc8c0c87893504c5924c58cfdc7b0487c298013ca4074c69b2c7eed1
+``trigger_aligner.v``               24,970,441   1185c0bd93520ae486814970fbc0614017d0534b0654c8c68eb3f054e18d3117
+``trigger_aligner.lef``             170,344      a711ced16e78163da727484b4158cc0665becafb0f32a8ece45bf4ec7ad57f9c
+``trigger_aligner_slow.lib``        1,277,584    39036f69be3e74776dffbecbc5b7ccb9c7b2d1d5fe148f1bd3ce02eea28ce757
+``trigger_aligner_typical.lib``     1,294,953    6f2dfb51ba0b4532b265b9abdd1abb234ea45e2c86b7a3c42da41a003ce88e20
+``trigger_aligner_fast.lib``        1,344,613    7a1070d44b8b4aeb620af0a1c775806cc77dba055a94833356fe48ec1475270d
+``trigger_aligner_SS.spef``         71,360,972   changes with the build date (see above)
+``trigger_aligner_TT.spef``         71,360,972   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         71,360,972   the same as SS
+``trigger_aligner_func.sdc``        230,364      8b6bd0a2c267056558af7d9bd5da0b4c0f6b58a08220e0804e7541200aaf2932
+``trigger_aligner_shift.sdc``       230,825      7c558a3641504ba3302e0c38d567af95c25dabe3f7d3d02162ca656331b9c605
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+These limits are known:
 
 - The memories have typical-only views, as in every release, and the drop analysis adds 2.5 mW
   for each ``fakeram_256x64``, the register files' figure.
 - The scan enable of 53 flip-flops passes 46 buffers and inverters that timing-driven placement
-  strung; a balanced tree is left to closure.
+  strung, until the planned tree above replaces them.
 - The core scan chains hold 979 or 980 flip-flops against the limit of 1,000.
-- The derivative's own testbench runs only in sign-off's coverage and mutant checks, not at a
-  release or on the netlists.
+- The derivative's own testbench and release 1.5's inhibit cases run only in sign-off's coverage
+  and mutant checks, not at a release or on the netlists, until ``make signoff`` runs the own
+  testbench as above.
 - Sign-off's RTL check leaves 13 of 30,871 compare points to random runs. Seven DRC draws judged
-  211 of the die's 392 windows with no judged marker; the 181 that none reached hold 5.0 % of the
-  signal wire segments (runs/drc_windows_deep.rst).
+  211 of the die's 392 windows with no judged marker, and the 181 that none reached hold 5.0 % of
+  the signal wire segments (runs/drc_windows_deep.rst). The stock markers were not compared with
+  release 1.5's.
 - ``make deep_compare`` compares release 1.5's bench runs only up to the first setting that the
   two releases take differently, so release 1.5's bank case at D = 16,376 is left to the
   derivative's own bench.
+- The least event delay stays D = 56, so from D = 33 to 55 the events of the first lanes of a row
+  reach the queue late and are dropped and counted, as in release 1.5 below D = 56.
+- Power leaves out glitches, since the activity comes from a run without cell delays, and the
+  drop is static only.
+- A metal change made for release 1.5 does not carry over, since every layer is new.
 
 Release 1.5
 -----------
