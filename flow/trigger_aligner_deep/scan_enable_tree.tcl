@@ -62,7 +62,8 @@ proc bisect_items {items count} {
 }
 
 # Places a buffer at the centre of its loads, drives them from a new net, and returns its input as
-# an item of the level above
+# an item of the level above. Buffer and net names differ, because a parasitics reader takes an
+# instance pin whose instance shares its net's name for a node of that net.
 proc drive_group {name master group} {
     set block [ord::get_db_block]
     set x 0
@@ -73,7 +74,7 @@ proc drive_group {name master group} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
