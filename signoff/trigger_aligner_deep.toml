@@ -41,6 +41,24 @@ reason = "scan chains are stitched by location after global placement and again 
 [power]
 workload = "test=workload"
 
+# Hand-off views: the committed copies must equal those that make deep_views and deep_netlist_view
+# write from the final database
+[[rebuilt]]
+committed = "views/deep/*.lef"
+built = "build/deep/views/*.lef"
+
+[[rebuilt]]
+committed = "views/deep/*.lib"
+built = "build/deep/views/*.lib"
+
+[[rebuilt]]
+committed = "views/deep/trigger_aligner_*.sdc"
+built = "build/deep/views/trigger_aligner_*.sdc"
+
+[[rebuilt]]
+committed = "views/deep/trigger_aligner.v.gz"
+built = "build/deep/views/trigger_aligner.v.gz"
+
 # The derivative's own cases: every bank at the least and the greatest delay, D swept over one rotation
 # of 16 rows at every lane offset near both ends, delay moves with rows waiting in the write buffer,
 # the buffer at its bound, boundaries close to a move, and each reset alone in mid-traffic. Sign-off
