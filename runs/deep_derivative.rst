@@ -160,7 +160,8 @@ func   FF      hold      +7.0 ps     ``u_delay_line.g_write_bus[1].g_slot[1].dat
                                      ``u_delay_line.write_data_q[209]``
 func   FF      hold      +8.3 ps     ``u_register_port.commit_number_q[1]`` to
                                      ``u_register_port.delay_q[3]`` (``clk_reg``)
-shift  SS      setup     +5641.7 ps  ``reg_addr[11]`` to ``u_register_port.reg_rdata_q[7]``
+shift  SS      setup     +456.5 ps   ``u_register_port.g_staging[0].staging_q[3]`` to
+                                     ``u_tap_store.next_set_q[3]``
 shift  FF      hold      +7.0 ps     as in func at FF
 =====  ======  ========  ==========  ==========================================================================
 
@@ -362,6 +363,101 @@ waiting row lies in a bank that is read::
 A netlist path that does not exist ends in ``deep cases: FAIL, no netlist build/scratch/none.v``,
 and ``CASE_TIMEOUT=0.5`` ends every case in ``FAIL, timed out after 0.5 s``.
 
+Closure for release 1.6
+-----------------------
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+Timing-driven global placement repairs the scan enable as it repairs any net of 9,723 pins, and
+kept 757 buffers and inverters on it in run ``deep_freeze``. Their depth from ``scan_en`` ran from
+4 to 49 levels, with 53 flip-flops behind more than 30. The net carries no timing in sign-off (the
+modes hold it by case analysis), so those strings were only the repair's way of meeting slew and
+fanout. The flow now removes them right after global placement and builds a tree in their place
+(``flow/trigger_aligner_deep/scan_enable_tree.tcl``, run from the block's hook after global
+placement). The enable pins are cut into 304 groups of 32 by halving the larger side of each
+group's extent, each group gets a BUFx6f at its centre, the 304 buffers are grouped into 16
+branches of 19 with a BUFx12f each, and one BUFx16f drives the branches from the middle of the die.
+Every tree buffer and net is marked don't-touch, so later repair leaves it as it leaves the clock
+tree. The tree has 321 buffers and three levels to every enable pin (release 1.5's repair left
+511 buffers and twelve levels). The floorplan check and ``deep_targets`` now report the depth and
+fail above three (``scan_enable_levels`` of the block, ``DEEP_SCAN_ENABLE_LEVELS``). On run
+``deep_freeze``'s layout both fail::
+
+    check scan_enable: FAIL 49 buffer and inverter levels from scan_en to u_delay_line.write_data_q\[81\]$_DFF_P_/SE, at most 3; ...
+    scan enable levels: FAIL, u_delay_line.write_data_q[84]$_DFF_P_/SE is 49 levels from scan_en, more than 3
+
+Three runs led to the tree of the release:
+
+- Run ``deep_tree_first`` (BUFx4 leaves, BUFx8 branches) reached global route with setup at
+  +13.8 ps in every unit, but the stage reported -25.7 ps. That path was the freed enable into the
+  ``clk_reg`` flops against the flow's 889 ps crossing bound, which only the layout's own timing
+  applies. The enable arrived 334 ps after the port with 162 ps of slew at the pins. BUFx6f
+  leaves and BUFx12f branches took the slew and the miss away.
+- Run ``deep_tree_names`` (the sizes above) routed to GDS with setup +20.3 ps and hold +6.6 ps at
+  sign-off's slack check, but sign-off's parasitics check failed on all 321 tree nets (``321 of
+  41341 loaded nets have no or partial parasitics``). Each buffer had been given its net's name,
+  and the parasitics reader took the driver pin for a node of the net. The buffers are now named
+  ``scan_enable_L_N_buffer``. The geometry did not change.
+- Run ``deep_tree`` (``make deep_signoff THREADS=8`` on commit bf3133e) gave SIGNOFF PASS in
+  both modes with every check, all nine own scripts, the derivative's own cases on the RTL and
+  the final netlist, and its targets::
+
+    SIGNOFF PASS trigger_aligner-deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan shift: PASS, 10 chains returned their pattern (4 s)
+    bank timing: PASS, every bank's read, read address and write have positive slack, lowest 81.6 ps
+    hold buffers: PASS, 237 of at most 600
+    spare reach: PASS, 58 clusters with every type, every cell within 14.01 um of at most 15 um
+    scan enable levels: PASS, at most 3 levels (u_bank_crossbar.g_bus[0].bus_q[56]$_DFF_P_/SE), bound 3
+
+The tree is built after the placer has placed the flip-flops, so the flops stand where they did
+in run ``deep_freeze`` until legalization. The repairs that follow then see other neighbours, so
+the worst paths moved. Setup at SS fell by 11.1 ps to +20.3 ps on a filter adder path, and hold at
+SS rose. Hold repair needed 63 buffers fewer, since no hold buffer sits on the enable and the
+repair of the other paths came out smaller. The figures against run ``deep_freeze``:
+
+=============================  ===================  ===================  ==========
+Figure                         ``deep_freeze``      ``deep_tree``        Limit
+=============================  ===================  ===================  ==========
+Setup slack SS / TT / FF       +31.4 / +187.7 /     +20.3 / +176.9 /     0
+                               +242.5 ps            +234.2 ps
+Hold slack SS / TT / FF        +17.1 / +13.4 /      +21.0 / +14.3 /      0
+                               +7.0 ps              +6.6 ps
+Lowest bank path               +83.5 ps             +81.6 ps             0
+Port margins west / tag /      +74.4 / +122.6 /     +61.6 / +141.6 /     0
+east / south                   +231.3 / +132.7 ps   +229.3 / +118.2 ps
+Port register skew SS          27.2 ps              26.7 ps              44.45 ps
+Clock-pin slew TT              39.5 ps              39.7 ps              60 ps
+SLVT share                     12.0 %               12.1 %               32 %
+Drop                           0.30 %               0.35 %               3 %
+``power_mw``                   73.22 mW             73.23 mW
+Hold buffers                   300                  237                  600
+Spare reach                    13.96 um             14.01 um             15 um
+Scan enable levels             49                   3                    3
+Scan enable buffers            773                  321
+Placed cells                   37,682               37,083
+Wire                           381,002 um           377,943 um
+=============================  ===================  ===================  ==========
+
+Worst paths of run ``deep_tree``, by sign-off's slack check:
+
+=====  ======  ========  ==========  ==========================================================================
+Mode   Corner  Check     Slack       Start point and end point
+=====  ======  ========  ==========  ==========================================================================
+func   SS      setup     +20.3 ps    ``u_trigger_fir.product_q[2][2][6]`` to ``u_trigger_fir.sum_q[2][19]``
+func   SS      hold      +21.0 ps    ``reg_wdata[22]`` to ``u_register_port.g_staging[12].staging_q[22]``
+func   FF      setup     +234.2 ps   ``scan_in[0]`` to ``u_tap_store.next_set_q[21]`` (SI)
+func   FF      hold      +6.6 ps     ``samp_in_data[44]`` to ``u_sample_input.row_data_q[44]``
+shift  SS      setup     +454.2 ps   ``u_register_port.g_staging[0].staging_q[3]`` to
+                                     ``u_tap_store.next_set_q[3]``
+shift  FF      hold      +6.6 ps     as in func at FF
+=====  ======  ========  ==========  ==========================================================================
+
+The congestion map of the layout at global route (``make deep_congestion_map``) has 0.15 % of its
+gcells over 100 %, the tightest window of 4 by 4 gcells at 106 % at (34.2, 85.5) um, at the foot of
+the tap memories, against 108 % in run ``deep_freeze``. The picture and map above are of this
+layout.
+
 Before and after
 ----------------
 
@@ -396,8 +492,6 @@ Not done or not checked
 - The DRC deck ran on 79 of the die's 392 windows in each run. Six more draws brought the windows
   judged to 211, with no judged marker, and the 181 never reached hold 5.0 % of the signal wire
   segments (runs/drc_windows_deep.rst).
-- The scan enable of 53 flip-flops passes 46 buffers and inverters from timing-driven placement.
-  A balanced tree for it is left to closure.
 - The core chains hold 979 or 980 flip-flops against the limit of 1,000, so about 180 more core
   flip-flops would need an eleventh chain and a new scan port.
 - Sign-off runs the extra benches only in its coverage and mutant checks, not at a release. The
@@ -405,7 +499,5 @@ Not done or not checked
   (``deep_cases`` and ``deep_cases_netlist``), but release 1.5's inhibit cases do not. By the
   main bench alone, branches read 99.3 % and mutants 30 of 30 and 20 of 20 (control mutant 90 of
   release 1.5 is now caught by the main bench).
-- Views were written for the view check but are not committed; they follow at the derivative's
-  release.
 - ``make deep_assertion_faults`` plants no fault on one write bus alone, so the south bus's
   overflow assertion is seen to fire only together with the north bus's.
