@@ -1,12 +1,20 @@
 #!/bin/bash
 # Equivalence of a layout netlist to the RTL with eqcheck, scan held off
 #
-# Usage: tools/equiv.sh NETLIST
-# Reads DESIGN, RTL_FILES, SYNTH_LIBS, MACRO_LIBS, SYNTH_DIR, BUILD and THREADS from make.
+# Usage: tools/equiv.sh [--final] NETLIST
+# Reads DESIGN, RTL_FILES, SYNTH_LIBS, MACRO_LIBS, SYNTH_DIR, BUILD and THREADS from make, and the
+# wall budget in seconds from EQUIV_WALL_S (3600 unless set).
 set -euo pipefail
 
+# A final netlist must leave no compare point undecided and no cell dropped
+final=""
+if [ "${1:-}" = "--final" ]; then
+    final=--final
+    shift
+fi
 netlist=$1
 name=$(basename "$netlist" .v)
+wall=${EQUIV_WALL_S:-3600}
 
 # eqcheck refuses paths through links and inputs in its own folder: work in the real folder,
 # with the inputs one folder below.
@@ -51,18 +59,30 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 3600
+budget_wall_s: $wall
 report_json: report.json
 log_file: eqcheck.log
 EOF
 
-echo "equiv: eqcheck in $work"
+# Stop the run 5 minutes after its own budget, in case eqcheck does not end it
+echo "equiv: eqcheck in $work, $wall s budget"
+tools=$(realpath "$(dirname "$0")")
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
+timeout $((wall + 300)) eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+report=0
+python3 "$tools/equiv_report.py" $final report.json || report=1
+if [ $status -eq 124 ]; then
+    echo "equiv: FAIL, eqcheck still ran $((wall + 300)) s after its start and was stopped"
+    exit 1
+fi
 if [ $status -ne 0 ]; then
     echo "equiv: FAIL, eqcheck exit $status (1 not equivalent, 2 no answer, 3 to 5 refused or could not run)"
+    exit 1
+fi
+if [ $report -ne 0 ]; then
+    echo "equiv: FAIL, eqcheck exit 0, but its report does not show a full proof"
     exit 1
 fi
 echo "equiv: PASS, $netlist equals the RTL with scan_en at 0"

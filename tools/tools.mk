@@ -22,9 +22,13 @@ SIM_ZERO = bash tools/simulate_zero.sh
 # ones, seed, plusargs)
 SIM_COMPILED = bash tools/simulate_compiled.sh
 
-# Equivalence: eqcheck, through tools/equiv.sh (reference, job file, run)
+# Equivalence: eqcheck, through tools/equiv.sh (reference, job file, run, report)
 EQUIV = bash tools/equiv.sh
 EQUIV_VERSION = eqcheck --version
+
+# Equivalence of a final netlist: every compare point decided and no cell dropped, within the
+# budget of EQUIV_WALL_S seconds
+EQUIV_FINAL = bash tools/equiv.sh --final
 
 # Layout picture and DEF reading: OpenROAD itself, since laypnr draws no picture
 VIEWER = openroad -no_splash -exit
