@@ -63,7 +63,7 @@ FINAL := 6_1_fill
 stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
-	route_detail eco fill final gds views views_commit congestion congestion_map picture picture_routed early equiv check_floorplan ci bench signoff \
+	route_detail eco fill final gds views views_commit congestion congestion_map picture picture_routed early equiv equiv_final check_floorplan ci bench signoff \
 	clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups port_margins \
 	signoff_run clean_flow versions
 
@@ -317,6 +317,16 @@ early: $(BUILD)/$(PLACED).odb
 # Equivalence of the placed netlist to the RTL, with scan_en held at 0
 equiv: $(BUILD)/$(PLACED).odb
 	$(EQUIV) $(BUILD)/$(PLACED).v
+
+# Equivalence of the final routed netlist to the RTL, with scan_en held at 0. Its copy leaves out
+# the fill and tap cells, which have no pins, and keeps the spare cells and ties, so the proof has
+# to read every other cell and may drop none. Check for the netlist rather than depend on it, to
+# avoid rerunning the flow.
+EQUIV_FINAL_WALL_S ?= 3600
+equiv_final:
+	@test -f $(FINAL_NETLIST) || { echo "equiv final: FAIL, no $(FINAL_NETLIST)"; exit 1; }
+	python3 scripts/logic_netlist.py $(FINAL_NETLIST) $(BUILD)/equiv_logic/$(notdir $(FINAL_NETLIST))
+	EQUIV_WALL_S=$(EQUIV_FINAL_WALL_S) $(EQUIV_FINAL) $(BUILD)/equiv_logic/$(notdir $(FINAL_NETLIST))
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(BUILD)/$(PLACED).odb $(BUILD)/2_1_floorplan.odb scripts/check_floorplan.tcl
@@ -816,7 +826,8 @@ deep_cases_netlist: deep_sources
 		$(DEEP_CASES_DIR)/deep_cases_netlist
 
 # Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
-# views and sources, its own cases on the RTL and the final netlist, and its own targets
+# views and sources, its own cases on the RTL and the final netlist, its own targets and the
+# equivalence of its final netlist
 deep_signoff: deep_gds deep_views deep_netlist_view
 	@status=0; \
 	$(MAKE) --no-print-directory deep_signoff_run || status=1; \
@@ -824,6 +835,7 @@ deep_signoff: deep_gds deep_views deep_netlist_view
 	$(MAKE) --no-print-directory deep_cases || status=1; \
 	$(MAKE) --no-print-directory deep_cases_netlist || status=1; \
 	$(MAKE) --no-print-directory deep_targets || status=1; \
+	$(MAKE) --no-print-directory deep_equiv_final || status=1; \
 	exit $$status
 deep_signoff_run:
 	signoff run $(DEEP_CONFIG) -j $(THREADS) --out $(DEEP_SIGNOFF_DIR)
@@ -839,6 +851,14 @@ deep_views_commit_all: deep_views_commit deep_netlist_view
 	cp $(DEEP_NETLIST_VIEW) views/$(DEEP)/
 deep_own_checks: deep_sources
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(DEEP_CHECK_VARIABLES)
+
+# Equivalence of the derivative's final routed netlist to its RTL, with the memories compared at
+# their pins. The proof of run deep_freeze's netlist takes seconds, but a faulty netlist can take 8
+# minutes to end without an answer, so the budget is 15 minutes.
+DEEP_EQUIV_FINAL_WALL_S := 900
+.PHONY: deep_equiv_final
+deep_equiv_final: deep_sources
+	$(MAKE) --no-print-directory equiv_final $(DEEP_VARIABLES) EQUIV_FINAL_WALL_S=$(DEEP_EQUIV_FINAL_WALL_S)
 
 # The derivative's own targets on its final layout: those of the low-power base, and the depth of the
 # scan enable tree, whose three levels the flow plans (flow/trigger_aligner_deep/setup.tcl)
