@@ -5,6 +5,9 @@ import json
 import sys
 
 
+OUTCOMES = {"EQUIVALENT": "proved equal", "NOT-EQUIVALENT": "not equal", "INCONCLUSIVE": "no answer"}
+
+
 def counts(points):
     skipped = sum(points["skipped"].values())
     return (f"open {points['open']}, broken {points['broken']}, one-sided {points['one_sided']}, "
@@ -41,7 +44,8 @@ def main():
         return 1
 
     # Print the verdict and the compare points by kind
-    print(f"equiv: eqcheck verdict {verdict}, exit {exit_code}, {wall:.1f} s of a {budget} s budget")
+    outcome = OUTCOMES.get(verdict, f"refused or could not run ({verdict})")
+    print(f"equiv: {outcome}, exit {exit_code}, {wall:.1f} s of a {budget} s budget")
     print(f"equiv: compare points compared {comparison['compare_points_compared']} of "
           f"{comparison['compare_points_comparable']} comparable, {points['collected']} in the RTL: "
           f"{points['top_outputs']} outputs, {points['sequential_inputs']} library cell inputs, "
@@ -58,12 +62,12 @@ def main():
         objects = ", ".join(str(item) for item in reason.get("objects", []))
         print(f"equiv: {reason['code']}: {reason['detail']}" + (f" ({objects})" if objects else ""))
     for difference in comparison.get("differences", []):
-        brief = {key: value for key, value in difference.items() if key != "witness"}
-        print(f"equiv: differs: {json.dumps(brief)}")
+        print(f"equiv: differs at {difference.get('golden')} (netlist {difference.get('candidate')}) after "
+              f"{difference.get('frames')} time frames")
 
     failures = []
     if verdict != "EQUIVALENT" or exit_code != 0:
-        failures.append(f"verdict {verdict} (exit {exit_code})")
+        failures.append(f"{outcome} (exit {exit_code})")
     if final:
         if comparison["compare_points_compared"] != points["collected"]:
             failures.append(f"{comparison['compare_points_compared']} of {points['collected']} compare points compared")
