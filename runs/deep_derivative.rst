@@ -458,6 +458,125 @@ gcells over 100 %, the tightest window of 4 by 4 gcells at 106 % at (34.2, 85.5)
 the tap memories, against 108 % in run ``deep_freeze``. The picture and map above are of this
 layout.
 
+Equivalence of the final netlist
+--------------------------------
+
+CI proves the derivative's placed netlist equal to its RTL (``make deep_equiv``), and sign-off's
+RTL check leaves some compare points to random runs. ``make deep_equiv_final`` proves the final
+routed netlist (``build/deep/flow/final.v``, after the clock tree, hold repair, spare cells, ID ties
+and the ECO stage) equal to the RTL, and ``make signoff`` runs it as the last part of
+``deep_signoff``. The target writes a copy of the netlist without its fill and tap cells
+(``scripts/logic_netlist.py``), and fails if any of them has a pin connected. The equivalence
+checker then runs as on the placed netlist: ``scan_en`` is held at 0, the scan outputs are taken
+off both sides, the 18 memories are compared at their pins, and the synthesis stages guide the
+search. It passes only with exit 0 and a report in which every compare point was compared, none is
+open, broken, one-sided or skipped, and no instance was dropped. Its wall budget is 900 s
+(``DEEP_EQUIV_FINAL_WALL_S``), and a run that reaches it fails. ``tools/README.rst`` gives the
+checker's settings.
+
+Run ``deep_equiv_final_1`` ran ``make deep_equiv_final THREADS=4`` at commit f2dc13d on a copy of
+run ``deep_freeze``'s final netlist (sha256 beginning ``a64023f7``) and synthesis. It passed in
+13 s, 7.7 s of them in the checker::
+
+    logic netlist: 1104 spare cells kept, 174 of them flip-flops and 118 ties; 0 drive a cell outside the spares
+    logic netlist: left out 441580 fill, tap and decap cells (FILLER_ASAP7_75t_L 22945, ... TAPCELL_ASAP7_75t_R 2596)
+    equiv: proved equal, exit 0, 7.7 s of a 900 s budget
+    equiv: compare points compared 2386 of 2386 comparable, 2386 in the RTL: 305 outputs, 351 library
+      cell inputs, 1730 macro pins; open 0, broken 0, one-sided 0, skipped 0
+    equiv: stores (state bits): 9787 in the RTL, 9897 in the netlist; instances dropped: 0 in the RTL, 0 in the netlist
+    equiv: PASS, build/deep/flow/equiv_logic/final.v equals the RTL with scan_en at 0
+
+The proof holds under these assumptions: ``scan_en`` is 0, every power-up of the netlist acts as
+some power-up of the RTL, an unknown of the RTL may take any value, and glitches on clocks and
+resets are not looked for. The 351 library cell inputs are the three inputs of each of the 117
+clock gates. Cells that the layout adds are handled as follows:
+
+==================================  ==========  ===========================================================
+Cells                               Count       Handling
+==================================  ==========  ===========================================================
+Fill and tap cells                  441,580     left out of the copy, each with no pin connected
+Spare cells                         1,104       kept, in 58 clusters and two ties beside the ID, and
+                                                none drives a cell outside the spares
+Spare flip-flops                    174         read as state of the netlist with no partner in the RTL.
+                                                Nothing reads their outputs, so they lie in no compare
+                                                point's cone and are not compared
+Spare ties                          118         kept, driving spare inputs only or nothing
+ID ties                             8           kept, as the same tie cells stand in the RTL, and
+                                                compared through ``reg_rdata``
+Clock tree, hold and ECO buffers    the rest    compared like every other cell
+==================================  ==========  ===========================================================
+
+A probe on a copy without the 1,104 spare cells, not kept, passed with 9,723 state bits in the
+netlist, exactly the 174 spare flip-flops fewer, and the same 2,386 compare points. A spare cell
+that a later ECO connects is compared like any other cell.
+
+Sign-off's RTL check alone (``signoff run signoff/trigger_aligner_deep.toml --only rtl -j 4 --out
+build/signoff-rtl-deep``, after ``make deep_sources``, on run ``deep_freeze``'s synthesized netlist
+and final DEF) passed in 237 s and left 13 of 30,871 compare points to 64 random runs of 20,000
+cycles, as in run ``deep_freeze``. Its list of points names ten bits of the late-event count and
+three filter registers. It also lists 56 registers ``sum_q[0..7][6:0]`` as only in the RTL, which
+synthesis removes as unused (Compare points of the RTL proof). The equivalence checker takes
+registers as free state, not as compare points, so its report has no line for a register. Each of
+the 13 is kept by synthesis under its RTL name (stored at QN), is state on both sides, and is
+covered by the register relation that the checker proved to hold in every cycle. The table counts
+that as decided by induction, and no point is undecided:
+
+=========================================  ======================  ==============================
+Register (sign-off's name)                 Sign-off's RTL check    Final netlist proof
+=========================================  ======================  ==============================
+``u_delay_tracker.late_events_q[1]``       random runs             by induction
+``u_delay_tracker.late_events_q[2]``       random runs             by induction
+``u_delay_tracker.late_events_q[3]``       random runs             by induction
+``u_delay_tracker.late_events_q[4]``       random runs             by induction
+``u_delay_tracker.late_events_q[5]``       random runs             by induction
+``u_delay_tracker.late_events_q[6]``       random runs             by induction
+``u_delay_tracker.late_events_q[7]``       random runs             by induction
+``u_delay_tracker.late_events_q[8]``       random runs             by induction
+``u_delay_tracker.late_events_q[9]``       random runs             by induction
+``u_delay_tracker.late_events_q[10]``      random runs             by induction
+``u_trigger_fir.sum_q[0][15]``             random runs             by induction
+``u_trigger_fir.product_high_q[0][47]``    random runs             by induction
+``u_trigger_fir.product_high_q[5][47]``    random runs             by induction
+=========================================  ======================  ==============================
+
+Sign-off numbers the bits of ``product_high_q`` across the taps, so its bit 47 of a lane is bit 8
+of tap 3 (``product_high_q[0][3][8]`` in the netlist).
+
+The reference of the proof is written by the synthesis tool's reading of the RTL, so the proof is
+not independent of that front end. Sign-off's check reads the RTL with its own.
+
+Bad inputs
+~~~~~~~~~~
+
+Four copies of the final netlist, each with one line changed, were run through the same target
+with ``FINAL_NETLIST`` set, and every one failed:
+
+=======================  ================================================  ===================================
+Copy in build/deep/bad   Change                                            Result
+=======================  ================================================  ===================================
+``final_inverter.v``     ``INVx2`` ``u_lane_rotator._285_`` made a         not equal (exit 1) at
+                         ``BUFx2``, on the rotator's data                  ``acq_data[17]`` after 16 time
+                                                                           frames, 41 s
+``final_id_tie.v``       ID tie ``g_id_tie[0]`` made a ``TIEHI``           not equal (exit 1) at
+                                                                           ``reg_rdata[0]`` after 4 time
+                                                                           frames, 36 s
+``final_late_d.v``       D pin of ``late_events_q[5]`` moved to the D      no answer (exit 2) after 486 s,
+                         net of ``late_events_q[4]``                       no relation found
+``final_fir_d.v``        D pin of ``product_high_q[0][3][8]`` moved to     no answer (exit 2) after 486 s,
+                         the D net of bit 7                                no relation found
+=======================  ================================================  ===================================
+
+The lines of the first::
+
+    equiv: not equal, exit 1, 35.1 s of a 900 s budget
+    equiv: differs at acq_data[17] (netlist acq_data[17]) after 16 time frames
+    equiv: FAIL, not equal (exit 1)
+
+``final_late_d.v`` with a budget of 30 s also failed, with no answer after 26 s. The two long runs
+and this one were made with the same scripts just before commit f2dc13d, which changed only the
+wording of the report lines. The faults in the late-event count and in the filter product were
+caught only as proofs that did not close, so the checker gives no point that differs for them.
+
 Before and after
 ----------------
 
@@ -487,8 +606,12 @@ Not done or not checked
 - The power and drop rest on the memories' typical-only views and on the workload without
   glitches, as in every release. The 2.5 mW that the locked limits add for each
   ``fakeram_256x64`` is the register files' figure.
-- Sign-off's RTL check leaves 13 of 30,871 compare points (the late-event counter) on 64 random
-  runs of 20,000 cycles.
+- Sign-off's RTL check leaves 13 of 30,871 compare points (ten bits of the late-event count and
+  three filter registers) on 64 random runs of 20,000 cycles. The proof of the final netlist
+  (run ``deep_equiv_final_1``) covers them by induction, but its reference comes from the
+  synthesis tool's reading of the RTL, and it does not look for glitches on clocks and resets.
+- A fault planted in the late-event count or in a filter product made the proof of the final
+  netlist end without an answer, which fails, but without a difference that points to it.
 - The DRC deck ran on 79 of the die's 392 windows in each run. Six more draws brought the windows
   judged to 211, with no judged marker, and the 181 never reached hold 5.0 % of the signal wire
   segments (runs/drc_windows_deep.rst).
