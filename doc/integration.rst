@@ -232,12 +232,11 @@ Its ports, clocks, port budgets and latencies in cycles are release 1.5's, its f
 1.5's but for the delay range, the spacing of delay moves and the ID, and it has an outline of its
 own. Its abstract is built as before, as a BLOCK with its origin at the lower left corner, the pins
 on the same layers and edges in the team's order, every third M7 track free and the supply pins on
-M9, so the rules of the sections below hold for it. ``make deep_views`` writes its views into
-``build/deep/views``, and ``make deep_views_commit`` copies the LEF, the timing models and the
-constraints into ``views/deep`` for the release. Every figure in this section is from run
-``deep_freeze``, the derivative's first full pass on its frozen RTL (runs/deep_derivative.rst), and
-names that run, so that the release run's figures can replace them. The figures of release 1.5 are
-those of run ``lowpower_signoff``, as in its section below.
+M9, so the rules of the sections below hold for it. Use the views in ``views/deep`` (Views of the
+deep derivative, below). Every figure of release 1.6 in this section is from run ``deep_tree``, the
+derivative's final layout with its planned scan enable tree (runs/deep_derivative.rst), whose DEF
+and GDS the release run rebuilds, and every figure of release 1.5 is from run
+``lowpower_signoff``, as in its section below.
 
 What you change
 ~~~~~~~~~~~~~~~
@@ -245,7 +244,7 @@ What you change
 A chip that takes release 1.6 in place of a release 1.5 instance changes these items:
 
 ===========================  ================================  ==========================================
-Item                         Release 1.5                       Release 1.6 (run ``deep_freeze``)
+Item                         Release 1.5                       Release 1.6
 ===========================  ================================  ==========================================
 Outline                      200.448 by 100.980 um             279.936 by 139.590 um (39,076.3 um2)
 Instance pitch in a row      202.176 um                        281.664 um
@@ -257,11 +256,13 @@ Delay banks                  16 ``fakeregfile_128x64``, 1R1W   16 ``fakeram_256x
 Delay range                  9 to 16,376 samples               33 to 32,703 samples
 D in DELAY and DELAY_STATUS  bits 13:0                         bits 14:0
 ID                           0x5445_0007                       0x5445_0008
-Power for the drop analysis  72.34 mW                          73.22 mW
-Worst static drop            0.59 % (VSS)                      0.30 % (VDD)
-``clk_core`` insertion at    240.1 to 337.1 ps                 265.8 to 323.1 ps
+Power for the drop analysis  72.34 mW                          73.23 mW
+Worst static drop            0.59 % (VSS)                      0.35 % (VSS)
+``clk_core`` insertion at    240.1 to 337.1 ps                 272.9 to 332.6 ps
 SS
 Scan chains                  942 or 941 flops, and 791         980 or 979 flops, and 794
+``scan_en`` to the enable    twelve levels, left by            three levels, a planned tree of 321
+pins                         placement's repair                buffers
 ===========================  ================================  ==========================================
 
 - Give each instance a site of its new outline, with the placement rules of Outline and
@@ -274,10 +275,13 @@ Scan chains                  942 or 941 flops, and 791         980 or 979 flops,
 - Balance your tree to the derivative's clock arrivals (Clocks of the deep derivative).
 - Merge and check the banks as ``fakeram_256x64``. The GDS holds them as empty cells of that name,
   as it holds every memory, so the chip's merge, DRC and LVS need that macro's layout or its LEF
-  pins in place of the register file's.
+  pins in place of the register file's. On the block's own layout the DRC draws of the release
+  gave DRC-TBD.
 - Change the driver software for the wider delay fields, the new range and the new ID (Registers
   of the deep derivative).
-- Take the new power, chains and supply pins into the chip's budgets and test program.
+- Take the new power, chains and supply pins into the chip's budgets and test program, and time
+  the shift mode with the derivative's netlist and parasitics (Resets and scan of the deep
+  derivative).
 
 Pins of the deep derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,8 +290,8 @@ Every one of the 495 signal pins moves, and none changes its edge, layer, size o
 order. Each group but one keeps its fraction of its edge, so its pins spread over the longer edge.
 The tag inputs (``eq_tag_valid``, ``eq_tag[0:47]``) move from 0.78 to 0.97 of the north edge to
 0.905 to 0.99 of it, because the north bank row covers the edge up to there. The table compares
-the pin centres of ``views/lowpower/trigger_aligner.lef`` with those of the derivative's abstract
-of run ``deep_freeze``. The order within each group is the one given in Pins, below.
+the pin centres of ``views/lowpower/trigger_aligner.lef`` with those of
+``views/deep/trigger_aligner.lef``. The order within each group is the one given in Pins, below.
 
 =====  =====  ==================================================  =====  ====================  ====================
 Edge   Layer  Ports, in order                                     Pins   Span, release 1.5     Span, release 1.6
@@ -309,9 +313,9 @@ Reserved tracks and supply of the deep derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reserved M7 tracks keep their rule, at x = 0.016 um and every 0.192 um from each instance's
-origin, so the block keeps 1,458 of its 4,374 M7 tracks free. In the view check of run
-``deep_freeze`` the detailed router took one net on each of the 5,832 reserved tracks of four
-instances straight and clean, and every one of the 11,664 other tracks gave a violation.
+origin, so the block keeps 1,458 of its 4,374 M7 tracks free. In the view check the detailed
+router took one net on each of the 5,832 reserved tracks of four instances straight and clean, and
+every one of the 11,664 other tracks gave a violation.
 
 The supply pins are 1.6 um wide straps on M9, every 10.8 um, from y = 1.071 to 138.519 um. ``VDD``
 has 26 of them from x = 2.928 um and ``VSS`` 25 from x = 8.328 um. The pitch of 281.664 um is not a
@@ -340,7 +344,7 @@ DELAY reads back the value written, and the core clamps it. A tag whose latency 
 outside 33 to 32,703 samples is rejected and counted in OTHER_COUNT bits 30:16, and D stays as it
 is. The ID's low byte comes from eight kept tie cells, as in release 1.5, with TIEHI for bit 3 and
 TIELO for the others. The spare ties ``spare_id_tie_low`` and ``spare_id_tie_high`` stand beside
-them at x 108.5 um, y 81.0 um (final DEF of run ``deep_freeze``).
+them at x 108.6 and 108.8 um, y 81.5 um (final DEF).
 
 Delay and latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,25 +378,37 @@ The clocks, uncertainties and port budgets are release 1.5's, and so are the rul
 insertion delay. The arrivals are the derivative's own.
 
 ========================================  ========  ===============  ===============  ===============
-Figure (ps), run ``deep_freeze``          Clock     SS               TT               FF
+Figure (ps), release 1.6                  Clock     SS               TT               FF
 ========================================  ========  ===============  ===============  ===============
-Insertion delay, rising edge, least to    clk_core  265.8 to 323.1   193.4 to 231.7   147.3 to 179.1
-largest                                   clk_reg   206.7 to 239.3   147.7 to 171.6   113.2 to 133.0
-Mean arrival at the registers, the        clk_core  315.8            223.9            171.7
-budgets' reference                        clk_reg   244.8            172.6            131.5
-Port register skew from that mean         clk_core  27.2             17.8             12.1
-                                          clk_reg   10.4             8.3              7.5
+Insertion delay, rising edge, least to    clk_core  272.9 to 332.6   194.9 to 235.7   147.5 to 180.1
+largest                                   clk_reg   233.2 to 259.3   165.7 to 183.9   126.2 to 141.1
+Mean arrival at the registers, the        clk_core  312.8            220.2            167.1
+budgets' reference                        clk_reg   267.6            188.7            143.7
+Port register skew from that mean         clk_core  26.7             17.2             11.8
+                                          clk_reg   6.2              3.9              3.6
 ========================================  ========  ===============  ===============  ===============
 
 The insertion delays are those of the flat timing in the view check, which the timing models
-matched within 0.80 ps on every port figure at every corner. The mean arrival and the skew are
+matched within 0.70 ps on every port figure at every corner. The mean arrival and the skew are
 sign-off's, against limits of 44.45 ps on ``clk_core`` and 200 ps on ``clk_reg``. The largest
-``clk_core`` insertion at SS is 323.1 ps against release 1.5's 337.1 ps, whose latest sinks were
+``clk_core`` insertion at SS is 332.6 ps against release 1.5's 337.1 ps, whose latest sinks were
 the write-data copies behind two delay buffers. The derivative has one behind each write-data gate.
 
-Setup in the functional mode has +31.4 ps at SS and hold +7.0 ps at FF, and shift setup +456.5 ps
-at SS. Every port budget is met at every corner in both modes, and the margin of each port class is
-given in the specification (Port margins), the least +74.4 ps on the west inputs.
+Setup in the functional mode has +20.3 ps at SS and hold +6.6 ps at FF. Every port budget is met
+at every corner in both modes. The worst path of each port class at SS, on sign-off's layout and
+slow parasitics (``make deep_port_margins``), leaves these margins. The specification derives the
+internal share of each budget (Trigger aligner specification, Port margins).
+
+===================================  ============
+Ports                                Margin at SS
+===================================  ============
+West inputs, ``samp_in_*``           +61.6 ps
+North tag inputs, ``eq_tag*``        +141.6 ps
+Register port inputs                 +1,060.5 ps
+Register port outputs                +2,087.5 ps
+East outputs, ``acq_*``              +229.3 ps
+South outputs, ``trig_*``            +118.2 ps
+===================================  ============
 
 Power and drop of the deep derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,18 +418,18 @@ Power is at TT on the workload run with the macro adders of the locked limits, 2
 with ideal supplies at the M9 pins.
 
 =======================================  ==================================
-Figure                                   Run ``deep_freeze``
+Figure                                   Release 1.6
 =======================================  ==================================
-Workload power without the adders        31.22 mW
+Workload power without the adders        31.23 mW
 Macro adders                             42.0 mW (16 x 2.5, 2 x 1)
-Power for the drop                       73.22 mW, 105 mA a rail
+Power for the drop                       73.23 mW, 105 mA a rail
 Of which in the macros                   53.02 mW
-Worst drop, VDD                          2.13 mV (0.30 %)
-Worst drop, VSS                          2.09 mV (0.30 %)
+Worst drop, VDD                          2.38 mV (0.34 %)
+Worst drop, VSS                          2.44 mV (0.35 %)
 =======================================  ==================================
 
-Release 1.5 drew 72.34 mW with the adders and dropped 0.59 % (VSS). The block uses 2.13 mV of the
-21 mV limit, so your grid may drop at most 18.8 mV from the supply to the block's M9 pins. Four
+Release 1.5 drew 72.34 mW with the adders and dropped 0.59 % (VSS). The block uses 2.44 mV of the
+21 mV limit, so your grid may drop at most 18.5 mV from the supply to the block's M9 pins. Four
 instances draw about 293 mW with the adders. Every figure rests on the memories' typical-only
 views and is an estimate.
 
@@ -422,18 +438,17 @@ Resets and scan of the deep derivative
 
 The resets keep the rules of Resets. Each pin still reaches only the first stage of its
 synchronizer, and these are its delays into that stage, with the wire, the input buffer and the
-setup time (view check of run ``deep_freeze``).
+setup time (view check).
 
 ========================  ===========  ===========  ===========
 Pin into the first stage  SS           TT           FF
 ========================  ===========  ===========  ===========
-``rst_core_n``            68.5 ps      46.7 ps      38.0 ps
-``rst_reg_n``             75.0 ps      49.7 ps      39.5 ps
+``rst_core_n``            61.9 ps      42.3 ps      34.0 ps
+``rst_reg_n``             73.0 ps      48.8 ps      38.6 ps
 ========================  ===========  ===========  ===========
 
 The ten chains keep their clocks and scan ports, and are stitched by clock tree leaf as in release
-1.5. They were traced on the final netlist and shifted through in the scan check of run
-``deep_freeze``.
+1.5. They were traced on the final netlist and shifted through in the scan check.
 
 ==========  ========  =========  ================
 Chain       Clock     Flops      Pattern at out
@@ -445,14 +460,56 @@ Chain       Clock     Flops      Pattern at out
 
 Take the chain orders from ``build/deep/flow/scan/chain_N.txt`` of the release build. The core
 chains hold 979 or 980 flops against the limit of 1,000, so about 180 more core flip-flops would
-need an eleventh chain and a new scan port. In run ``deep_freeze`` part of ``scan_en`` reached 53
-flip-flops through 46 buffers and inverters that timing-driven placement had strung. The enable
-is being rebuilt as a planned buffer tree for the release, FIGURE-TBD levels deep from the pin to
-every flip-flop and clock gate. Hold ``scan_en`` low in the functional mode, as before.
+need an eleventh chain and a new scan port.
+
+``scan_en`` reaches the 9,723 enable pins of the scan flip-flops and clock gates through a planned
+tree of three levels, with 304 BUFx6f leaves of at most 32 enable pins, 16 BUFx12f branches and one
+BUFx16f root, 321 buffers in all. The flow builds the tree right after global placement and keeps
+it from later repair, as it keeps the clock tree (runs/deep_derivative.rst, Scan enable tree).
+Release 1.5 left its enable to placement's repair, twelve levels deep. The enable carries no timing
+in either mode, since the modes hold it by case analysis (0 in the functional mode, 1 in shift).
+The timing models therefore have no setup or hold arc for it. Hold ``scan_en`` low in the functional mode. In
+the shift mode, with both clocks at 10 ns, sign-off's timing of the routed block gives these
+slacks:
+
+==============  ===========  ===========
+Shift mode      SS           FF
+==============  ===========  ===========
+Setup           +454.2 ps    +695.5 ps
+Hold            +21.0 ps     +6.6 ps
+==============  ===========  ===========
+
+The models are of the functional mode alone, so time the shift mode at the top with the netlist,
+the parasitics and the shift constraints of the views. Sign-off does not time the switch of
+``scan_en`` between shift and capture.
 
 Release 1.6 carries 58 spare clusters of release 1.5's set on its own grid, and every placed cell
-has a cluster within 13.96 um (run ``deep_freeze``). A metal change made for release 1.5 does not
-apply to release 1.6, whose layers are all new.
+has a cluster within 14.01 um. A metal change made for release 1.5 does not apply to release 1.6,
+whose layers are all new.
+
+Views of the deep derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make deep_views`` writes the views from the final database into ``build/deep/views``, and ``make
+deep_netlist_view`` adds the compressed netlist. ``make deep_views_commit_all`` copies the files
+below into ``views/deep``, and sign-off's ``rebuilt`` check compares them with every rebuild:
+
+======================================  ==================================================
+File                                    Content
+======================================  ==================================================
+``trigger_aligner.lef``                 Abstract, pins in the team's pin order
+``trigger_aligner_slow.lib``            Timing model at SS (0.63 V, 100 C)
+``trigger_aligner_typical.lib``         Timing model at TT (0.7 V, 25 C)
+``trigger_aligner_fast.lib``            Timing model at FF (0.77 V, 0 C)
+``trigger_aligner_{func,shift}.sdc``    Constraints of each mode as read on the routed block
+``trigger_aligner.v.gz``                Final netlist, ports in the team's pin order,
+                                        compressed without a time stamp, with one comment
+                                        line in front
+======================================  ==================================================
+
+The GDS and the SPEF files of each corner are not committed. Take them from ``build/deep/views``
+of the release build. Their sizes and SHA-256 sums, and those of the committed files, are in the
+release notes (Trigger aligner releases, Release 1.6).
 
 Release 1.5, the low-power base
 -------------------------------

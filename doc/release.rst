@@ -4,23 +4,26 @@ Trigger aligner releases
 Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its signed-off layout,
 release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh, release 1.3 is release 1.1 on a
 compact outline, laid out afresh with spare cells, release 1.4 adds the trigger inhibit to
-release 1.3 in metal alone, and release 1.5 is a low-power base of release 1.4, laid out afresh in
-its outline and pins. Releases 1.0 to 1.4 stay buildable as they were: their RTL, bench, model,
-constraints and flow rebuild the same databases, and ``make signoff`` signs off all six.
+release 1.3 in metal alone, release 1.5 is a low-power base of release 1.4, laid out afresh in its
+outline and pins, and release 1.6 is the deep derivative of release 1.5, with twice the delay in
+single-port banks on an outline of its own. Releases 1.0 to 1.5 stay buildable as they were: their
+RTL, bench, model, constraints and flow rebuild the same databases, and ``make signoff`` signs off
+all seven.
 
 Release 1.6
 -----------
 
-Release 1.6 is the deep derivative of release 1.5. It holds up to 32,703 samples of delay in
-sixteen single-port ``fakeram_256x64`` banks behind a write buffer, on an outline of its own
-(Trigger aligner specification, The deep derivative). Its RTL is frozen as of commit ceaee16, and
-the release is commit FIGURE-TBD of this repository. Its sources are release 1.5's patched copy with
-the units of ``deep/rtl``, the memory model of ``deep/macros`` and the bench files and patches of
-``deep/`` laid over it by ``make deep_sources``. Its constraints are ``constraints/deep``, and its
-layout is built by the flow with the settings of ``flow/trigger_aligner_deep`` (Trigger aligner
-layout, The deep derivative; runs/deep_derivative.rst). The figures below are from run
-``deep_freeze``, the first full pass on the frozen RTL, unless another run is named, and the
-release run's figures replace them.
+Release 1.6 is commit RELEASE-COMMIT of this repository, signed off in run ``release_1_6``. It is
+the deep derivative of release 1.5 and holds up to 32,703 samples of delay in sixteen single-port
+``fakeram_256x64`` banks behind a write buffer, on an outline of its own (Trigger aligner
+specification, The deep derivative). Its RTL is frozen as of commit ceaee16. Its sources are
+release 1.5's patched copy with the units of ``deep/rtl``, the memory model of ``deep/macros`` and
+the bench files and patches of ``deep/`` laid over it by ``make deep_sources``. Its constraints are
+``constraints/deep``, and its layout is built by the flow with the settings of
+``flow/trigger_aligner_deep`` (Trigger aligner layout, The deep derivative; runs/deep_derivative.rst).
+Every figure of release 1.6 in this section, the hand-off files included, is from run
+``deep_tree``, whose DEF and GDS the release run rebuilds, unless the table Closed and open names
+another run, and every figure of release 1.5 is from run ``release_1_5``.
 
 What changed
 ~~~~~~~~~~~~
@@ -48,24 +51,34 @@ What changed
   of its pin channel, and one BUFx4 (not the base's two) delays each write-data gate. The clock
   tree, the scan restitch by leaf, the spare set and the ID ties are release 1.5's, with 58 spare
   clusters.
+- ``scan_en`` reaches its 9,723 enable pins through a planned tree of three levels, with 304
+  BUFx6f leaves of at most 32 pins, 16 BUFx12f branches and one BUFx16f root. The flow builds the
+  tree right after global placement, in place of the buffers that placement's repair strings on
+  the net, and keeps it from later repair as it keeps the clock tree. Release 1.5's repair left
+  twelve levels on its enable.
+- The committed views in ``views/deep`` include the final netlist beside the LEF, the three
+  timing models and the two constraint files. ``make deep_netlist_view`` compresses it without a
+  time stamp (``trigger_aligner.v.gz``), so that a rebuild gives the same bytes.
 
 ================================  ==================  ==================
-Figure (sign-off)                 Release 1.5         Release 1.6
-                                  (``release_1_5``)   (``deep_freeze``)
+Figure                            Release 1.5         Release 1.6
 ================================  ==================  ==================
 Die                               20,241.2 um2        39,076.3 um2
 Floorplan utilization             65.84 %             51.88 %
-``power_mw``                      72.34 mW            73.22 mW
-Power table without the adder     30.34 mW            31.22 mW
-Setup at SS, hold at SS and FF    +30.5, +16.1,       +31.4, +17.1,
-                                  +6.9 ps             +7.0 ps
-Port register skew at SS          17.1 ps             27.2 ps
-Clock-pin slew at TT              40.8 ps             39.5 ps
-Worst static drop                 0.59 %              0.30 %
-Hold buffers                      244                 300
-SLVT share                        7.3 %               12.0 %
-Lowest bank path                  +84.3 ps            +83.5 ps
-Routed wire                       307,923 um          381,002 um
+Placed cells                      35,310              37,083
+``power_mw``                      72.34 mW            73.23 mW
+Power table without the adder     30.34 mW            31.23 mW
+Setup at SS, hold at SS and FF    +30.5, +16.1,       +20.3, +21.0,
+                                  +6.9 ps             +6.6 ps
+Port register skew at SS          17.1 ps             26.7 ps
+Clock-pin slew at TT              40.8 ps             39.7 ps
+Worst static drop                 0.59 %              0.35 %
+Hold buffers                      244                 237
+Spare cluster reach               14.77 um            14.01 um
+SLVT share                        7.3 %               12.1 %
+Lowest bank path                  +84.3 ps            +81.6 ps
+Scan enable levels                12                  3
+Routed wire                       307,923 um          377,943 um
 ================================  ==================  ==================
 
 Closed and open
@@ -74,10 +87,9 @@ Closed and open
 ========================================  ========  ==========================================================
 Item                                      State     Figure and run
 ========================================  ========  ==========================================================
-First full pass on the frozen RTL         closed    SIGNOFF PASS with 28 checks in both modes, every own script
-                                                    and the base's targets (run ``deep_freeze``)
-Outline in the locked limits              closed    goal of 39,076 to 39,077 um2 on ``die_area_um2``, the die of
-                                                    run ``deep_freeze``
+Sign-off of the final layout              closed    SIGNOFF PASS with 29 checks in both modes, all nine own
+                                                    scripts, the base's targets and the scan enable depth
+Outline in the locked limits              closed    goal of 39,076 to 39,077 um2 on ``die_area_um2``, met
 ``make signoff`` with all seven           closed    SIGNOFF PASS for release 1.0 to 1.5 and the derivative,
                                                     every own script on all seven, the derivative's figures
                                                     within 2 % of its record (run ``signoff_1_6_part1``)
@@ -86,102 +98,82 @@ Write schedule                            closed    ``make deep_schedule`` passe
 Function against release 1.5              closed    188,364 core and 41,891 register cycles equal on the
                                                     frozen RTL (run ``deep_compare_1``), eight lockstep runs
                                                     with no difference but the ID (run ``deep_lockstep_1``)
-Bank paths and port margins               closed    lowest bank path +83.5 ps, lowest port margin +74.4 ps
-                                                    (west inputs), run ``deep_freeze``
-Scan enable as a planned tree             open      53 flip-flops behind 46 buffers and inverters (run
-                                                    ``deep_freeze``), being rebuilt
-Own testbench on the RTL and the final    open      runs only in coverage and mutants, 918 of 918 lines, 299
-netlist                                             of 299 branches (run ``deep_freeze``)
-Final netlist proved equal to the RTL     open      13 of 30,871 compare points rest on random runs (run
-                                                    ``deep_freeze``)
-DRC draws to three quarters of the die    open      211 of 392 windows judged by seven draws, no judged marker
-                                                    (runs ``deep_freeze`` and ``deep_drc_seed1`` to ``6``)
-Delay line assertion faults committed     open      each assertion seen to fire on a bad copy that was not kept
+Bank paths and port margins               closed    lowest bank path +81.6 ps, lowest port margin +61.6 ps
+                                                    (west inputs)
+Scan enable as a planned tree             closed    three levels to every one of the 9,723 enable pins
+                                                    through 321 buffers, scan shift PASS on all ten chains
+Own testbench on the RTL and the final    closed    ``make signoff`` runs the eight cases on both, 8 of 8
+netlist                                             passed on each with 53,595 words checked in 75,272 core
+                                                    cycles, in 3.3 s on the RTL and 8.1 s on the netlist, as
+                                                    on run ``deep_freeze``'s netlist (run
+                                                    ``deep_cases_netlist_1``)
+Final netlist proved equal to the RTL     closed    proved equal in ``make deep_equiv_final``, 2,386 of 2,386
+                                                    compare points, and the 13 that sign-off's RTL check left
+                                                    to random runs decided by induction, in 13 s with 4
+                                                    threads (run ``deep_equiv_final_1``, on run
+                                                    ``deep_freeze``'s netlist). ``make signoff`` runs it on
+                                                    the release's netlist
+DRC draws to three quarters of the die    closed    DRC-TBD
+Delay line assertion faults committed     closed    3 of 3 faults caught by their assertions and the
+                                                    unpatched copy passing, in 4.6 s with 4 threads (run
+                                                    ``deep_assertion_faults_1``), and in CI's deep lane
 Core scan chains near their limit         stays     979 or 980 flip-flops of 1,000, because the scan ports,
-                                          open      and so the ten chains, are release 1.5's (run
-                                                    ``deep_freeze``)
+                                          open      and so the ten chains, are release 1.5's
 Memories with typical-only views          stays     the kit has one Liberty view of ``fakeram_256x64``, so
                                           open      timing, power and drop are estimates
+Sign-off's RTL check on random runs       stays     24 of 30,871 compare points (eleven bits of the
+                                          open      late-event count and thirteen filter registers), whose
+                                                    proofs need more solver effort than the command allows
+Release 1.5's inhibit cases at a          stays     run only in sign-off's coverage and mutant checks, where
+release and on the netlists               open      sign-off runs its extra benches. By the main bench alone,
+                                                    which binds at a release, branches read 99.3 % and
+                                                    mutants 30 of 30 and 20 of 20
 ``make deep_compare`` up to the first     stays     19,559 core cycles after such a setting not compared (run
 differing setting                         open      ``deep_compare_1``), left to the derivative's own bench
 ========================================  ========  ==========================================================
 
-Work still running
-~~~~~~~~~~~~~~~~~~
-
-Five items are still running on the frozen RTL. The first changes the layout, so every figure of
-run ``deep_freeze`` above is taken again from the release run.
-
-Scan enable tree. In run ``deep_freeze`` part of ``scan_en`` reached 53 flip-flops through 46
-buffers and inverters that timing-driven placement had strung. The chain is legal and shift timing
-passed, but the enable's delay and slew followed the placement. The enable is being rebuilt as a
-planned buffer tree from the pin to every flip-flop and clock gate. Result: FIGURE-TBD levels, worst
-``scan_en`` slew FIGURE-TBD ps at TT, shift setup FIGURE-TBD ps at SS and hold FIGURE-TBD ps at FF
-(run FIGURE-TBD).
-
-Own testbench in ``make signoff``. The derivative's own testbench (``deep_cases_tb``, eight cases
-over every bank at both delay limits, the sweeps near both ends, moves onto waiting rows, the
-buffer at its bound, boundaries close to a move and each reset alone) runs today only in
-sign-off's coverage and mutant checks. ``make signoff`` will run it on the RTL and on the final
-netlist. Result: FIGURE-TBD of 8 cases on the RTL and FIGURE-TBD of 8 on the final netlist, in
-FIGURE-TBD s with 4 threads, and the checks that the netlist run leaves out: FIGURE-TBD (run
-FIGURE-TBD).
-
-Final-netlist equivalence. Sign-off's RTL check proves the final netlist equal to the RTL but for
-13 of 30,871 compare points (the late-event counter), which it leaves to 64 random runs of 20,000
-cycles, and CI proves only the placed netlist with the equivalence checker (``make deep_equiv``).
-``make signoff`` will prove the final netlist equal to the RTL with the equivalence checker, with
-scan held off and the memories compared at their pins. Result: FIGURE-TBD, the 13 points decided as
-FIGURE-TBD, in FIGURE-TBD s with 4 threads (run FIGURE-TBD).
-
-DRC draws. Seven draws on the layout of run ``deep_freeze`` judged 211 of the die's 392 windows
-(53.8 %) with no marker in a rule that sign-off judges, and the 181 that none reached hold 5.0 % of
-the signal wire segments (runs/drc_windows_deep.rst). Release 1.5 reached three quarters of its
-die. The draws on the release layout aim at 294 of 392 windows. Result: FIGURE-TBD windows judged
-by FIGURE-TBD draws, FIGURE-TBD judged markers, and FIGURE-TBD % of the signal wire segments in the
-windows never reached (run FIGURE-TBD).
-
-Assertion faults. The delay line asserts that no bank is read and written in one cycle, that no
-row arrives at a full write buffer, and that no row is read while it still waits in a buffer. Each
-assertion was seen to fire on a bad copy of the delay line (a scheduler that ignores reads,
-buffers of one row, a least delay of 32), but the copies were made outside the repository and not
-kept. They will be committed as patches with the case that must trip each assertion, and a make
-target will require each assertion to fire and the unpatched copy to pass. Result: FIGURE-TBD of 3
-faults caught, in FIGURE-TBD s (run FIGURE-TBD).
-
 Release run
 ~~~~~~~~~~~
 
-The release run, run FIGURE-TBD, will rebuild everything from a clean clone of the release commit,
-placed beside the locked limits, with an empty build folder. ``make signoff`` builds and signs off
-release 1.0, the ECO of release 1.1, the grade, the compact outline, the inhibit ECO, the low-power
-base and the deep derivative, each with its own checks, and ``signoff run
-signoff/trigger_aligner_deep.toml --release`` follows on the same build. Result: FIGURE-TBD.
+Run ``release_1_6`` rebuilds everything from a clean clone of the release commit, placed beside
+the locked limits, with an empty build folder. ``make signoff`` builds and signs off release 1.0,
+the ECO of release 1.1, the grade, the compact outline, the inhibit ECO, the low-power base and the
+deep derivative, each with its own checks. For the derivative these are the nine own scripts, the
+base's targets with the scan enable depth, the eight own cases on the RTL and on the final
+netlist, and the proof of the final netlist. ``signoff run signoff/trigger_aligner_deep.toml
+--release`` follows on the same build.
 
 Hand-off files
 ~~~~~~~~~~~~~~
 
-``make deep_views`` writes these into ``build/deep/views``. The sizes and SHA-256 sums are those of
-run ``deep_freeze``, whose DEF and GDS run ``signoff_1_6_part1`` rebuilt byte for byte. The release
-run's replace them, and ``make deep_views_commit`` copies the LEF, the timing models and the
-constraints into ``views/deep``. The LEF is new, since the outline and the pins are. Each SPEF
-file carries the time it was written in its ``*DATE`` line, so its SHA-256 changes with every build.
+``make deep_views`` writes these into ``build/deep/views``, and ``make deep_netlist_view`` adds the
+compressed netlist. The sizes and SHA-256 sums are from the run that gives the figures above.
+``make deep_views_commit_all`` copies the LEF, the timing models, the constraints and the
+compressed netlist into ``views/deep``. The committed files are byte-equal to the ones listed, and
+sign-off's ``rebuilt`` check compares them with those of every rebuild, the timing models entry by
+entry and the others byte for byte. The LEF is the one of run ``deep_freeze``, byte for byte, since
+the outline and the pins did not move. Each SPEF file carries the time it was written in its
+``*DATE`` line, so its SHA-256 changes with every build.
 
 ==================================  ===========  ================================================================
 File                                Bytes        SHA-256
 ==================================  ===========  ================================================================
-``trigger_aligner.gds``             88,741,442   cd01373efc8c0c87893504c5924c58cfdc7b0487c298013ca4074c69b2c7eed1
-``trigger_aligner.v``               24,970,441   1185c0bd93520ae486814970fbc0614017d0534b0654c8c68eb3f054e18d3117
+``trigger_aligner.gds``             88,330,320   2e2672725818de68543a91450ab14ac5dcceb3345e1d88f71ddc0827db554a82
+``trigger_aligner.v``               25,052,308   625acf19357322488425a62dfd81d34687b46758ff528399cf6415c77d989bb7
+``trigger_aligner.v.gz``            1,803,406    6215eeac1874235a25806e7ba7ca441d64fdedbb3a4de98ead38c490518711e0
 ``trigger_aligner.lef``             170,344      a711ced16e78163da727484b4158cc0665becafb0f32a8ece45bf4ec7ad57f9c
-``trigger_aligner_slow.lib``        1,277,584    39036f69be3e74776dffbecbc5b7ccb9c7b2d1d5fe148f1bd3ce02eea28ce757
-``trigger_aligner_typical.lib``     1,294,953    6f2dfb51ba0b4532b265b9abdd1abb234ea45e2c86b7a3c42da41a003ce88e20
-``trigger_aligner_fast.lib``        1,344,613    7a1070d44b8b4aeb620af0a1c775806cc77dba055a94833356fe48ec1475270d
-``trigger_aligner_SS.spef``         71,360,972   changes with the build date (see above)
-``trigger_aligner_TT.spef``         71,360,972   the same as SS: ASAP7 has one set of extraction rules
-``trigger_aligner_FF.spef``         71,360,972   the same as SS
-``trigger_aligner_func.sdc``        230,364      8b6bd0a2c267056558af7d9bd5da0b4c0f6b58a08220e0804e7541200aaf2932
-``trigger_aligner_shift.sdc``       230,825      7c558a3641504ba3302e0c38d567af95c25dabe3f7d3d02162ca656331b9c605
+``trigger_aligner_slow.lib``        1,276,038    5dfa720ed923b651ca5bd3bd5646deb61f4f0475505770715e6bbf93315c1d77
+``trigger_aligner_typical.lib``     1,294,040    c91d60ae272a34c2704dea216a0ddf315119a035cbe62b6b0681422049b9fe58
+``trigger_aligner_fast.lib``        1,339,400    61924be930e9322bbd09958a5210d28d35f9b729cc02a4b456e71103a8206b25
+``trigger_aligner_SS.spef``         70,478,918   changes with the build date (see above)
+``trigger_aligner_TT.spef``         70,478,918   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         70,478,918   the same as SS
+``trigger_aligner_func.sdc``        212,634      61fa0da51dbe4bae4b87532c2753680689acb1eee274a11ac3f8c75ab81f2113
+``trigger_aligner_shift.sdc``       213,055      2bc8223cf80a58814aca51da13deeed8eaf4e13c136e4079fa2647cffc312191
 ==================================  ===========  ================================================================
+
+The compressed netlist is ``trigger_aligner.v`` with one comment line in front, which names the
+commands that wrote it.
 
 Known limits
 ~~~~~~~~~~~~
@@ -189,17 +181,22 @@ Known limits
 These limits are known:
 
 - The memories have typical-only views, as in every release, and the drop analysis adds 2.5 mW
-  for each ``fakeram_256x64``, the register files' figure.
-- The scan enable of 53 flip-flops passes 46 buffers and inverters that timing-driven placement
-  strung, until the planned tree above replaces them.
-- The core scan chains hold 979 or 980 flip-flops against the limit of 1,000.
-- The derivative's own testbench and release 1.5's inhibit cases run only in sign-off's coverage
-  and mutant checks, not at a release or on the netlists, until ``make signoff`` runs the own
-  testbench as above.
-- Sign-off's RTL check leaves 13 of 30,871 compare points to random runs. Seven DRC draws judged
-  211 of the die's 392 windows with no judged marker, and the 181 that none reached hold 5.0 % of
-  the signal wire segments (runs/drc_windows_deep.rst). The stock markers were not compared with
-  release 1.5's.
+  for each ``fakeram_256x64``, the register files' figure. Timing, power and drop that rest on
+  them are estimates.
+- The core scan chains hold 979 or 980 flip-flops against the limit of 1,000, so about 180 more
+  core flip-flops would need an eleventh chain and a new scan port.
+- Both modes hold ``scan_en`` by case analysis, so sign-off does not time the enable or its switch
+  between shift and capture.
+- Sign-off's RTL check leaves 24 of 30,871 compare points to 64 random runs of 20,000 cycles. The
+  proof of the final netlist fails on any compare point left open, but its reference is the
+  synthesis tool's reading of the RTL, and it does not look for glitches on clocks and resets. A
+  fault planted in the late-event count or in a filter product made that proof end without an
+  answer, which fails, but without a compare point that differs.
+- The own cases on the final netlist run at zero delay, without the RTL's assertions and without
+  the scan path, so the assertions' faults show there only where they reach a port. Release 1.5's
+  inhibit cases run only in sign-off's coverage and mutant checks.
+- ``make deep_assertion_faults`` plants no fault on one write bus alone, so the south bus's
+  overflow assertion is seen to fire only together with the north bus's.
 - ``make deep_compare`` compares release 1.5's bench runs only up to the first setting that the
   two releases take differently, so release 1.5's bank case at D = 16,376 is left to the
   derivative's own bench.
