@@ -161,3 +161,5 @@ deep_drc_seed6,2026-12-22,deep sign-off drc,,,,,0,,
 deep_tree_first,2026-12-22,deep global route,-25.7,-25.7,5.5,0,,,
 deep_tree_names,2026-12-22,sign-off slack,20.3,,6.6,,,,
 deep_tree,2026-12-22,sign-off,20.3,,6.6,0,0,6502.8,32788
+ci_1_6_release,2026-12-22,ci,,,,,,,
+release_1_6,2026-12-22,sign-off release,20.3,,6.6,0,0,6502.8,37083
