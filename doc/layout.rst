@@ -981,20 +981,28 @@ base's.
 Results
 ~~~~~~~
 
-=========================================  ===============================
-Figure                                     Run ``deep_freeze``
-=========================================  ===============================
-Floorplan utilization                      51.88 %
-Setup at SS / hold at SS and FF            +31.4 / +17.1 and +7.0 ps
-Port register skew at SS / slew at TT      27.2 ps / 39.5 ps
-Workload power (``power_mw``)              73.22 mW
-Drop                                       0.30 %
-Hold buffers                               300 of at most 600
-Every placed cell from a spare cluster     13.96 um, 13 types each
-Lowest bank path (read, address, write)    +83.5 ps
-Global route                               no edge short of tracks
-=========================================  ===============================
+=========================================  ===================  ===================
+Figure                                     Run ``deep_freeze``  Run ``release_1_6``
+=========================================  ===================  ===================
+Floorplan utilization                      51.88 %              51.88 %
+Setup at SS                                +31.4 ps             +20.3 ps
+Hold at SS and FF                          +17.1 and +7.0 ps    +21.0 and +6.6 ps
+Port register skew at SS                   27.2 ps              26.7 ps
+Clock-pin slew at TT                       39.5 ps              39.7 ps
+Workload power (``power_mw``)              73.22 mW             73.23 mW
+Drop                                       0.30 %               0.35 %
+Hold buffers                               300 of at most 600   237 of at most 600
+Every placed cell from a spare cluster     13.96 um             14.01 um
+Lowest bank path (read, address, write)    +83.5 ps             +81.6 ps
+Scan enable levels                         49                   3 of at most 3
+Global route                               no edge short of     no edge short of
+                                           tracks               tracks
+=========================================  ===================  ===================
 
-Part of the scan enable reaches 53 flip-flops through 46 buffers and inverters that timing-driven
-placement strung. The chain is legal and shift timing passes, and a balanced tree for it is left
-to closure. runs/deep_derivative.rst has every run.
+In run ``deep_freeze`` timing-driven placement had strung 757 buffers and inverters on the scan
+enable, up to 49 levels deep. The release removes them after global placement and builds the
+enable as a tree of three levels (``scan_enable_tree.tcl`` of the derivative's settings): 304
+BUFx6f leaves of 32 enable pins each, cut by halving each group's larger side, 16 BUFx12f branches
+and one BUFx16f root, each placed at the centre of what it drives. The tree's buffers and nets are
+don't-touch, so later repair leaves them as it leaves the clock tree. The floorplan check and the
+derivative's targets fail above three levels. runs/deep_derivative.rst has every run.

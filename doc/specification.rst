@@ -1030,20 +1030,20 @@ aligner design review, DD-4). The pins keep release 1.5's order within ranges
 from which their port registers are reached within the budgets, and the tag
 inputs come down over the east end of the north edge, where the tracker takes
 them. The margins are the worst path of each class at SS on sign-off's layout
-and parasitics of run ``deep_freeze`` (``make deep_port_margins``), and the
+and parasitics of run ``release_1_6`` (``make deep_port_margins``), and the
 skew is sign-off's.
 
 ==================================  ==================  ==================  ======================
 Path                                Budget              Internal share at   Margin
                                                         889 ps
 ==================================  ==================  ==================  ======================
-West input to first register        355 ps in           507 ps              +74.4 ps
-North tag input to first register   490 ps in           372 ps              +122.6 ps
-Register port inputs (``clk_reg``)  1.6 ns in           2.3 ns              +1,041.7 ps
-Register port outputs               1.6 ns out          2.3 ns              +2,072.6 ps
-East output from its register       400 ps out          462 ps              +231.3 ps
-South output from its register      445 ps out          417 ps              +132.7 ps
-Port register skew                  5 % of the period                       27.2 ps at SS
+West input to first register        355 ps in           507 ps              +61.6 ps
+North tag input to first register   490 ps in           372 ps              +141.6 ps
+Register port inputs (``clk_reg``)  1.6 ns in           2.3 ns              +1,060.5 ps
+Register port outputs               1.6 ns out          2.3 ns              +2,087.5 ps
+East output from its register       400 ps out          462 ps              +229.3 ps
+South output from its register      445 ps out          417 ps              +118.2 ps
+Port register skew                  5 % of the period                       26.7 ps at SS
                                     or 30 ps of the
                                     mean arrival
 ==================================  ==================  ==================  ======================

@@ -23,19 +23,25 @@ or tap moves. Release 1.5 is a low-power base of release 1.4: the same function
 with its own ID, laid out afresh inside release 1.4's outline and pins with
 clock gates on registers that hold their value, a write-data copy for each
 group of four banks, a smaller clock tree, scan chains stitched by clock tree
-leaf and a wider spare set, for 7.4 % less workload power. `make signoff`
-rebuilds and signs off all six, and `doc/release.rst` describes them. The deep
-derivative (release 1.6, not yet released) holds twice the delay, up to 32,703
-samples, in sixteen single-port `fakeram_256x64` banks behind a write buffer,
-on its own outline; its changed units are whole files in `deep/`, laid over
-release 1.5's patched sources (Trigger aligner specification, The deep
-derivative).
+leaf and a wider spare set, for 7.4 % less workload power, and
+`doc/release.rst` describes every release. The deep
+derivative (release 1.6) holds twice the delay, up to 32,703 samples, in
+sixteen single-port `fakeram_256x64` banks behind a write buffer, on its own
+outline; its changed units are whole files in `deep/`, laid over release 1.5's
+patched sources (Trigger aligner specification, The deep derivative).
+`make signoff` rebuilds and signs off all seven.
+
+![Release 1.6: the deep derivative, placed](doc/layout_deep.png)
 
 ![Release 1.5: the low-power base on the compact outline](doc/layout_lowpower.png)
 
 ## Targets and results
 
-The figures of release 1.5 are from run `release_1_5`: `make signoff` in a
+The figures of release 1.6 are from run `release_1_6`: `make signoff` in a
+clean clone of commit e06b884 beside the locked limits, which signs off all
+seven configurations, each with every own script, and then `signoff run
+signoff/trigger_aligner_deep.toml --release`. The figures of release 1.5 are
+from run `release_1_5`: `make signoff` in a
 clean clone of commit b279384 beside the locked limits, which signs off
 release 1.0, the ECO of release 1.1, the 1.2 GHz grade, the compact outline,
 the inhibit ECO and the low-power base, each with every own script, and then
@@ -44,26 +50,26 @@ release 1.4 are from run `release_1_4` (commit b95ad75), which the same run
 repeated. Memory paths, power and IR
 drop rest on the macros' typical-only Liberty view and are estimates.
 
-| Target | Specification | Release 1.5, low power | Release 1.4, inhibit | Release 1.3, compact | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
-|---|---|---|---|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release`; every own script and own target passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
-| Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1, 1.3, 1.4, 1.5) | 889 ps: setup +30.5 ps; hold +16.1 ps at SS, +6.9 ps at FF | 889 ps: setup +29.8 ps; hold +17.6 ps at SS, +6.6 ps at FF | 889 ps: setup +29.8 ps; hold +17.7 ps at SS, +6.6 ps at FF | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
-| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met in both modes | met in both modes | met in both modes | met | met |
-| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest output slack +126.3 ps at SS (`trig_index[34]`) | met; lowest port slack +70.3 ps (`samp_in_sync`) | met; lowest port slack +69.6 ps (`samp_in_sync`) | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
-| Port register skew | 5% of the period or 30 ps of the mean | 17.1 ps | 8.3 ps | 11.8 ps | 11.9 ps | 9.9 ps | 9.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 29.5 ps | 27.5 ps; the HOLDOFF flops 18.6 ps | 29.7 ps; the HOLDOFF flops 17.0 ps | 50.4 ps | 25.7 ps |
-| Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
-| Sample input to immediate event | at most 13 cycles | the same | the same | the same | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
-| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | the same | the same | the same | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
-| Bank read paths | positive slack for all 16 banks | lowest +84.3 ps at SS (`make bank_timing` on sign-off's parasitics); read address hold +12.0 ps at FF | lowest +90.2 ps at SS; read address hold +11.8 ps at FF | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
-| Trigger inhibit | INHIBIT = 0 as release 1.3; no event from an inhibited row, fresh arming after it | as release 1.4; `make lowpower_compare` PASS, equal at every port but the ID reads | bench `test=holdoff` part 4; `make inhibit_compare` PASS | no inhibit | no inhibit | no inhibit | no inhibit |
-| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | the same | the same | the same | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_3`) | no hold-off |
-| Outline and pins | die 224.640 x 112.860 um for 1.0 to 1.2, release 1.1's pins for 1.2; at most 20,282 um2 and release 1.1's pin order for 1.3; release 1.3's base layers, pins and outline for 1.4; release 1.4's outline, pins and pin order for 1.5 | release 1.4's: `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.4's | release 1.3's: `frozen` PASS on base layers, pins, pin order and outline; LEF byte-equal to 1.3's | die 200.448 x 100.980 um, 20,241.2 um2; `frozen` PASS on release 1.1's pin order | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
-| SLVT share | at most 32% of cells | 7.3% | 7.1% | 7.1% | 10.4% | 7.0% | 7.1% |
-| Static IR drop | 3% per rail | 0.59% at 72.34 mW | 0.60% at 74.77 mW | 0.60% at 74.77 mW | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
-| Workload power | at most 73.1 mW for 1.5 (5% below release 1.4) | 72.34 mW (30.34 mW without the 42 mW of macro adders) | 74.77 mW | 74.77 mW | 77.09 mW | 74.99 mW | 74.89 mW |
-| Cells | about 50,000 (estimate), at most 64,000 | 35,310 placed, and 544 spare cells with 64 cluster ties and 2 spare ID ties | release 1.3's 35,995, and 20 of its 384 spare cells in use | 35,995 placed, and 384 spare cells with 32 ties | 35,951 placed | 35,808 placed | 35,466 placed |
-| Hand-off views | read by a top level | PASS, four 1.5 instances in a row | PASS, four 1.4 instances in a row | PASS, four compact instances in a row | `make view_check` PASS on the views of 1.2 | PASS | PASS |
+| Target | Specification | Release 1.6, deep | Release 1.5, low power | Release 1.4, inhibit | Release 1.3, compact | Release 1.2, 1.2 GHz | Release 1.1, 1.125 GHz | Release 1.0, 1.125 GHz |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release`; every own script and own target, the own cases on the RTL and the final netlist, and the final netlist's proof pass | SIGNOFF PASS (31 checks), and with `--release`; every own script and own target passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks), and with `--release`; every own script passes | SIGNOFF PASS (31 checks); every own script passes | SIGNOFF PASS (31 checks); every own script passes |
+| Core clock, SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV | 833 ps (1.2), 889 ps (1.0, 1.1, 1.3, 1.4, 1.5) | 889 ps: setup +20.3 ps; hold +21.0 ps at SS, +6.6 ps at FF | 889 ps: setup +30.5 ps; hold +16.1 ps at SS, +6.9 ps at FF | 889 ps: setup +29.8 ps; hold +17.6 ps at SS, +6.6 ps at FF | 889 ps: setup +29.8 ps; hold +17.7 ps at SS, +6.6 ps at FF | setup +40.6 ps; hold +7.8 ps at SS, +4.0 ps at FF | +32.9 ps; +15.3 and +7.2 ps | +33.0 ps; +17.8 and +7.0 ps |
+| Register clock | 4.0 ns, 100 ps setup uncertainty | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met | met |
+| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on clk_reg | met; lowest margin +61.6 ps (west inputs, `make deep_port_margins`) | met; lowest output slack +126.3 ps at SS (`trig_index[34]`) | met; lowest port slack +70.3 ps (`samp_in_sync`) | met; lowest port slack +69.6 ps (`samp_in_sync`) | met; lowest port slack +59.4 ps (`samp_in_valid`) | met | met |
+| Port register skew | 5% of the period or 30 ps of the mean | 26.7 ps | 17.1 ps | 8.3 ps | 11.8 ps | 11.9 ps | 9.9 ps | 9.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 39.7 ps | 40.8 ps | 29.5 ps | 27.5 ps; the HOLDOFF flops 18.6 ps | 29.7 ps; the HOLDOFF flops 17.0 ps | 50.4 ps | 25.7 ps |
+| Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 (bench `test=workload`) | 8.000 | 8.000 |
+| Sample input to immediate event | at most 13 cycles | the same as release 1.5 | the same | the same | the same | 12, and 13 with one invalid cycle after the row (bench `test=banks`) | the same | the same |
+| Read-address launch to east port | at most 7 cycles, equal for all 16 banks | 7 for every bank at D = 33 and D = 32,703 (bench `deep_cases_tb`, `test=banks`) | the same | the same | the same | 7 for every bank at D = 9 and D = 16,376 (bench `test=banks`) | the same | the same |
+| Bank read paths | positive slack for all 16 banks | lowest +81.6 ps at SS over read, address and write of the 16 single-port banks (`make bank_timing` on sign-off's parasitics) | lowest +84.3 ps at SS (`make bank_timing` on sign-off's parasitics); read address hold +12.0 ps at FF | lowest +90.2 ps at SS; read address hold +11.8 ps at FF | lowest +90.2 ps at SS (`make bank_timing`); read address hold +11.8 ps at FF | lowest +76.7 ps at SS (`make bank_timing`); read address hold +5.6 ps at FF | +75.8 ps | +74.9 ps |
+| Trigger inhibit | INHIBIT = 0 as release 1.3; no event from an inhibited row, fresh arming after it | as release 1.5; `make deep_compare` PASS, equal at every port up to the first setting the releases take differently | as release 1.4; `make lowpower_compare` PASS, equal at every port but the ID reads | bench `test=holdoff` part 4; `make inhibit_compare` PASS | no inhibit | no inhibit | no inhibit | no inhibit |
+| Hold-off | HOLDOFF = 0 as release 1.0, N held rows after each event | the same | the same | the same | the same | bench `test=holdoff` at N = 1, 37, 1000 and 65,535 | the same; `make holdoff_compare` PASS (CI run `ci_1_3`) | no hold-off |
+| Outline and pins | die 224.640 x 112.860 um for 1.0 to 1.2, release 1.1's pins for 1.2; at most 20,282 um2 and release 1.1's pin order for 1.3; release 1.3's base layers, pins and outline for 1.4; release 1.4's outline, pins and pin order for 1.5; the die of its RTL freeze for 1.6, 39,076 to 39,077 um2 | die 279.936 x 139.590 um, 39,076.3 um2 (`goals` PASS, 39,076 to 39,077 um2); release 1.5's pin order on the longer edges | release 1.4's: `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.4's | release 1.3's: `frozen` PASS on base layers, pins, pin order and outline; LEF byte-equal to 1.3's | die 200.448 x 100.980 um, 20,241.2 um2; `frozen` PASS on release 1.1's pin order | `frozen` PASS on pins, pin order and outline; LEF byte-equal to 1.1's | the same outline | 51.99% starting utilization |
+| SLVT share | at most 32% of cells | 12.1% | 7.3% | 7.1% | 7.1% | 10.4% | 7.0% | 7.1% |
+| Static IR drop | 3% per rail | 0.35% at 73.23 mW | 0.59% at 72.34 mW | 0.60% at 74.77 mW | 0.60% at 74.77 mW | 0.79% at 77.09 mW | 0.76% at 74.99 mW | 0.76% at 74.89 mW |
+| Workload power | at most 73.1 mW for 1.5 (5% below release 1.4) | 73.23 mW (31.23 mW without the 42 mW of macro adders) | 72.34 mW (30.34 mW without the 42 mW of macro adders) | 74.77 mW | 74.77 mW | 77.09 mW | 74.99 mW | 74.89 mW |
+| Cells | about 50,000 (estimate), at most 64,000 | 37,083 placed, with 1,102 spare cells in 58 clusters and 2 spare ID ties | 35,310 placed, and 544 spare cells with 64 cluster ties and 2 spare ID ties | release 1.3's 35,995, and 20 of its 384 spare cells in use | 35,995 placed, and 384 spare cells with 32 ties | 35,951 placed | 35,808 placed | 35,466 placed |
+| Hand-off views | read by a top level | PASS, four 1.6 instances in a row | PASS, four 1.5 instances in a row | PASS, four 1.4 instances in a row | PASS, four compact instances in a row | `make view_check` PASS on the views of 1.2 | PASS | PASS |
 
 Release 1.1's own ECO targets (at most 420 cells added, none removed,
 resized or moved, at most 1,600 nets rerouted) are goals of its
@@ -74,7 +80,14 @@ rerouted) are met with 0, 0, 0, 0 and 67, and its GDS differs from release
 own targets are met: 244 hold buffers (at most 600; release 1.4 has 1,164),
 every placed cell within 14.77 um of a spare cluster that holds all thirteen
 spare types (at most 15 um), and the floorplan and scan check
-(`make lowpower_targets`, `make lowpower_check_floorplan`).
+(`make lowpower_targets`, `make lowpower_check_floorplan`). Release 1.6's own
+targets are met: 237 hold buffers (at most 600), every placed cell within
+14.01 um of a spare cluster with all thirteen types (at most 15 um), and three
+buffer levels from `scan_en` to every enable pin (at most three, against
+release 1.5's twelve), with 8 of 8 own cases passing on the RTL and on the
+final netlist and the final netlist proved equal to the RTL (`make
+deep_targets`, `make deep_cases`, `make deep_cases_netlist`, `make
+deep_equiv_final`).
 
 Runs are recorded in `runs/` (`runs.csv`, one record per run that decided
 something, and the sign-off figures in `runs/signoff.csv`). The grade's runs,
@@ -88,7 +101,10 @@ release 1.3 against 1.4, are in `runs/eco_inhibit.rst`, its DRC draws in
 The low-power base's power breakdown of release 1.4 is in
 `runs/lowpower_power.rst`, its runs with the table of release 1.4 against 1.5
 in `runs/lowpower_base.rst`, its DRC draws in `runs/drc_windows_lowpower.rst`,
-and the release run in `runs/release_1_5.rst`. The
+and the release run in `runs/release_1_5.rst`. The deep derivative's runs,
+from its first synthesis to the planned scan enable tree, are in
+`runs/deep_derivative.rst`, its DRC draws in `runs/drc_windows_deep.rst`, and
+the release run in `runs/release_1_6.rst`. The
 cell count stays about 37% below the requirements' estimate even at six taps,
 the largest tap count allowed, and nothing was added to reach it
 (`runs/first_synthesis.rst`).
@@ -105,7 +121,7 @@ compact outline needed no RTL change of their own. At 52% starting utilization t
 utilization`:
 
 | Outline | Width | Height | Area |
-|---|---|---|---|---|
+|---|---|---|---|
 | Core | 221.184 um | 110.700 um | 24,485.1 um2 |
 | Die | 224.640 um | 112.860 um | 25,352.9 um2 |
 
@@ -119,7 +135,7 @@ at most 20,282 um2. Release 1.1's cells and macros fill 65.51% of its core at
 the floorplan:
 
 | Outline, release 1.3 | Width | Height | Area |
-|---|---|---|---|---|
+|---|---|---|---|
 | Core | 196.992 um | 98.820 um | 19,466.7 um2 |
 | Die | 200.448 um | 100.980 um | 20,241.2 um2 |
 
@@ -140,8 +156,8 @@ kept from then on:
 - `doc/integration.rst`: placement, pins, budgets, clocks, resets, scan, supply and the views, for the chip integrator.
 - `doc/design_review.rst`: the review findings and the run that covers each.
 - `doc/layout.rst`: floorplan, supply, clocks, scan chains, routing and the views.
-- `doc/release.rst`: what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, with the hand-off files, their checksums and release 1.4's changed masks.
-- `runs/deep_derivative.rst`: the deep derivative from its first synthesis to its first full pass and RTL freeze.
+- `doc/release.rst`: what releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 contain, with the hand-off files, their checksums and release 1.4's changed masks.
+- `runs/deep_derivative.rst`: the deep derivative from its first synthesis to its RTL freeze and the closure of release 1.6.
 
 ## Building and testing
 
@@ -166,7 +182,8 @@ equivalence, early sign-off and its floorplan and scan check) and for the
 low-power base. The deep lane runs the exhaustive search of the deep
 derivative's write schedule, its testbench with coverage and mutants (with its
 own second testbench and release 1.5's inhibit cases), its comparison with
-release 1.5 on release 1.5's bench, and its flow through detailed placement,
+release 1.5 on release 1.5's bench, the delay line's assertion faults (`make
+deep_assertion_faults`), and its flow through detailed placement,
 equivalence, early sign-off and floorplan and scan check. Each lane's log
 gives the time of each step. In one lane, with 4 threads, CI took 22 minutes
 (run `ci_1_4_sequential`, commit adbc1e3, beside the release run's 8 threads).
@@ -186,7 +203,10 @@ failed, lanes of 780 s and 828 s). With the deep lane, from a clean clone of
 commit 7cf5569 and nothing else on the machine, it took 10.3 minutes (run
 `ci_1_6_lanes`: 30 passed, 0 failed, lanes of 617 s, 617 s and 396 s), and
 from a clean clone of commit bbc39bd beside a whole `make signoff` run with 8
-threads, 13.0 minutes (run `ci_1_6_final`: 30 passed, 0 failed).
+threads, 13.0 minutes (run `ci_1_6_final`: 30 passed, 0 failed). With the
+assertion faults in the deep lane, from a clean clone of the release commit
+e06b884 with `THREADS=4` beside the release run and DRC draws, it took 16.4
+minutes (run `ci_1_6_release`: 31 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
@@ -220,8 +240,10 @@ and runs the own checks and the base's own targets (`make lowpower_targets`:
 hold buffers, the spare clusters' reach and set, and the scan chains'
 figures). Last it builds the deep derivative in `build/deep` from `make
 deep_sources` (`make deep_gds deep_views`), signs it off under
-`signoff/trigger_aligner_deep.toml`, and runs the own checks and the same own
-targets on it. It took 88 minutes with 8 threads in run `release_1_4`, before the
+`signoff/trigger_aligner_deep.toml`, and runs the own checks on it, its own
+cases on the RTL and the final netlist, the same own targets with the scan
+enable's depth, and the proof of its final netlist. It took 89 minutes with 8
+threads in run `release_1_6`. It took 88 minutes with 8 threads in run `release_1_4`, before the
 low-power base. Every flow target runs for the derivative as `compact_TARGET`,
 and `make compact_congestion_map`, `make compact_clock_levels` and `make
 compact_hold_chains` draw its congestion map, break down its clock tree and
@@ -234,21 +256,25 @@ says which tool runs each step.
 
 ## Status
 
-The deep derivative (release 1.6) is laid out and not yet signed off as a
-release: its outline still has to join its locked limits, and its views,
-release run and release notes follow. In run `deep_freeze`, from a clean clone
-of commit ceaee16, its first full pass through GDS gave SIGNOFF PASS in both
-modes with every check, and every own script and the low-power base's own
-targets passed: setup +31.4 ps at SS, hold +17.1 ps at SS and +7.0 ps at FF,
-port register skew 27.2 ps, 73.22 mW of workload power, drop 0.30 %, 300 hold
-buffers, SLVT 12.0 %, lowest bank path +83.5 ps (`runs/deep_derivative.rst`).
-In run `signoff_1_6_part1`, `make signoff` from a clean clone of commit
-d203328 signed off all six releases again and the derivative, with every own
-script passing on all seven and the derivative's DEF and GDS byte-equal to run
-`deep_freeze`'s. Its known limits so far are listed in `doc/release.rst` (Release 1.6): among
-them a scan enable that reaches 53 flip-flops through 46 buffers and inverters,
-core scan chains of 980 flip-flops against the limit of 1,000, and its own
-testbench run only in sign-off's coverage and mutant checks.
+Release 1.6, the deep derivative, is signed off: in run `release_1_6`, `make
+signoff` from a clean clone of commit e06b884 gave SIGNOFF PASS in both modes
+for all seven configurations, every own script passed on all seven layouts,
+the derivative's own cases passed on its RTL and final netlist, its final
+netlist was proved equal to its RTL, its own targets passed, and `signoff run
+signoff/trigger_aligner_deep.toml --release` passed with nothing open
+(`runs/release_1_6.rst`). `signoff/pending` is empty. The earlier releases
+came out with the same figures, and releases 1.4's and 1.5's DEF and GDS are
+byte-equal to those of their release runs. Closed for 1.6: the outline in the
+locked limits, the scan enable as a planned tree of three levels, the own
+testbench in `make signoff` on the RTL and the final netlist, the proof of
+the final netlist, the committed assertion faults, and the hand-off views in
+`views/deep`. The DRC draws on the release layout are in
+`runs/drc_windows_deep.rst`. The derivative's known limits are listed in
+`doc/release.rst` (Release 1.6): among them core scan chains of 980
+flip-flops against the limit of 1,000, memories with typical-only views, 24
+of 30,871 compare points that sign-off's RTL check leaves to random runs
+(decided by the final netlist's proof), and release 1.5's inhibit cases run
+only in sign-off's coverage and mutant checks.
 
 Release 1.5 is signed off: in run `release_1_5`, `make signoff` from a clean
 checkout of commit b279384 gave SIGNOFF PASS in both modes for release 1.0,
