@@ -46,19 +46,19 @@ trigger_aligner-compact,timed_endpoints,40660
 trigger_aligner-compact,wire_length_um,296093
 trigger_aligner-deep,bench_cycles,9819
 trigger_aligner-deep,bench_samples_per_cycle,8
-trigger_aligner-deep,cell_area_um2,6533.85
+trigger_aligner-deep,cell_area_um2,6502.84
 trigger_aligner-deep,core_area_um2,37996.6
 trigger_aligner-deep,die_area_um2,39076.3
 trigger_aligner-deep,excepted_endpoints,4680
 trigger_aligner-deep,exceptions,14
-trigger_aligner-deep,hold_slack_ns,0.00704
+trigger_aligner-deep,hold_slack_ns,0.006567
 trigger_aligner-deep,max_delays_ns,0.889
 trigger_aligner-deep,period_ns,0.889
-trigger_aligner-deep,power_mw,73.2234
-trigger_aligner-deep,setup_slack_ns,0.031431
+trigger_aligner-deep,power_mw,73.2277
+trigger_aligner-deep,setup_slack_ns,0.02028
 trigger_aligner-deep,synth_cells,32788
 trigger_aligner-deep,timed_endpoints,42710
-trigger_aligner-deep,wire_length_um,381003
+trigger_aligner-deep,wire_length_um,377943
 trigger_aligner-holdoff,bench_cycles,9819
 trigger_aligner-holdoff,bench_samples_per_cycle,8
 trigger_aligner-holdoff,cell_area_um2,6185.13
