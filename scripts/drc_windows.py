@@ -457,8 +457,14 @@ def main():
             column, line = grid.locate(np.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2]]))
             say(f"{label}: marker {rule} at {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} um in {name(column[0], line[0])}")
 
-    # Map how many runs reached each window, top line first
+    # Count the stock markers of the union by rule, a marker that several runs found once
     say(f"union of {len(runs)} runs: {len(union)} of {grid.count} windows ({100 * len(union) / grid.count:.1f} %)")
+    stock = Counter(rule for rule, _ in stock_found(results.values(), (-math.inf, -math.inf, math.inf, math.inf)))
+    say(f"stock markers in the {len(union)} windows judged, each once: {sum(stock.values())}, "
+        f"{sum(stock.values()) / len(union):.1f} a window")
+    say("stock markers a window judged, by rule: " + ", ".join(f"{rule} {n / len(union):.2f}" for rule, n in stock.most_common()))
+
+    # Map how many runs reached each window, top line first
     say("runs that reached each window, north at the top ('.' for none, '+' for ten or more):")
     for line in reversed(range(grid.lines)):
         row = "".join("." if n == 0 else "+" if n > 9 else str(n) for n in reached[:, line])
