@@ -163,3 +163,22 @@ deep_tree_names,2026-12-22,sign-off slack,20.3,,6.6,,,,
 deep_tree,2026-12-22,sign-off,20.3,,6.6,0,0,6502.8,32788
 ci_1_6_release,2026-12-22,ci,,,,,,,
 release_1_6,2026-12-22,sign-off release,20.3,,6.6,0,0,6502.8,37083
+deep_final_drc_seed4,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed42,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed19,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed39,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed55,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed11,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed23,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed1,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed36,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed32,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed2,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed28,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed10,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed57,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed35,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed60,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed12,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed20,2026-12-22,deep sign-off drc,,,,,0,,
+deep_final_drc_seed34,2026-12-22,deep sign-off drc,,,,,0,,
