@@ -77,8 +77,8 @@ draw::
     scripts/drc_screen.sh signoff/trigger_aligner_deep.toml build/deep/flow/final.gds build/signoff-drc-deepfinal-seed 1 30
     scripts/drc_screen.sh signoff/trigger_aligner_deep.toml build/deep/flow/final.gds build/signoff-drc-deepfinal-seed 31 60
 
-The windows of the default draw were read from the clips of run ``deep_tree``, in the build
-folder of the release run, in the same way::
+The windows of the default draw were read from the clips of run ``deep_tree``, in its build
+folder, in the same way. The release run's own draw has the same seed and layout::
 
     echo "seed default: $($PYTHON_EXE scripts/drc_clip_windows.py build/deep/flow/final.gds build/signoff-deep)" \
         > build/signoff-drc-deepfinal-default.screen
@@ -123,7 +123,7 @@ no draw above it in the table reached. The time is the check's own, from ``repor
 Run                        Seed     Needed      New windows  Union         Stock markers  Time
                                     (added)
 =========================  =======  ==========  ===========  ============  =============  =======
-``deep_tree``        default  34 (34)     79           79            55,085         802 s
+``deep_tree``              default  34 (34)     79           79            55,085         802 s
 ``deep_final_drc_seed4``   4        37 (20)     44           123           55,757         1,142 s
 ``deep_final_drc_seed42``  42       36 (11)     32           155           52,896         1,082 s
 ``deep_final_drc_seed19``  19       33 (8)      22           177           53,116         1,100 s
