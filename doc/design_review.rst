@@ -321,3 +321,34 @@ DD-6   serious   Release 1.5 moves D at every boundary, and a sync row in      A
                  at row 132, row 128 waits while rows 129 to 131 read its      not yet filled between the moves
                  bank 0, and row 132 reads it before its write
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
+
+Review of the derivative's first full pass
+------------------------------------------
+
+The first full pass of the derivative (run ``deep_freeze``) was read for what a chip team would
+take over from it. The review found the five weaknesses below. None needs a change to the RTL.
+Each was fixed at its cause in the flow, the checks or the repository for release 1.6, and the
+last column names the run that shows the fix.
+
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+DD-7   minor     Timing-driven placement left 757 buffers and inverters on     The flow removes them after global placement and builds a tree  The floorplan check and ``deep_targets``  Three levels, 321 buffers, scan
+                 the scan enable, up to 49 levels deep, and the floorplan      of three levels (304 BUFx6f leaves of 32 pins, 16 BUFx12f       report the depth and fail above three,    shift PASS on all ten chains, 237
+                 check's walk had been lengthened to 100 cells to pass them.   branches, one BUFx16f root) placed by the pins it drives, and   and both fail at 49 levels on run         hold buffers, run ``deep_tree``
+                 A chip team reads that as a repair artifact                   keeps it from later repair as it keeps the clock tree           ``deep_freeze``
+DD-8   minor     The derivative's own cases, which reach the new delay line,   ``make deep_cases`` and ``make deep_cases_netlist`` run the     Both targets in ``make signoff``, and     8 of 8 cases on the RTL and on the
+                 ran only in sign-off's coverage and mutant checks, never on   eight cases on the RTL and on the final netlist with the kit's  each fails on a netlist with one bank's   final netlist, runs
+                 a netlist after scan, clock gating, hold repair and ties      cell models and the memory models, from unknown state           write enable or one register bit cut      ``deep_cases_netlist_1`` and
+                                                                                                                                                                                         ``deep_tree``
+DD-9   minor     Only the placed netlist was proven equal to the RTL, and      ``make deep_equiv_final`` proves the final routed netlist       In ``make signoff``, and fails on an      Proved equal, 2,386 of 2,386 compare
+                 sign-off's RTL check leaves 13 of 30,871 compare points to    equal to the RTL with scan held off and the memories at their   inverter made a buffer and on a flipped   points, the 13 decided by induction,
+                 random runs                                                   pins, and fails on any point left open                          ID tie                                    run ``deep_equiv_final_1``
+DD-10  minor     Seven DRC draws judged 211 of the die's 392 windows           More draws, chosen from screened seeds so that they take every  ``scripts/drc_windows.py --least 294``    296 of 392 windows by 19 draws and
+                                                                               window of the tightest congestion, the four most wired windows  with the needed windows                   the default draw, every needed
+                                                                               of each bank pin channel, both clock roots and every spare                                                window, no judged marker (runs
+                                                                               cluster                                                                                                   ``deep_final_drc_seed*``)
+DD-11  minor     The bad copies on which the delay line's three assertions     Committed as patches under ``tests/cases``, and ``make          In CI's deep lane, and fails on a patch   3 of 3 caught, the unpatched copy
+                 were seen to fire were not kept                               deep_assertion_faults`` applies each to a copy, runs its case   that changes nothing, a wrong message or  passing, run
+                                                                               and fails unless its assertion fires                            a run that fails only by mismatches       ``deep_assertion_faults_1``
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================

@@ -233,9 +233,9 @@ Its ports, clocks, port budgets and latencies in cycles are release 1.5's, its f
 own. Its abstract is built as before, as a BLOCK with its origin at the lower left corner, the pins
 on the same layers and edges in the team's order, every third M7 track free and the supply pins on
 M9, so the rules of the sections below hold for it. Use the views in ``views/deep`` (Views of the
-deep derivative, below). Every figure of release 1.6 in this section is from run ``deep_tree``, the
-derivative's final layout with its planned scan enable tree (runs/deep_derivative.rst), whose DEF
-and GDS the release run rebuilds, and every figure of release 1.5 is from run
+deep derivative, below). Every figure of release 1.6 in this section is from run ``release_1_6``, whose DEF,
+GDS and views are byte-equal to those of run ``deep_tree``, the derivative's final layout with its
+planned scan enable tree (runs/deep_derivative.rst), and every figure of release 1.5 is from run
 ``lowpower_signoff``, as in its section below.
 
 What you change
@@ -275,8 +275,8 @@ pins                         placement's repair                buffers
 - Balance your tree to the derivative's clock arrivals (Clocks of the deep derivative).
 - Merge and check the banks as ``fakeram_256x64``. The GDS holds them as empty cells of that name,
   as it holds every memory, so the chip's merge, DRC and LVS need that macro's layout or its LEF
-  pins in place of the register file's. On the block's own layout the DRC draws of the release
-  gave DRC-TBD.
+  pins in place of the register file's. On the block's own layout twenty DRC draws judged 296 of
+  the 392 windows with no marker in a rule that sign-off judges (runs/drc_windows_deep.rst).
 - Change the driver software for the wider delay fields, the new range and the new ID (Registers
   of the deep derivative).
 - Take the new power, chains and supply pins into the chip's budgets and test program, and time

@@ -13,7 +13,7 @@ all seven.
 Release 1.6
 -----------
 
-Release 1.6 is commit RELEASE-COMMIT of this repository, signed off in run ``release_1_6``. It is
+Release 1.6 is commit e06b884 of this repository, signed off in run ``release_1_6``. It is
 the deep derivative of release 1.5 and holds up to 32,703 samples of delay in sixteen single-port
 ``fakeram_256x64`` banks behind a write buffer, on an outline of its own (Trigger aligner
 specification, The deep derivative). Its RTL is frozen as of commit ceaee16. Its sources are
@@ -22,8 +22,9 @@ the bench files and patches of ``deep/`` laid over it by ``make deep_sources``. 
 ``constraints/deep``, and its layout is built by the flow with the settings of
 ``flow/trigger_aligner_deep`` (Trigger aligner layout, The deep derivative; runs/deep_derivative.rst).
 Every figure of release 1.6 in this section, the hand-off files included, is from run
-``deep_tree``, whose DEF and GDS the release run rebuilds, unless the table Closed and open names
-another run, and every figure of release 1.5 is from run ``release_1_5``.
+``release_1_6`` (runs/release_1_6.rst), unless the table Closed and open names another run. Its
+DEF, GDS and views are byte-equal to those of run ``deep_tree`` (runs/deep_derivative.rst), the
+SPEF date lines aside. Every figure of release 1.5 is from run ``release_1_5``.
 
 What changed
 ~~~~~~~~~~~~
@@ -104,16 +105,19 @@ Scan enable as a planned tree             closed    three levels to every one of
                                                     through 321 buffers, scan shift PASS on all ten chains
 Own testbench on the RTL and the final    closed    ``make signoff`` runs the eight cases on both, 8 of 8
 netlist                                             passed on each with 53,595 words checked in 75,272 core
-                                                    cycles, in 3.3 s on the RTL and 8.1 s on the netlist, as
-                                                    on run ``deep_freeze``'s netlist (run
-                                                    ``deep_cases_netlist_1``)
-Final netlist proved equal to the RTL     closed    proved equal in ``make deep_equiv_final``, 2,386 of 2,386
-                                                    compare points, and the 13 that sign-off's RTL check left
-                                                    to random runs decided by induction, in 13 s with 4
-                                                    threads (run ``deep_equiv_final_1``, on run
-                                                    ``deep_freeze``'s netlist). ``make signoff`` runs it on
-                                                    the release's netlist
-DRC draws to three quarters of the die    closed    DRC-TBD
+                                                    cycles, in 4.5 s on the RTL and 9.6 s on the netlist
+Final netlist proved equal to the RTL     closed    ``make deep_equiv_final`` in ``make signoff``: proved
+                                                    equal, 2,386 of 2,386 compare points, in 8.5 s. The 24
+                                                    registers that sign-off's RTL check left to random runs
+                                                    are state on both sides of that proof and decided within
+                                                    its register relation (by induction)
+DRC draws to three quarters of the die    closed    296 of 392 windows (75.5 %) judged by 19 further draws
+                                                    and the default draw, every needed window among them
+                                                    (the router's congested gcells at the tap memories' foot,
+                                                    the 4 most wired windows of each bank pin channel, both
+                                                    clock roots, all 58 spare clusters), no judged marker;
+                                                    the 96 never reached hold 1.3 % of the signal wire
+                                                    segments (runs/drc_windows_deep.rst)
 Delay line assertion faults committed     closed    3 of 3 faults caught by their assertions and the
                                                     unpatched copy passing, in 4.6 s with 4 threads (run
                                                     ``deep_assertion_faults_1``), and in CI's deep lane
@@ -197,6 +201,11 @@ These limits are known:
   inhibit cases run only in sign-off's coverage and mutant checks.
 - ``make deep_assertion_faults`` plants no fault on one write bus alone, so the south bus's
   overflow assertion is seen to fire only together with the north bus's.
+- The DRC draws never reached 96 of the 392 windows, with 1.3 % of the signal wire segments. Among
+  them are 22 of the 70 windows that the bank pin channels cross, with 11 to 139 segments each,
+  since only the four most wired windows of each channel were required (runs/drc_windows_deep.rst).
+- Setup at SS is +20.3 ps, 11.1 ps less than in run ``deep_freeze``, on a filter adder path that
+  the placement around the scan enable tree moved.
 - ``make deep_compare`` compares release 1.5's bench runs only up to the first setting that the
   two releases take differently, so release 1.5's bank case at D = 16,376 is left to the
   derivative's own bench.
