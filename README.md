@@ -268,8 +268,11 @@ byte-equal to those of their release runs. Closed for 1.6: the outline in the
 locked limits, the scan enable as a planned tree of three levels, the own
 testbench in `make signoff` on the RTL and the final netlist, the proof of
 the final netlist, the committed assertion faults, and the hand-off views in
-`views/deep`. The DRC draws on the release layout are in
-`runs/drc_windows_deep.rst`. The derivative's known limits are listed in
+`views/deep`. On the release layout twenty DRC draws judged 296 of the
+die's 392 windows (75.5 %), among them every window of the router's congested
+gcells, the four most wired windows of each bank pin channel, both clock roots
+and all 58 spare clusters, with no judged marker; the 96 never reached hold
+1.3 % of the signal wire segments (`runs/drc_windows_deep.rst`). The derivative's known limits are listed in
 `doc/release.rst` (Release 1.6): among them core scan chains of 980
 flip-flops against the limit of 1,000, memories with typical-only views, 24
 of 30,871 compare points that sign-off's RTL check leaves to random runs
