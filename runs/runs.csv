@@ -182,3 +182,4 @@ deep_final_drc_seed60,2026-12-22,deep sign-off drc,,,,,0,,
 deep_final_drc_seed12,2026-12-22,deep sign-off drc,,,,,0,,
 deep_final_drc_seed20,2026-12-22,deep sign-off drc,,,,,0,,
 deep_final_drc_seed34,2026-12-22,deep sign-off drc,,,,,0,,
+ci_1_6,2026-12-22,ci,,,,,,,

@@ -206,7 +206,9 @@ from a clean clone of commit bbc39bd beside a whole `make signoff` run with 8
 threads, 13.0 minutes (run `ci_1_6_final`: 30 passed, 0 failed). With the
 assertion faults in the deep lane, from a clean clone of the release commit
 e06b884 with `THREADS=4` beside the release run and DRC draws, it took 16.4
-minutes (run `ci_1_6_release`: 31 passed, 0 failed).
+minutes (run `ci_1_6_release`: 31 passed, 0 failed), and from a clean clone
+of commit 96f7258 with the default threads and nothing else on the machine,
+8.9 minutes (run `ci_1_6`: 31 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the views
 for the chip (GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views`),
