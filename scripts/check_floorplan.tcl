@@ -66,7 +66,8 @@ verdict utilization $problems [format "core %.3f x %.3f um, floorplan %.2f %%, p
     $width $height $floorplan_utilization [expr {100.0 * $placed_area / $core_area}]]
 
 # Macro orientation: even banks north at R0 or MY, odd banks south at MX or R180, tap memories
-# in the north-west corner, and no macro turned by 90 degrees
+# in the north-west corner or stacked on the west edge as the settings say, and no macro turned by
+# 90 degrees
 set problems {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -85,6 +86,15 @@ foreach inst [$block getInsts] {
         }
         if {$bank % 2 == 1 && !(!$north && $orient in {MX R180})} {
             lappend problems "bank $bank at $orient"
+        }
+    } elseif {[regexp {g_memory\\?\[(\d+)\\?\]} $name -> half] && [info exists tap_stack_orient]} {
+        # Stacked on the west edge, pins east: memory 0 in the north-west corner, memory 1 in the south-west
+        set north [expr {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]}]
+        if {[$box xMin] != [$core xMin] || $north != ($half == 0)} {
+            lappend problems "tap memory $half is not on the west edge in the [expr {$half == 0 ? "north" : "south"}]-west corner"
+        }
+        if {$orient ne [lindex $tap_stack_orient $half] || $orient ni {MY R180}} {
+            lappend problems "tap memory $half at $orient"
         }
     } elseif {[regexp {g_memory\\?\[(\d+)\\?\]} $name -> half]} {
         if {[$box xMin] > [$core xMin] + [$core dx] / 3 || [$box yMax] < [$core yMax] - [$core dy] / 3} {
@@ -130,8 +140,10 @@ set keepouts {}
 foreach blockage [$block getBlockages] {
     lappend keepouts [$blockage getBBox]
 }
-if {[llength $keepouts] < 9} {
-    lappend problems "[llength $keepouts] pin channel blockages, expected 9"
+# Eight bank channels, and the tap channel unless the tap memories are stacked
+set expected_keepouts [expr {[info exists tap_stack_orient] ? 8 : 9}]
+if {[llength $keepouts] < $expected_keepouts} {
+    lappend problems "[llength $keepouts] pin channel blockages, expected $expected_keepouts"
 }
 foreach macro $macros {
     set box [$macro getBBox]

@@ -290,6 +290,8 @@ def regions(design):
         raise ParseError("the banks do not form a south and a north row")
     west_edge = min(box[0] for box in banks)
     east_edge = max(box[2] for box in banks)
+    if taps[0][0] == taps[1][0]:
+        return stacked_regions(die, taps, south, north, west_edge, east_edge)
     found = {
         "west under the tap memories": [(die[0], die[1], max(box[2] for box in taps), min(box[1] for box in taps))],
         "tap channel": [(taps[0][2], max(box[1] for box in taps), taps[1][0], min(box[3] for box in taps))],
@@ -297,6 +299,27 @@ def regions(design):
         "bank pin channels": [],
         "east end": [(east_edge, die[1], die[2], die[3])],
     }
+    for row in (south, north):
+        for left, right in zip(row, row[1:]):
+            if right[0] > left[2]:
+                found["bank pin channels"].append((left[2], max(left[1], right[1]), right[0], min(left[3], right[3])))
+    return found
+
+
+def stacked_regions(die, taps, south, north, west_edge, east_edge):
+    """Regions of a floorplan with the tap memories stacked on the west edge, pins east."""
+    taps = sorted(taps, key=lambda box: box[1])
+    tap_east = max(box[2] for box in taps)
+    found = {
+        "between the tap memories": [(die[0], taps[0][3], tap_east, taps[1][1])],
+        "filter column": [(tap_east, die[1], west_edge, die[3])],
+        "tap memories' pin edges": [(tap_east, box[1], min(tap_east + (box[3] - box[1]) // 5, west_edge), box[3])
+                                    for box in taps],
+        "centre strip": [(west_edge, max(box[3] for box in south), east_edge, min(box[1] for box in north))],
+        "bank pin channels": [],
+    }
+    if die[2] - east_edge > (die[2] - die[0]) // 50:
+        found["east end"] = [(east_edge, die[1], die[2], die[3])]
     for row in (south, north):
         for left, right in zip(row, row[1:]):
             if right[0] > left[2]:
