@@ -447,13 +447,15 @@ eco_own_checks:
 # base each through placement, equivalence, its early sign-off and its floorplan check. The deep
 # lane runs the deep derivative's write-schedule search, its source checks, its comparison with
 # release 1.5, its delay line assertions against their planted faults, and its flow
-# through placement, equivalence, early sign-off and floorplan check. The patched copies, which
+# through placement, equivalence, early sign-off and floorplan check, and the compact deep
+# derivative's flow through the same four steps. The patched copies, which
 # every lane reads, are made first. Every step runs; the run fails if any step failed.
 CI_SOURCE_STEPS := bench eco_bench inhibit_bench lowpower_bench holdoff_compare
 CI_FLOW_STEPS := inhibit_compare lowpower_compare bench_random place_detail equiv early check_floorplan \
 	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan \
 	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
-CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_assertion_faults deep_place_detail deep_equiv deep_early deep_check_floorplan
+CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_assertion_faults deep_place_detail deep_equiv deep_early deep_check_floorplan \
+	deep_compact_place_detail deep_compact_equiv deep_compact_early deep_compact_check_floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS) $(CI_DEEP_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:
@@ -890,3 +892,70 @@ DEEP_ASSERTION_FAULTS := tests/cases/deep_assertion_faults.txt
 deep_assertion_faults: deep_sources
 	SIM_ZERO="$(SIM_ZERO)" SOURCE=$(DEEP_SRC) DESIGN_FILE=$(DEEP_DIR)/design.json CONFIG=$(DEEP_CONFIG) \
 		FAULTS=$(DEEP_ASSERTION_FAULTS) WORK=build/checks/$(DEEP)_assertion_faults scripts/deep_assertion_faults.sh
+
+# The compact deep derivative (release 1.7): release 1.6's sources, constraints and design file laid
+# out afresh on a die of at most 80 % of release 1.6's, with its own settings, floorplan and build
+# folder. Every layout target of the flow runs for it as deep_compact_TARGET.
+DEEP_COMPACT := deep_compact
+DEEP_COMPACT_DIR := build/$(DEEP_COMPACT)
+DEEP_COMPACT_CONFIG := signoff/$(DESIGN)_$(DEEP_COMPACT).toml
+DEEP_COMPACT_SIGNOFF_DIR := build/signoff-$(DEEP_COMPACT)
+DEEP_COMPACT_CHECK_DIR := build/checks-$(DEEP_COMPACT)
+# Utilization of the floorplan database: release 1.6's cells, taps and macros on the compact core
+DEEP_COMPACT_UTILIZATION_PCT := 65
+DEEP_COMPACT_VARIABLES = BUILD=$(DEEP_COMPACT_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(DEEP_COMPACT) RTL_FILES="$(DEEP_RTL)" \
+	MACROS="$(DEEP_MACROS)" SDC_FILE=constraints/$(DEEP)/func.sdc SHIFT_SDC_FILE=constraints/$(DEEP)/shift.sdc \
+	VIEW_DIR=$(DEEP_COMPACT_DIR)/views VIEW_COMMIT_DIR=views/$(DEEP_COMPACT) SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) \
+	EARLY_DIR=build/signoff-early-$(DEEP_COMPACT) SIGNOFF_DIR=$(DEEP_COMPACT_SIGNOFF_DIR) CHECK_DIR=$(DEEP_COMPACT_CHECK_DIR) \
+	START_UTILIZATION_PCT=$(DEEP_COMPACT_UTILIZATION_PCT)
+DEEP_COMPACT_CHECK_VARIABLES = $(DEEP_COMPACT_VARIABLES) DESIGN_FILE=$(DEEP_DIR)/design.json
+DEEP_COMPACT_TARGETS := $(GRADE_TARGETS)
+.PHONY: deep_compact_signoff deep_compact_signoff_run deep_compact_own_checks deep_compact_cases_netlist \
+	deep_compact_netlist_view deep_compact_views_commit_all deep_compact_equiv_final deep_compact_targets \
+	$(addprefix deep_compact_,$(DEEP_COMPACT_TARGETS))
+
+$(addprefix deep_compact_,$(DEEP_COMPACT_TARGETS)): deep_compact_%: deep_sources
+	$(MAKE) --no-print-directory $* $(DEEP_COMPACT_VARIABLES)
+
+# Release 1.6's own cases on the compact derivative's final netlist; its RTL cases are release 1.6's
+deep_compact_cases_netlist: deep_sources
+	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) scripts/deep_cases.sh \
+		$(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/deep_cases_netlist
+
+# Sign-off of the compact derivative's layout under its own configuration, then the own checks on its
+# layout, views and sources, release 1.6's own cases on its final netlist, its own targets and the
+# equivalence of its final netlist
+deep_compact_signoff: deep_compact_gds deep_compact_views deep_compact_netlist_view
+	@status=0; \
+	$(MAKE) --no-print-directory deep_compact_signoff_run || status=1; \
+	$(MAKE) --no-print-directory deep_compact_own_checks || status=1; \
+	$(MAKE) --no-print-directory deep_compact_cases_netlist || status=1; \
+	$(MAKE) --no-print-directory deep_compact_targets || status=1; \
+	$(MAKE) --no-print-directory deep_compact_equiv_final || status=1; \
+	exit $$status
+deep_compact_signoff_run:
+	signoff run $(DEEP_COMPACT_CONFIG) -j $(THREADS) --out $(DEEP_COMPACT_SIGNOFF_DIR)
+deep_compact_own_checks: deep_sources
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(DEEP_COMPACT_CHECK_VARIABLES)
+
+# The final netlist as a hand-off view, compressed without a time stamp
+DEEP_COMPACT_NETLIST_VIEW := $(DEEP_COMPACT_DIR)/views/$(DESIGN).v.gz
+deep_compact_netlist_view: $(DEEP_COMPACT_NETLIST_VIEW)
+$(DEEP_COMPACT_NETLIST_VIEW): $(DEEP_COMPACT_DIR)/views/$(DESIGN).v
+	{ echo "// Generated by make deep_compact_views and make deep_compact_netlist_view from the final database; do not edit"; \
+		cat $<; } | gzip -n -9 > $@
+deep_compact_views_commit_all: deep_compact_views_commit deep_compact_netlist_view
+	cp $(DEEP_COMPACT_NETLIST_VIEW) views/$(DEEP_COMPACT)/
+
+# Equivalence of the final routed netlist to the RTL, on release 1.6's budget
+deep_compact_equiv_final: deep_sources
+	$(MAKE) --no-print-directory equiv_final $(DEEP_COMPACT_VARIABLES) EQUIV_FINAL_WALL_S=$(DEEP_EQUIV_FINAL_WALL_S)
+
+# Own targets on the final layout: release 1.6's, on the compact derivative's database
+deep_compact_targets:
+	@status=0; \
+	$(MAKE) --no-print-directory lowpower_targets LOWPOWER_FINAL_DIR=$(DEEP_COMPACT_DIR)/flow MACROS="$(DEEP_MACROS)" \
+		|| status=1; \
+	python3 scripts/scan_enable_levels.py --max $(DEEP_SCAN_ENABLE_LEVELS) $(DEEP_COMPACT_DIR)/flow/final.v \
+		--lef $(CELL_LEFS) $(foreach macro,$(DEEP_MACROS),$(LEF_DIR)/$(macro).lef) || status=1; \
+	exit $$status

@@ -1,0 +1,23 @@
+# Trigger aligner settings of the deep derivative on a compact outline, by stage: release 1.6's, with
+# these changes (doc/layout.rst, "The compact deep derivative")
+
+source flow/trigger_aligner_deep/setup.tcl
+
+# Floorplan: a die of at most 31,261 um2 at about 2 to 1. 145 times 1.728 um (three M7 tracks on the
+# site grid) gives a die 250.560 um wide, and 454 rows of 0.27 um a core 122.580 um high, so the die
+# is 250.560 by 124.740 um (31,254.9 um2) and the core 247.104 by 122.580 um.
+set core_size {247.104 122.580}
+set utilization 0.65
+set pin_order_file $::env(BLOCK_DIR)/pin_order.txt
+
+# Tap memories: stacked on the west edge with their pins facing east, tap memory 0 (lanes 0 to 3) in
+# the north-west corner and tap memory 1 (lanes 4 to 7) in the south-west corner. The gap between
+# them takes the sample inputs.
+set tap_stack_orient {MY R180}
+
+# Bank rows: flush with the core's east edge, so the filter has the column between the tap
+# memories and the rows, and the tracker and east registers take the east end of the centre strip
+
+# Routing: release 1.6's share of each layer held back in global routing, set here as well because
+# the congestion map reads it from this file
+set routing_adjustment 0.25
