@@ -1006,3 +1006,138 @@ BUFx6f leaves of 32 enable pins each, cut by halving each group's larger side, 1
 and one BUFx16f root, each placed at the centre of what it drives. The tree's buffers and nets are
 don't-touch, so later repair leaves them as it leaves the clock tree. The floorplan check and the
 derivative's targets fail above three levels. runs/deep_derivative.rst has every run.
+
+The compact deep derivative
+---------------------------
+
+Release 1.7 lays out release 1.6's sources, constraints and design file on a die of at most 80 %
+of release 1.6's (The compact deep derivative in the specification). You run every layout target
+for it as ``deep_compact_TARGET``; it builds in ``build/deep_compact`` with the settings and
+floorplan script in ``flow/trigger_aligner_deep_compact``, whose settings source release 1.6's and
+whose post-placement, clock, repair, ID-tie and restitch hooks are release 1.6's. The floorplan is
+derived again from the data flow, not scaled. Every figure below is planned from the kit's LEF and
+the derivative's synthesis (32,806 cells, 19,638.2 um2 with the macros, 5,290 um2 of standard
+cells, ``reports/cells_by_unit.txt``), except where a run is named.
+
+Outline
+~~~~~~~
+
+The die may take 31,261 um2 at about 2 to 1. Its width must be a multiple of 1.728 um (whole sites
+of 0.054 um and whole periods of three M7 tracks, 0.192 um), and the core a whole number of 0.27 um
+rows inside release 1.6's margins of 1.728 um and 1.080 um.
+
+==========================  ====================  ====================  ===============================
+Item                        Release 1.6           Compact               Derived from
+==========================  ====================  ====================  ===============================
+Die                         279.936 by 139.590    250.560 by 124.740    145 times 1.728 um wide, the
+                            um, 39,076.3 um2      um, 31,254.9 um2      largest width at 2 to 1 within
+                                                                        31,261 um2
+Core                        276.480 by 137.430    247.104 by 122.580    454 rows, 30,290.0 um2
+                            um                    um
+Utilization at floorplan    51.88 %               64.99 %               19,638.2 um2 of cells and
+                                                                        macros and 48.7 um2 of taps
+Reserved M7 tracks          1,458                 1,305                 Every 0.192 um from 0.016 um
+==========================  ====================  ====================  ===============================
+
+Floorplan
+~~~~~~~~~
+
+The bank rows cannot shrink: four pairs of 43.008 um make a row of 172.032 um, and with release
+1.6's tap memories side by side in the north-west corner (76.5 um with their channel) the west end
+and the rows would need 250.8 um of a 247.1 um core before any east end. The tap memories therefore
+stand on the west edge one above the other, pins east, and the rows run to the core's east edge.
+
+============================  =====================================================================
+Item                          Choice
+============================  =====================================================================
+Tap memories                  x 1.728 to 34.978 um on the west edge: memory 0 (lanes 0 to 3, MY)
+                              in the north-west corner at y 76.848 to 123.648 um, memory 1 (lanes
+                              4 to 7, R180) in the south-west corner at y 1.080 to 47.880 um, both
+                              with their pins facing east and their read pins toward the middle
+Between the tap memories      28.968 um high, for the sample inputs on the west edge and the sample
+                              input unit
+Filter column                 x 35.978 to 75.788 um (39.810 um inside both halos), the whole core
+                              height
+Bank rows                     x 76.788 to 248.820 um, release 1.6's pairs and orientations: even
+                              banks north (MY, R0), odd banks south (R180, MX), read pins toward the
+                              strip
+Pair and channel              Release 1.6's: 43.008 um a pair, sixteen M5 strap pitches, with a
+                              9.568 um pin channel for the 278 nets of its two banks on about half
+                              its 546 tracks
+Centre strip                  y 43.080 to 81.648 um between the rows (36.568 um inside the halos),
+                              172.032 um long
+East end                      None: the tracker, event queue and east registers take the strip's
+                              east end, and the east pins come out over the strip
+Bank-side cells               Release 1.6's regions at each channel's mouth
+============================  =====================================================================
+
+Tap memories and the filter
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each tap memory row holds one lane half: the tap store takes 240 of its 256 read bits into the
+next-set register and then the shadow register, whose 60 bits a lane feed that lane's six
+multipliers. Memory 0 serves lanes 0 to 3 and memory 1 lanes 4 to 7, so stacking them splits the
+filter along the same line: each memory's read path into the shadow registers and on to its four
+lanes stays in its own half of the filter column, and only the sample row (from the inputs between
+the memories) and the lanes' neighbour samples cross the middle. In release 1.6 both memories faced
+one 10 um channel, whose 1,042 nets made the foot of the memories the tightest spot of the die (106
+% at global route). Here each memory's 521 M4 pins face the open column: over its 46.8 um edge M2
+(counted half), M4 and M6 offer about 2,270 horizontal tracks, 23 % of them for its nets, and over
+the 12.24 um of read pins about 595 tracks for 256 nets, 43 %.
+
+The column and the gap between the memories hold about 5,780 um2 (4,880 and 900). The west units
+are 3,153 um2 synthesized (filter 2,184.2, tap store logic 416.9, edge detector 419.2, sample input
+132.8), about 3,780 um2 placed at 1.2 times, 65 % of the column. The register port (385.3 um2)
+stands where its pins and the tap memories' write data meet, at the column's north end and the
+strip's west end.
+
+Centre strip
+^^^^^^^^^^^^
+
+The strip is 172.032 um long and 36.568 um high inside the halos, about 6,290 um2. Its own cells
+are the crossbar's bus registers (450.7 um2), the rotator (51.8 um2), the delay line's write
+buffers and read control (279.5 um2) and now the tracker with the event queue and the east
+registers (966.8 um2): 1,749 um2 synthesized, about 2,100 um2 placed, a third of the strip, which
+leaves room for the filter's spill at the west end.
+
+Its horizontal tracks decide its height. At the middle cut cross the read buses of eight banks
+(512 bits), both write buffers' buses (64 data and 8 address bits each) and about 300 address,
+enable and gated-clock bits along the rows, about 960 tracks. Over 36.6 um M2 (counted half for
+the cell pins, 27.8 a um) gives 508 tracks, M4 (20.8 a um) 761 and M6 (15.6 a um less 11 % for the
+straps) 508, 1,777 in all, so the demand is about 54 % of the supply (about 37 % in release 1.6's
+53.4 um strip). M7 is left to the vertical escape over the rows. The farthest bank's read bus is
+release 1.6's: the rows keep their length and the strip its place between them.
+
+East pins
+^^^^^^^^^
+
+The 203 ``acq_*`` pins come out over the strip, y 44.9 to 79.8 um, 0.172 um (3.6 M4 tracks) a pin,
+since the rows run to the core's edge and a pin beside a bank would have only the 1.728 um margin
+to reach the strip. Their registers are the strip's east end.
+
+Supply, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supply rules are release 1.6's and the pitches follow from them unchanged: M5 straps of 0.120
+um on 2.688 um, centred between reserved M7 tracks from the core's first window, so each 43.008 um
+pair spans sixteen pitches and meets the same strap pattern, every bank lies under at least six
+straps of each net and each tap memory under twelve; M6 on 5.4 um; M8 and M9 of 1.6 um on 10.8 um
+with the supply pins on M9.
+
+The clock trees are release 1.6's settings (BUFx6f to BUFx12 buffers, clusters of 48 within 60
+um, 25 ps skew target, one BUFx4 behind each write-data gate). The clock pins stay at 0.45 to 0.51
+of the north edge, now over the first and second pairs, about 125 um from the farthest sink in x
+(release 1.6: 150 um).
+
+The scan enable is release 1.6's planned tree, built after global placement: leaves of 32 enable
+pins (304 BUFx6f), branches of 20 (16 BUFx12f) and one BUFx16f root, three levels for the 9,723
+enable pins, on a smaller area. The spare clusters keep release 1.6's grid pitch of about 20 um,
+12 columns by 6 rows on this core; grid points over the bank rows find no free row within 10 um and
+are dropped, which the strip's and the column's clusters cover within the 15 um reach.
+
+Risks the first runs judge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tap memories' pin edges, where 521 pins a memory meet the filter's densest cells.
+- The east pins at 3.6 tracks a pin, and the tracker and east registers in the strip.
+- The filter column at about 65 %, with its spill into the strip's west end.

@@ -1050,3 +1050,57 @@ Port register skew                  5 % of the period                       26.7
 
 The internal share is the period less the budget and the setup uncertainty,
 as in the 1.2 GHz grade's table (Budgets at 833 ps).
+
+The compact deep derivative
+---------------------------
+
+Release 1.7 is release 1.6 on a smaller die. A chip places four instances in a
+row, so the area it saves counts four times. Function, sources (``make
+deep_sources``, ID 0x5445_0008), constraints (``constraints/deep``), clocks,
+uncertainties, 5 % OCV, modes, ports and budgets, latencies in cycles, SLVT
+share, IR limit, routing layers, the M7 reservation and the own targets are
+release 1.6's. Only the outline, the floorplan and the pins' positions change.
+
+============================  ==========================================  ==================================================
+Item                          Release 1.6                                 Compact deep derivative
+============================  ==========================================  ==================================================
+Die                           279.936 by 139.590 um, 39,076.3 um2         250.560 by 124.740 um, 31,254.9 um2 (80.0 %), at
+                                                                          most 31,261 um2
+Core                          276.480 by 137.430 um, 509 rows             247.104 by 122.580 um, 454 rows
+Starting utilization          52 %                                        65 % (cells, taps and macros of the same synthesis)
+Width on the M7 grid          162 times 1.728 um                          145 times 1.728 um, so every third M7 track from
+                                                                          the die origin stays on the chip's grid
+Pins                          Release 1.5's order on every edge           Release 1.6's edge and order for every pin, over
+                                                                          the spans that the macros leave at each edge
+Sign-off configuration        ``signoff/trigger_aligner_deep.toml``       ``signoff/trigger_aligner_deep_compact.toml``,
+                                                                          named ``trigger_aligner-deep-compact``, pin order
+                                                                          frozen against release 1.6's final DEF
+Build and views               ``build/deep`` and ``views/deep``           ``build/deep_compact`` and ``views/deep_compact``,
+                                                                          every flow target as ``make deep_compact_TARGET``
+============================  ==========================================  ==================================================
+
+Pins of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap memories stand on the west edge and the bank rows run against the
+north, south and east edges, so three groups move to the free spans of their
+edges. The order along every edge is release 1.6's
+(``flow/trigger_aligner_deep_compact/pin_order.txt``).
+
+=================  =====  ====  ===========================  =====================================
+Group              Edge   Pins  Span (fraction of the edge)  Release 1.6
+=================  =====  ====  ===========================  =====================================
+``samp_in_*``      West   66    0.40 to 0.60, between the    0.08 to 0.55
+                                tap memories
+``reg_*``          North  83    0.35 to 0.44                 the same
+Clocks, resets     North  4     0.45 to 0.51                 the same
+Scan               North  21    0.54 to 0.62                 the same
+``eq_tag*``        North  49    0.905 to 0.99                the same
+``acq_*``          East   203   0.36 to 0.64, over the       0.03 to 0.97
+                                centre strip
+``trig_*``         South  69    0.15 to 0.295, under the     0.05 to 0.30
+                                filter column
+=================  =====  ====  ===========================  =====================================
+
+The port budgets are release 1.6's. The margins of the compact derivative are
+given in doc/layout.rst (The compact deep derivative) from its release run.
