@@ -391,8 +391,8 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's, the low-power base's and
-# the deep derivative's; every part always runs
+# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's, the low-power base's, the
+# deep derivative's and the compact deep derivative's; every part always runs
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
@@ -404,6 +404,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory inhibit_signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
 	$(MAKE) --no-print-directory deep_signoff || status=1; \
+	$(MAKE) --no-print-directory deep_compact_signoff || status=1; \
 	exit $$status
 signoff_run:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full
