@@ -820,13 +820,13 @@ deep_compare: deep_sources
 # The derivative's own cases, those of its extra bench, on its RTL and on its final netlist with the
 # kit's cell models. Both start from unknown registers and memories, and scan_en and scan_in stay at 0.
 DEEP_CASES_DIR := build/checks-$(DEEP)
+DEEP_CASES = BENCH_TOP=deep_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) \
+	scripts/bench_cases.sh
 deep_cases: deep_sources
-	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) scripts/deep_cases.sh rtl \
-		$(DEEP_CASES_DIR)/deep_cases_rtl
+	@$(DEEP_CASES) rtl $(DEEP_CASES_DIR)/deep_cases_rtl
 deep_cases_netlist: FINAL_NETLIST = $(DEEP_DIR)/flow/final.v
 deep_cases_netlist: deep_sources
-	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) scripts/deep_cases.sh $(FINAL_NETLIST) \
-		$(DEEP_CASES_DIR)/deep_cases_netlist
+	@$(DEEP_CASES) $(FINAL_NETLIST) $(DEEP_CASES_DIR)/deep_cases_netlist
 
 # Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
 # views and sources, its own cases on the RTL and the final netlist, its own targets and the
