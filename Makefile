@@ -720,18 +720,31 @@ lowpower_compare: lowpower_sources
 	SIM_ZERO="$(SIM_ZERO)" scripts/lowpower_compare.sh
 
 # Sign-off of the base's layout under its own configuration, then the own checks on its layout,
-# views and sources
+# views and sources, its own targets and the inhibit cases on the RTL and the final netlist
 lowpower_signoff: lowpower_gds lowpower_views
 	@status=0; \
 	$(MAKE) --no-print-directory lowpower_signoff_run || status=1; \
 	$(MAKE) --no-print-directory lowpower_own_checks || status=1; \
 	$(MAKE) --no-print-directory lowpower_targets || status=1; \
+	$(MAKE) --no-print-directory lowpower_inhibit_cases || status=1; \
+	$(MAKE) --no-print-directory lowpower_inhibit_cases_netlist || status=1; \
 	exit $$status
 lowpower_signoff_run:
 	signoff run $(LOWPOWER_CONFIG) -j $(THREADS) --out $(LOWPOWER_SIGNOFF_DIR)
 .PHONY: lowpower_own_checks
 lowpower_own_checks: lowpower_sources
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(LOWPOWER_CHECK_VARIABLES)
+
+# Release 1.5's inhibit cases, those of its extra bench, on its RTL and on its final netlist with the
+# kit's cell models. Both start from unknown registers and memories, and scan_en and scan_in stay at 0.
+.PHONY: lowpower_inhibit_cases lowpower_inhibit_cases_netlist
+LOWPOWER_INHIBIT_CASES = BENCH_TOP=inhibit_cases_tb DESIGN_FILE=$(LOWPOWER_SOURCE_DIR)/design.json \
+	SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) scripts/bench_cases.sh
+lowpower_inhibit_cases: lowpower_sources
+	@$(LOWPOWER_INHIBIT_CASES) rtl build/checks-$(LOWPOWER)/inhibit_cases_rtl
+lowpower_inhibit_cases_netlist: FINAL_NETLIST = $(LOWPOWER_DIR)/flow/final.v
+lowpower_inhibit_cases_netlist: lowpower_sources
+	@$(LOWPOWER_INHIBIT_CASES) $(FINAL_NETLIST) build/checks-$(LOWPOWER)/inhibit_cases_netlist
 
 # The base's own targets on its final layout: hold buffers, the spare clusters' reach and set, and
 # the scan chains' neighbour distance and wire. Every script runs; the target fails if any failed.
@@ -828,15 +841,35 @@ deep_cases_netlist: FINAL_NETLIST = $(DEEP_DIR)/flow/final.v
 deep_cases_netlist: deep_sources
 	@$(DEEP_CASES) $(FINAL_NETLIST) $(DEEP_CASES_DIR)/deep_cases_netlist
 
+# Release 1.5's inhibit cases on the derivative's RTL and final netlist, run as its own cases are
+.PHONY: deep_inhibit_cases deep_inhibit_cases_netlist deep_compact_inhibit_cases_netlist
+DEEP_INHIBIT_CASES = BENCH_TOP=inhibit_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) \
+	scripts/bench_cases.sh
+deep_inhibit_cases: deep_sources
+	@$(DEEP_INHIBIT_CASES) rtl $(DEEP_CASES_DIR)/inhibit_cases_rtl
+deep_inhibit_cases_netlist: FINAL_NETLIST = $(DEEP_DIR)/flow/final.v
+deep_inhibit_cases_netlist: deep_sources
+	@$(DEEP_INHIBIT_CASES) $(FINAL_NETLIST) $(DEEP_CASES_DIR)/inhibit_cases_netlist
+
+# The same cases on the final netlist of the derivative on the compact outline (release 1.7). That
+# layout shares the derivative's sources, bench and runs, so they come from the derivative's
+# configuration and deep_inhibit_cases stands for its RTL cases. No sign-off target runs it yet,
+# because that layout has none.
+deep_compact_inhibit_cases_netlist: FINAL_NETLIST = build/deep_compact/flow/final.v
+deep_compact_inhibit_cases_netlist: deep_sources
+	@$(DEEP_INHIBIT_CASES) $(FINAL_NETLIST) build/checks-deep_compact/inhibit_cases_netlist
+
 # Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
-# views and sources, its own cases on the RTL and the final netlist, its own targets and the
-# equivalence of its final netlist
+# views and sources, its own cases and the inhibit cases on the RTL and the final netlist, its own
+# targets and the equivalence of its final netlist
 deep_signoff: deep_gds deep_views deep_netlist_view
 	@status=0; \
 	$(MAKE) --no-print-directory deep_signoff_run || status=1; \
 	$(MAKE) --no-print-directory deep_own_checks || status=1; \
 	$(MAKE) --no-print-directory deep_cases || status=1; \
 	$(MAKE) --no-print-directory deep_cases_netlist || status=1; \
+	$(MAKE) --no-print-directory deep_inhibit_cases || status=1; \
+	$(MAKE) --no-print-directory deep_inhibit_cases_netlist || status=1; \
 	$(MAKE) --no-print-directory deep_targets || status=1; \
 	$(MAKE) --no-print-directory deep_equiv_final || status=1; \
 	exit $$status
