@@ -842,7 +842,7 @@ deep_cases_netlist: deep_sources
 	@$(DEEP_CASES) $(FINAL_NETLIST) $(DEEP_CASES_DIR)/deep_cases_netlist
 
 # Release 1.5's inhibit cases on the derivative's RTL and final netlist, run as its own cases are
-.PHONY: deep_inhibit_cases deep_inhibit_cases_netlist deep_compact_inhibit_cases_netlist
+.PHONY: deep_inhibit_cases deep_inhibit_cases_netlist
 DEEP_INHIBIT_CASES = BENCH_TOP=inhibit_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) \
 	scripts/bench_cases.sh
 deep_inhibit_cases: deep_sources
@@ -951,19 +951,25 @@ DEEP_COMPACT_TARGETS := $(GRADE_TARGETS)
 $(addprefix deep_compact_,$(DEEP_COMPACT_TARGETS)): deep_compact_%: deep_sources
 	$(MAKE) --no-print-directory $* $(DEEP_COMPACT_VARIABLES)
 
-# Release 1.6's own cases on the compact derivative's final netlist; its RTL cases are release 1.6's
+# Release 1.6's own cases and release 1.5's inhibit cases on the compact derivative's final netlist.
+# It shares release 1.6's sources and benches, so deep_cases and deep_inhibit_cases are its RTL runs.
+.PHONY: deep_compact_inhibit_cases_netlist
 deep_compact_cases_netlist: deep_sources
-	@DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) scripts/deep_cases.sh \
-		$(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/deep_cases_netlist
+	@BENCH_TOP=deep_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) \
+		scripts/bench_cases.sh $(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/deep_cases_netlist
+deep_compact_inhibit_cases_netlist: deep_sources
+	@BENCH_TOP=inhibit_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) \
+		scripts/bench_cases.sh $(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/inhibit_cases_netlist
 
 # Sign-off of the compact derivative's layout under its own configuration, then the own checks on its
-# layout, views and sources, release 1.6's own cases on its final netlist, its own targets and the
-# equivalence of its final netlist
+# layout, views and sources, release 1.6's own cases and release 1.5's inhibit cases on its final
+# netlist, its own targets and the equivalence of its final netlist
 deep_compact_signoff: deep_compact_gds deep_compact_views deep_compact_netlist_view
 	@status=0; \
 	$(MAKE) --no-print-directory deep_compact_signoff_run || status=1; \
 	$(MAKE) --no-print-directory deep_compact_own_checks || status=1; \
 	$(MAKE) --no-print-directory deep_compact_cases_netlist || status=1; \
+	$(MAKE) --no-print-directory deep_compact_inhibit_cases_netlist || status=1; \
 	$(MAKE) --no-print-directory deep_compact_targets || status=1; \
 	$(MAKE) --no-print-directory deep_compact_equiv_final || status=1; \
 	exit $$status
