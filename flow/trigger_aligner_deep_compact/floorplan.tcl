@@ -56,6 +56,14 @@ set tap1_y [on_m4_track $tap_macro $tap1_orient $core_y0 up]
 place_macro -macro_name [[dict get $taps 0] getName] -location [list $core_x0 $tap0_y] -orientation $tap0_orient -exact
 place_macro -macro_name [[dict get $taps 1] getName] -location [list $core_x0 $tap1_y] -orientation $tap1_orient -exact
 set tap_east [expr {$core_x0 + $tap_width}]
+
+# A strip free of cells along each memory's pin edge, beyond its halo and the end caps that the rows
+# start with there, where the 521 M4 pins of a memory turn onto the layers above and below
+set end_cap [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
+set keepout_x [expr {ceil(($tap_east + $macro_halo) / 0.054 - 1e-6) * 0.054 + $end_cap}]
+foreach y [list $tap0_y $tap1_y] {
+    block_area $keepout_x $y [expr {$keepout_x + $tap_pin_keepout}] [expr {$y + $tap_height}]
+}
 puts [format "floorplan: tap memories x %.3f to %.3f um, y %.3f to %.3f and %.3f to %.3f um, gap %.3f um" \
     $core_x0 $tap_east $tap1_y [expr {$tap1_y + $tap_height}] $tap0_y [expr {$tap0_y + $tap_height}] \
     [expr {$tap0_y - $tap1_y - $tap_height}]]

@@ -1,5 +1,5 @@
 # Trigger aligner settings of the deep derivative on a compact outline, by stage: release 1.6's, with
-# these changes (doc/layout.rst, "The compact deep derivative")
+# these changes (Trigger aligner layout, "The compact deep derivative")
 
 source flow/trigger_aligner_deep/setup.tcl
 
@@ -15,8 +15,8 @@ set pin_order_file $::env(BLOCK_DIR)/pin_order.txt
 # them takes the sample inputs.
 set tap_stack_orient {MY R180}
 
-# Bank rows: flush with the core's east edge, so the filter has the column between the tap
-# memories and the rows, and the tracker and east registers take the east end of the centre strip
+# Width of the strip kept free of cells along each tap memory's pin edge, beyond the halo
+set tap_pin_keepout 3.0
 
 # Routing: release 1.6's share of each layer held back in global routing, set here as well because
 # the congestion map reads it from this file
