@@ -954,12 +954,13 @@ $(addprefix deep_compact_,$(DEEP_COMPACT_TARGETS)): deep_compact_%: deep_sources
 # Release 1.6's own cases and release 1.5's inhibit cases on the compact derivative's final netlist.
 # It shares release 1.6's sources and benches, so deep_cases and deep_inhibit_cases are its RTL runs.
 .PHONY: deep_compact_inhibit_cases_netlist
+deep_compact_cases_netlist deep_compact_inhibit_cases_netlist: FINAL_NETLIST = $(DEEP_COMPACT_DIR)/flow/final.v
 deep_compact_cases_netlist: deep_sources
 	@BENCH_TOP=deep_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) \
-		scripts/bench_cases.sh $(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/deep_cases_netlist
+		scripts/bench_cases.sh $(FINAL_NETLIST) $(DEEP_COMPACT_CHECK_DIR)/deep_cases_netlist
 deep_compact_inhibit_cases_netlist: deep_sources
 	@BENCH_TOP=inhibit_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_COMPACT_CONFIG) \
-		scripts/bench_cases.sh $(DEEP_COMPACT_DIR)/flow/final.v $(DEEP_COMPACT_CHECK_DIR)/inhibit_cases_netlist
+		scripts/bench_cases.sh $(FINAL_NETLIST) $(DEEP_COMPACT_CHECK_DIR)/inhibit_cases_netlist
 
 # Sign-off of the compact derivative's layout under its own configuration, then the own checks on its
 # layout, views and sources, release 1.6's own cases and release 1.5's inhibit cases on its final
