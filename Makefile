@@ -851,14 +851,6 @@ deep_inhibit_cases_netlist: FINAL_NETLIST = $(DEEP_DIR)/flow/final.v
 deep_inhibit_cases_netlist: deep_sources
 	@$(DEEP_INHIBIT_CASES) $(FINAL_NETLIST) $(DEEP_CASES_DIR)/inhibit_cases_netlist
 
-# The same cases on the final netlist of the derivative on the compact outline (release 1.7). That
-# layout shares the derivative's sources, bench and runs, so they come from the derivative's
-# configuration and deep_inhibit_cases stands for its RTL cases. No sign-off target runs it yet,
-# because that layout has none.
-deep_compact_inhibit_cases_netlist: FINAL_NETLIST = build/deep_compact/flow/final.v
-deep_compact_inhibit_cases_netlist: deep_sources
-	@$(DEEP_INHIBIT_CASES) $(FINAL_NETLIST) build/checks-deep_compact/inhibit_cases_netlist
-
 # Sign-off of the derivative's layout under its own configuration, then the own checks on its layout,
 # views and sources, its own cases and the inhibit cases on the RTL and the final netlist, its own
 # targets and the equivalence of its final netlist
