@@ -352,3 +352,47 @@ DD-11  minor     The bad copies on which the delay line's three assertions     C
                  were seen to fire were not kept                               deep_assertion_faults`` applies each to a copy, runs its case   that changes nothing, a wrong message or  passing, run
                                                                                and fails unless its assertion fires                            a run that fails only by mismatches       ``deep_assertion_faults_1``
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
+
+Review of the compact deep derivative's plan
+--------------------------------------------
+
+The plan of the compact deep derivative (specification and layout notes, The compact deep
+derivative) was given with the requirements and the job to a reviewer who had not written it. The
+reviewer worked the area, pin and track counts against the new outline, the strip's and the tap
+memories' routing demand, the farthest bank's read bus and the grid, with its own arithmetic on the
+kit's LEFs and the files of the first run (``deep_compact_first``), and found no fault in the
+outline, the pin counts and order, or the supply grid. The faults it showed are below; the
+plan's text and figures were corrected, and DC-1 changed the floorplan.
+
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+DC-1   medium    The plan gave the tap memories' pin edges 23 % of their       A 3 um keep-out along each memory's pin edge beyond its halo    The congestion map's region of the        Tightest 107 % to 98 %, pin edges
+                 horizontal tracks and 43 % over the read pins, counting no    and the rows' end caps, and the plan's figures replaced by the  memories' pin edges and the router's      4.52 % to 1.72 % of gcells over
+                 vertical demand. The first run measured 40 % and 70 %, M4     measured ones                                                   edges over capacity, at global route      capacity, runs ``deep_compact_first``
+                 over the read pins full of pins, every edge over capacity at                                                                                                            and ``deep_compact_keepout``
+                 x 34.2 to 38.2 um and the die's tightest window (107 %) at
+                 memory 0's read pins
+DC-2   medium    All north pins, the tag inputs among them, lie over the       Stated in the specification and the layout notes; the tag      Sign-off's port budgets and the port      Tag margin from run ``release_1_7``
+                 north bank row, not over free spans as the plan said. A tag   inputs keep release 1.6's span and order, and their margin is   margin table of the release               (layout notes, The compact deep
+                 input runs 48.3 um on average to its first cell, against      taken from the release run                                                                                derivative)
+                 1.5 um in release 1.6
+DC-3   medium    The plan said the farthest bank's read bus is release 1.6's.  The plan restates the bus from the run; the bank paths' slack    The own bank timing check at SS           Bank path slack from run
+                 The tracker in the strip draws the crossbar 8.9 um west, and  comes from the release run                                                                                ``release_1_7``
+                 bank 13's read nets average 91.1 um against 79.2 um
+DC-4   medium    The plan put 65 % of the column's area and a third of the     The plan gives the placed split from the run (column 56 %,      Detailed placement of the first run       Run ``deep_compact_first``
+                 strip's in their own units; placement put the sample input    strip 49 %) and where the units stand
+                 unit, part of the edge detector and the tracker in the strip
+                 and the register port mid-column
+DC-5   low       M2 and M6 supply in the strip overstated: M2 has 22.2 usable  Both layers' figures corrected: 1,658 tracks, demand 58 %, and   Documentation                             Run ``deep_compact_first``
+                 tracks a um, not 27.8, and the M6 straps block 14.2 %, not    the measured 816 track uses at the middle cut given
+                 11 %
+DC-6   low       Release 1.6's clock pin lies about 139 um from its farthest   Corrected                                                       Documentation                             No run
+                 sink, not 150 um
+DC-7   low       "Would need 250.8 um" is 250.5 um, and 145 sites of 1.728 um  Both corrected: the die nearest 2 to 1 at the largest area       Documentation                             No run
+                 is not the largest width within the limit (146 with 450
+                 rows gives 31,198 um2 at 2.04 to 1)
+DC-8   low       The documents cited a document and a report by file name      Cited by title and section, and figures by run                  Documentation                             No run
+DC-9   low       A settings comment had no setting under it, and the header    The comment replaced by the keep-out setting, the citation by   Documentation                             No run
+                 cited a document by file name                                 title
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================

@@ -1011,13 +1011,15 @@ The compact deep derivative
 ---------------------------
 
 Release 1.7 lays out release 1.6's sources, constraints and design file on a die of at most 80 %
-of release 1.6's (The compact deep derivative in the specification). You run every layout target
-for it as ``deep_compact_TARGET``; it builds in ``build/deep_compact`` with the settings and
-floorplan script in ``flow/trigger_aligner_deep_compact``, whose settings source release 1.6's and
-whose post-placement, clock, repair, ID-tie and restitch hooks are release 1.6's. The floorplan is
-derived again from the data flow, not scaled. Every figure below is planned from the kit's LEF and
-the derivative's synthesis (32,806 cells, 19,638.2 um2 with the macros, 5,290 um2 of standard
-cells, ``reports/cells_by_unit.txt``), except where a run is named.
+of release 1.6's (Trigger aligner specification, The compact deep derivative). You run every
+layout target for it as ``deep_compact_TARGET``; it builds in ``build/deep_compact`` with the
+settings and floorplan script in ``flow/trigger_aligner_deep_compact``, whose settings source
+release 1.6's and whose post-placement, clock, repair, ID-tie and restitch hooks are release 1.6's.
+The floorplan is derived again from the data flow, not scaled. The plan's figures come from the
+kit's LEF and the derivative's synthesis (32,806 cells, 19,638.2 um2 with the macros, 5,290 um2 of
+standard cells, the same netlist in runs ``deep_compact_first`` and ``deep_compact_keepout``). Where
+the review of the plan (Trigger aligner design review, DC-1 to DC-9) found a figure wrong, the
+figure below is the measured one, with its run.
 
 Outline
 ~~~~~~~
@@ -1029,9 +1031,11 @@ rows inside release 1.6's margins of 1.728 um and 1.080 um.
 ==========================  ====================  ====================  ===============================
 Item                        Release 1.6           Compact               Derived from
 ==========================  ====================  ====================  ===============================
-Die                         279.936 by 139.590    250.560 by 124.740    145 times 1.728 um wide, the
-                            um, 39,076.3 um2      um, 31,254.9 um2      largest width at 2 to 1 within
-                                                                        31,261 um2
+Die                         279.936 by 139.590    250.560 by 124.740    145 times 1.728 um wide: the
+                            um, 39,076.3 um2      um, 31,254.9 um2      die nearest 2 to 1 at the
+                                                                        largest area within the limit
+                                                                        (146 times with 450 rows gives
+                                                                        31,198 um2 at 2.04 to 1)
 Core                        276.480 by 137.430    247.104 by 122.580    454 rows, 30,290.0 um2
                             um                    um
 Utilization at floorplan    51.88 %               64.99 %               19,638.2 um2 of cells and
@@ -1043,9 +1047,10 @@ Floorplan
 ~~~~~~~~~
 
 The bank rows cannot shrink: four pairs of 43.008 um make a row of 172.032 um, and with release
-1.6's tap memories side by side in the north-west corner (76.5 um with their channel) the west end
-and the rows would need 250.8 um of a 247.1 um core before any east end. The tap memories therefore
-stand on the west edge one above the other, pins east, and the rows run to the core's east edge.
+1.6's tap memories side by side in the north-west corner (78.5 um with their channel and halos) the
+west end and the rows would need 250.5 um of a 247.1 um core before any east end. The tap memories
+therefore stand on the west edge one above the other, pins east, and the rows run to the core's
+east edge.
 
 ============================  =====================================================================
 Item                          Choice
@@ -1054,8 +1059,9 @@ Tap memories                  x 1.728 to 34.978 um on the west edge: memory 0 (l
                               in the north-west corner at y 76.848 to 123.648 um, memory 1 (lanes
                               4 to 7, R180) in the south-west corner at y 1.080 to 47.880 um, both
                               with their pins facing east and their read pins toward the middle
-Between the tap memories      28.968 um high, for the sample inputs on the west edge and the sample
-                              input unit
+Pin-edge keep-out             3 um free of cells along each memory's pin edge, beyond the 1 um halo
+                              and the rows' end caps (x 36.126 to 39.126 um)
+Between the tap memories      28.968 um high, for the sample inputs on the west edge
 Filter column                 x 35.978 to 75.788 um (39.810 um inside both halos), the whole core
                               height
 Bank rows                     x 76.788 to 248.820 um, release 1.6's pairs and orientations: even
@@ -1081,15 +1087,30 @@ filter along the same line: each memory's read path into the shadow registers an
 lanes stays in its own half of the filter column, and only the sample row (from the inputs between
 the memories) and the lanes' neighbour samples cross the middle. In release 1.6 both memories faced
 one 10 um channel, whose 1,042 nets made the foot of the memories the tightest spot of the die (106
-% at global route). Here each memory's 521 M4 pins face the open column: over its 46.8 um edge M2
-(counted half), M4 and M6 offer about 2,270 horizontal tracks, 23 % of them for its nets, and over
-the 12.24 um of read pins about 595 tracks for 256 nets, 43 %.
+% at global route). Here each memory's 521 M4 pins face the open column.
 
-The column and the gap between the memories hold about 5,780 um2 (4,880 and 900). The west units
-are 3,153 um2 synthesized (filter 2,184.2, tap store logic 416.9, edge detector 419.2, sample input
-132.8), about 3,780 um2 placed at 1.2 times, 65 % of the column. The register port (385.3 um2)
-stands where its pins and the tap memories' write data meet, at the column's north end and the
-strip's west end.
+The plan had counted only the horizontal escape, on nominal tracks, and gave it 23 % of the
+tracks over a memory's edge and 43 % over its read pins. The first run (``deep_compact_first``)
+measured about twice that: 914 and 842 track uses across the two pin edges (40 % and 37 %) and 414
+and 425 over the read pins (70 % and 71 %), where M4 carried 235 and 242 crossings on 255 tracks
+that are all pins. The register port's 256 write-data bits a memory and the read data's fan-out
+to four lanes add vertical demand in front of the pins, and every gcell edge that global routing
+left over its adjusted capacity lay at x 34.2 to 38.2 um. Cells placed up to the halo took the
+lower layers that the pins turn onto. A keep-out of 3 um along each pin edge cleared them
+(``deep_compact_keepout``), at the cost of 281 um2 of the column:
+
+==========================================  ======================  ======================
+Global route                                ``deep_compact_first``  ``deep_compact_keepout``
+==========================================  ======================  ======================
+Tightest 4 by 4 gcells                      107 % at memory 0's     98 %
+                                            read pins
+Memories' pin edges, gcells over 100 %      4.52 %                  1.72 %
+Memories' pin edges, vertical p95           121.6 %                 109.8 %
+Whole die, gcells over 100 %                0.16 %                  0.07 %
+Edges over the adjusted capacity            6, all with free        3, all with free
+                                            tracks                  tracks
+Setup on the flow's estimate                +14.9 ps                +14.3 ps
+==========================================  ======================  ======================
 
 Centre strip
 ^^^^^^^^^^^^
@@ -1097,47 +1118,70 @@ Centre strip
 The strip is 172.032 um long and 36.568 um high inside the halos, about 6,290 um2. Its own cells
 are the crossbar's bus registers (450.7 um2), the rotator (51.8 um2), the delay line's write
 buffers and read control (279.5 um2) and now the tracker with the event queue and the east
-registers (966.8 um2): 1,749 um2 synthesized, about 2,100 um2 placed, a third of the strip, which
-leaves room for the filter's spill at the west end.
+registers (966.8 um2): 1,749 um2 synthesized.
 
 Its horizontal tracks decide its height. At the middle cut cross the read buses of eight banks
 (512 bits), both write buffers' buses (64 data and 8 address bits each) and about 300 address,
-enable and gated-clock bits along the rows, about 960 tracks. Over 36.6 um M2 (counted half for
-the cell pins, 27.8 a um) gives 508 tracks, M4 (20.8 a um) 761 and M6 (15.6 a um less 11 % for the
-straps) 508, 1,777 in all, so the demand is about 54 % of the supply (about 37 % in release 1.6's
-53.4 um strip). M7 is left to the vertical escape over the rows. The farthest bank's read bus is
-release 1.6's: the rows keep their length and the strip its place between them.
+enable and gated-clock bits along the rows, about 960 tracks planned. Over 36.6 um, M2 has 22.2
+usable tracks a um (7 a row, one under the rail), counted half for the cell pins: 406; M4 (20.8 a
+um) 761; M6 (15.6 a um less 14.2 % for the straps) 490; 1,658 in all, so the plan's demand is
+58 % of the supply. Run ``deep_compact_first`` measured 816 track uses at the middle cut (703 nets),
+at most 976 at x 178.8 um.
 
-East pins
-^^^^^^^^^
+The tracker in the strip draws the crossbar west: its centre lies 8.9 um west of the rows' centre
+(0.6 um in release 1.6), so the farthest bank's read bus grows. Bank 13's 64 read nets average
+91.1 um from pin to bus register (119.9 um at most) against 79.2 um (111.2 um) in release 1.6, and
+bank 8's 56.3 against 39.4 um (run ``deep_compact_first``, placed). The bank paths' slack is given
+below from the release run.
 
-The 203 ``acq_*`` pins come out over the strip, y 44.9 to 79.8 um, 0.172 um (3.6 M4 tracks) a pin,
-since the rows run to the core's edge and a pin beside a bank would have only the 1.728 um margin
-to reach the strip. Their registers are the strip's east end.
+Cell areas by region
+^^^^^^^^^^^^^^^^^^^^
+
+The plan gave the column 65 % and the strip a third. Placement spread them differently (run
+``deep_compact_first``, standard cells at detailed placement):
+
+=========================  ===========  ===========  ==========
+Region                     Free area    Placed       Share
+=========================  ===========  ===========  ==========
+Filter column              4,880 um2    2,749 um2    56 %
+Between the tap memories   897 um2      475 um2      53 %
+Centre strip               6,290 um2    3,075 um2    49 %
+=========================  ===========  ===========  ==========
+
+About 436 um2 of the edge detector stands in the strip, the sample input unit too (its cells'
+mean x is 139 um: it feeds the delay line's write buffers as well as the filter), and the
+register port centres at (53, 65) um, mid-column.
+
+Pins
+^^^^
+
+The 203 ``acq_*`` pins come out over the strip, y 44.9 to 79.8 um, at least 0.144 um apart (3.6
+M4 tracks a pin on average), since the rows run to the core's edge and a pin beside a bank would
+have only the 1.728 um margin to reach the strip. Their registers are the strip's east end.
+
+The north groups keep release 1.6's spans, which now all lie over the north bank row. The tag
+inputs (0.905 to 0.99 of the edge), which in release 1.6 came down over the east end 1.5 um from
+their first cell, now cross the last pair's channel and bank 14: in run ``deep_compact_first`` a tag
+input ran 48.3 um on average (55.1 um at most) from its pin to its first cell. Their margin against
+the 490 ps budget is given below from the release run (release 1.6: +141.6 ps).
 
 Supply, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The supply rules are release 1.6's and the pitches follow from them unchanged: M5 straps of 0.120
 um on 2.688 um, centred between reserved M7 tracks from the core's first window, so each 43.008 um
-pair spans sixteen pitches and meets the same strap pattern, every bank lies under at least six
-straps of each net and each tap memory under twelve; M6 on 5.4 um; M8 and M9 of 1.6 um on 10.8 um
-with the supply pins on M9.
+pair spans sixteen pitches and meets the same strap pattern, every bank lies under six or seven
+straps of each net and each tap memory under thirteen; M6 on 5.4 um; M8 and M9 of 1.6 um on 10.8
+um with the supply pins on M9.
 
 The clock trees are release 1.6's settings (BUFx6f to BUFx12 buffers, clusters of 48 within 60
 um, 25 ps skew target, one BUFx4 behind each write-data gate). The clock pins stay at 0.45 to 0.51
-of the north edge, now over the first and second pairs, about 125 um from the farthest sink in x
-(release 1.6: 150 um).
+of the north edge, now over the first and second pairs, about 126 um from the farthest sink in x
+(release 1.6: about 139 um).
 
 The scan enable is release 1.6's planned tree, built after global placement: leaves of 32 enable
 pins (304 BUFx6f), branches of 20 (16 BUFx12f) and one BUFx16f root, three levels for the 9,723
-enable pins, on a smaller area. The spare clusters keep release 1.6's grid pitch of about 20 um,
-12 columns by 6 rows on this core; grid points over the bank rows find no free row within 10 um and
-are dropped, which the strip's and the column's clusters cover within the 15 um reach.
-
-Risks the first runs judge
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The tap memories' pin edges, where 521 pins a memory meet the filter's densest cells.
-- The east pins at 3.6 tracks a pin, and the tracker and east registers in the strip.
-- The filter column at about 65 %, with its spill into the strip's west end.
+enable pins. The spare clusters keep release 1.6's grid pitch of about 20 um, 12 columns by 6 rows
+on this core; grid points over the bank rows find no free row within 10 um and are dropped, and the
+36 clusters left in the strip and the column reach every placed cell within 14.42 um of the 15 um
+bound (run ``deep_compact_first``), a margin of 0.58 um at the east pin buffers.

@@ -1070,8 +1070,9 @@ Core                          276.480 by 137.430 um, 509 rows             247.10
 Starting utilization          52 %                                        65 % (cells, taps and macros of the same synthesis)
 Width on the M7 grid          162 times 1.728 um                          145 times 1.728 um, so every third M7 track from
                                                                           the die origin stays on the chip's grid
-Pins                          Release 1.5's order on every edge           Release 1.6's edge and order for every pin, over
-                                                                          the spans that the macros leave at each edge
+Pins                          Release 1.5's order on every edge           Release 1.6's edge and order for every pin; the
+                                                                          west, east and south groups over the spans that
+                                                                          the macros leave at those edges
 Sign-off configuration        ``signoff/trigger_aligner_deep.toml``       ``signoff/trigger_aligner_deep_compact.toml``,
                                                                           named ``trigger_aligner-deep-compact``, pin order
                                                                           frozen against release 1.6's final DEF
@@ -1084,7 +1085,9 @@ Pins of the compact derivative
 
 The tap memories stand on the west edge and the bank rows run against the
 north, south and east edges, so three groups move to the free spans of their
-edges. The order along every edge is release 1.6's
+edges. The north groups keep release 1.6's spans, which now all lie over the
+north bank row; the tag inputs, which in release 1.6 came down over the east
+end, now cross the last pair. The order along every edge is release 1.6's
 (``flow/trigger_aligner_deep_compact/pin_order.txt``).
 
 =================  =====  ====  ===========================  =====================================
@@ -1103,4 +1106,5 @@ Scan               North  21    0.54 to 0.62                 the same
 =================  =====  ====  ===========================  =====================================
 
 The port budgets are release 1.6's. The margins of the compact derivative are
-given in doc/layout.rst (The compact deep derivative) from its release run.
+given in the layout notes (Trigger aligner layout, The compact deep
+derivative) from its release run.
