@@ -21,3 +21,8 @@ set tap_pin_keepout 3.0
 # Routing: release 1.6's share of each layer held back in global routing, set here as well because
 # the congestion map reads it from this file
 set routing_adjustment 0.25
+
+# Spares: release 1.6's grid, searched up to 12 um from each grid point. The grid points over the
+# tap memories find their free rows beyond the pin-edge keep-outs, 10 to 12 um away; at release 1.6's
+# 10 um those clusters were dropped and cells at the memories' pin edges lay 17.5 um from a cluster.
+set spare_search 12.0
