@@ -59,6 +59,21 @@ trigger_aligner-deep,setup_slack_ns,0.02028
 trigger_aligner-deep,synth_cells,32788
 trigger_aligner-deep,timed_endpoints,42710
 trigger_aligner-deep,wire_length_um,377943
+trigger_aligner-deep-compact,bench_cycles,9819
+trigger_aligner-deep-compact,bench_samples_per_cycle,8
+trigger_aligner-deep-compact,cell_area_um2,6421.35
+trigger_aligner-deep-compact,core_area_um2,30290
+trigger_aligner-deep-compact,die_area_um2,31254.9
+trigger_aligner-deep-compact,excepted_endpoints,4680
+trigger_aligner-deep-compact,exceptions,14
+trigger_aligner-deep-compact,hold_slack_ns,0.003765
+trigger_aligner-deep-compact,max_delays_ns,0.889
+trigger_aligner-deep-compact,period_ns,0.889
+trigger_aligner-deep-compact,power_mw,73.0459
+trigger_aligner-deep-compact,setup_slack_ns,0.020075
+trigger_aligner-deep-compact,synth_cells,32788
+trigger_aligner-deep-compact,timed_endpoints,42710
+trigger_aligner-deep-compact,wire_length_um,346338
 trigger_aligner-holdoff,bench_cycles,9819
 trigger_aligner-holdoff,bench_samples_per_cycle,8
 trigger_aligner-holdoff,cell_area_um2,6185.13
