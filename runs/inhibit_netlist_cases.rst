@@ -27,14 +27,17 @@ Target                                    Design                                
                                           and release 1.7, which has the same
                                           sources)
 ``deep_inhibit_cases_netlist``            ``build/deep/flow/final.v``                 ``deep_signoff``
-``deep_compact_inhibit_cases_netlist``    ``build/deep_compact/flow/final.v``         none yet
+``deep_compact_inhibit_cases_netlist``    ``build/deep_compact/flow/final.v``         ``deep_compact_signoff``
                                           (release 1.7)
 ========================================  ==========================================  ==================
 
 Each netlist target takes ``FINAL_NETLIST`` to run another netlist. ``lowpower_signoff`` runs its
 two after the base's own targets, and ``deep_signoff`` runs its two after the derivative's own
-cases. Every step runs, and ``make signoff`` fails if any of them fails. The release 1.7 target uses release 1.6's configuration, because the two releases
-share their sources and bench.
+cases. ``deep_compact_signoff`` runs its target after release 1.6's own cases on
+the same netlist. Every step runs, and ``make signoff`` fails if any of them fails. The release 1.7
+target takes the bench and plusargs from its own configuration, whose ``[[extra_bench]]`` entries
+are release 1.6's, since the two releases share their sources and bench; ``deep_inhibit_cases``
+stands for its RTL run.
 
 All five run ``scripts/bench_cases.sh``, the runner of the derivative's own cases made general, in
 the four-state simulator with specify blocks off. Every register and memory starts unknown, and the
@@ -118,15 +121,25 @@ On release 1.6, every case lost its events from the first boundary on::
         MISMATCH 261.660 ns: core cycle 295 trig_*: expected valid 1 lane 2 index 10 fraction 177 slope 52, seen valid 0 lane 0 index 0 fraction 0 slope 0
     inhibit cases: FAIL, 5 of 5 cases on build/faults/deep_final_inhibit_stuck.v: random_seed1 random_seed2 sweep core_reset tags (3.1 s)
 
+Run ``inhibit_faults_2`` made the same edit in a copy of release 1.7's final netlist (sha256
+beginning ``299a371e``, the layout of commit 328af6a), ``u_edge_detector._3942_`` at line 289,038,
+which drives D of ``force_q[49]`` there too (``build/faults/deep_compact_final_inhibit_stuck.v``).
+``make deep_compact_inhibit_cases_netlist FINAL_NETLIST=...`` failed with exit 2, every case losing
+its events from the first boundary on, while the unchanged netlist passed 5 of 5 in 34,732 core
+cycles::
+
+    inhibit cases: random_seed1 FAIL, simulator exit 1, BENCH FAIL stopped after 8 mismatches in test random (0.5 s)
+        MISMATCH 190.460 ns: core cycle 215 trig_*: expected valid 1 lane 2 index 2 fraction 54 slope 156, seen valid 0 lane 0 index 0 fraction 0 slope 0
+    inhibit cases: FAIL, 5 of 5 cases on build/faults/deep_compact_final_inhibit_stuck.v: random_seed1 random_seed2 sweep core_reset tags (3.2 s)
+    inhibit cases: PASS, 5 cases on build/deep_compact/flow/final.v, 34732 core cycles (8.3 s)
+
 The runner also fails without a netlist (``inhibit cases: FAIL, no netlist
 build/deep_compact/flow/final.v``), and on a bench that the configuration does not list.
 
 Not covered
 -----------
 
-- Release 1.7's netlist was not run, because its layout does not exist yet. Its target failed here
-  on the missing netlist, as above. Its figures will come from the release run of that layout,
-  once the integrator has added the target to that layout's sign-off target.
+- Release 1.7's figures in ``make signoff`` come from its release run (runs/release_1_7.rst).
 - ``make signoff``, ``lowpower_signoff`` and ``deep_signoff`` were not run, since they rebuild the
   layouts. Only the targets that they now call were run.
 - One gate was broken on each netlist, and none on the RTL. The register port's copy of INHIBIT and
