@@ -396,3 +396,31 @@ DC-8   low       The documents cited a document and a report by file name      C
 DC-9   low       A settings comment had no setting under it, and the header    The comment replaced by the keep-out setting, the citation by   Documentation                             No run
                  cited a document by file name                                 title
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
+
+Review of release 1.6
+---------------------
+
+Release 1.6 was read for what a chip team would take over from it. The review found the three
+weaknesses below, none in the design; each was fixed in the repository or the checks for release
+1.7.
+
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+DD-12  minor     The README was 29,080 characters, with two layout pictures,   The README cut to the design, one small picture of the newest   Documentation                             7,539 characters at the cut; the
+                 a nine-column table and 25 known limits, where the hand-off   release, the specification's targets against releases 1.5,                                                1.7 column from run ``release_1_7``
+                 asks for a short README with the design, one small picture    1.6 and 1.7 with each figure's run, one line per earlier
+                 and a table of targets against results                        release, the status with its commit, build and test, and the
+                                                                               pointer to the tools' notes; history, per-release figures and
+                                                                               earlier limits moved to the release notes unchanged
+DD-13  minor     Release 1.5's inhibit cases ran only in sign-off's coverage   The five cases run on the RTL and the final netlist of          ``make signoff`` (each release's          5 of 5 cases, 34,732 core cycles, on
+                 and mutant checks, on the RTL, so the inhibit had never been  releases 1.5, 1.6 and 1.7 with the kit's cell models, from      sign-off target), and each netlist        the RTL and netlists of 1.5 and 1.6
+                 simulated on a routed netlist                                 unknown state, with the derivative's case runner made general   target fails on a copy with one inhibit   (run ``inhibit_cases_1``) and 1.7;
+                                                                                                                                               gate broken                               broken gates fail 4, 5 and 5 cases
+                                                                                                                                                                                         (runs ``inhibit_faults_1`` and
+                                                                                                                                                                                         ``inhibit_faults_2``)
+DD-14  minor     DRC draws reached the die's windows only after the release    On the new layout, from the start, draws chosen from screened   ``scripts/drc_windows.py --least`` with   See runs/drc_windows_deep_compact.rst
+                 layout of 1.6 was fixed; a new layout needs three quarters    seeds to judge at least three quarters of the windows, with     the needed windows
+                 of its windows, its congested gcells, channels, clock roots   every needed window, and the stock markers compared with
+                 and spare clusters judged, and the stock markers compared     release 1.6's by rule
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
