@@ -64,7 +64,7 @@ stage_db = $(BUILD)/$(1).odb
 
 .PHONY: all synth floorplan power_grid scan scan_chains place_global resize place_detail place clock_tree route_global \
 	route_detail eco fill final gds views views_commit congestion congestion_map picture picture_routed early equiv equiv_final check_floorplan ci bench signoff \
-	clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups port_margins \
+	clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups port_margins unit_margins \
 	signoff_run clean_flow versions
 
 all: gds views
@@ -235,6 +235,15 @@ port_margins:
 	@SIGNOFF_DIR=$(SIGNOFF_DIR) $(VIEWER) scripts/port_margins.tcl > $(LOG_DIR)/port_margins.log 2>&1 || true
 	@grep -h "^port margins" $(LOG_DIR)/port_margins.log || echo "port margins: FAIL, the script stopped"
 	@grep -q "^port margins: PASS" $(LOG_DIR)/port_margins.log
+
+# Worst setup path into each unit's registers at the slow corner, on sign-off's layout and slow
+# parasitics, for comparing two layouts of one design
+unit_margins:
+	@mkdir -p $(LOG_DIR)
+	@SIGNOFF_DIR=$(SIGNOFF_DIR) UNITS="$(addprefix u_,$(UNITS))" $(VIEWER) scripts/unit_margins.tcl \
+		> $(LOG_DIR)/unit_margins.log 2>&1 || true
+	@grep -h "^unit margins" $(LOG_DIR)/unit_margins.log || echo "unit margins: FAIL, the script stopped"
+	@grep -q "^unit margins: PASS" $(LOG_DIR)/unit_margins.log
 
 # Clock tree levels of the final database: each sink's latency split into the root wire, the
 # tree's cells by kind, the wires between them and the leaf wire, on sign-off's parasitics
@@ -569,7 +578,8 @@ GRADE_CHECK_VARIABLES = $(GRADE_VARIABLES) DESIGN_FILE=$(GRADE_DESIGN)
 GRADE_TARGETS := synth floorplan power_grid scan place_global scan_chains resize place_detail clock_tree \
 	route_global route_detail eco fill final gds views views_commit picture picture_routed congestion congestion_map \
 	early equiv \
-	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups port_margins
+	check_floorplan clock_arrival clock_levels hold_correlation hold_buffers hold_chains power_groups port_margins \
+	unit_margins
 .PHONY: grade_sources grade_signoff grade_signoff_run grade_bench $(addprefix grade_,$(GRADE_TARGETS))
 
 # Design file of the grade, from that of the patched copy
