@@ -448,25 +448,27 @@ eco_signoff_run:
 eco_own_checks:
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) $(ECO_CHECK_VARIABLES)
 
-# Whole CI run, in four lanes side by side with half the threads each. The source lane runs sign-off's
-# source checks of release 1.0, of the ECO's patched copy, of the inhibit's and of the low-power
-# base's, and the ECO at HOLDOFF 0 against release 1.0. The flow lane runs the inhibit at INHIBIT 0
-# against release 1.3, the low-power base against release 1.4, the bench from random starts, the
-# flow through placement, equivalence, the early sign-off and the floorplan check, the 1.2 GHz grade
-# through placement, equivalence and its early sign-off, and the compact outline and the low-power
-# base each through placement, equivalence, its early sign-off and its floorplan check. The deep
-# lane runs the deep derivative's write-schedule search, its source checks, its comparison with
-# release 1.5, its delay line assertions against their planted faults, and its flow
-# through placement, equivalence, early sign-off and floorplan check. The compact deep lane runs the
-# compact deep derivative's flow through the same four steps; it has a lane of its own because,
-# as the fourth part of the deep lane, it took CI past 20 minutes. The patched copies, which
-# every lane reads, are made first. Every step runs; the run fails if any step failed.
-CI_SOURCE_STEPS := bench eco_bench inhibit_bench lowpower_bench holdoff_compare
-CI_FLOW_STEPS := inhibit_compare lowpower_compare bench_random place_detail equiv early check_floorplan \
-	grade_place_detail grade_equiv grade_early compact_place_detail compact_equiv compact_early compact_check_floorplan \
+# Whole CI run, in four lanes side by side with half the threads each, balanced by the steps' times
+# in a CI run beside other work (run ci_1_7_lanes): the longest lane took 1,733 s of 1,754 s there
+# with the steps in three lanes and a fourth for the compact deep derivative alone. The source lane
+# runs sign-off's source checks of release 1.0, of the ECO's patched copy and of the inhibit's, and
+# the ECO at HOLDOFF 0 against release 1.0. The flow lane runs the inhibit at INHIBIT 0 against
+# release 1.3, the flow through placement, equivalence, the early sign-off and the floorplan check,
+# the 1.2 GHz grade through placement, equivalence and its early sign-off, and the low-power base
+# through the same four steps. The deep lane runs the deep derivative's write-schedule search, its
+# source checks, its comparison with release 1.5, its delay line assertions against their planted
+# faults, its flow through placement, equivalence, early sign-off and floorplan check, and the bench
+# from random starts. The compact lane runs the compact deep derivative's and the compact outline's
+# flows through the same four steps, the low-power base's source checks and the low-power base
+# against release 1.4. The patched copies, which every lane reads, are made first. Every step runs;
+# the run fails if any step failed.
+CI_SOURCE_STEPS := bench eco_bench inhibit_bench holdoff_compare
+CI_FLOW_STEPS := inhibit_compare place_detail equiv early check_floorplan grade_place_detail grade_equiv grade_early \
 	lowpower_place_detail lowpower_equiv lowpower_early lowpower_check_floorplan
-CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_assertion_faults deep_place_detail deep_equiv deep_early deep_check_floorplan
-CI_DEEP_COMPACT_STEPS := deep_compact_place_detail deep_compact_equiv deep_compact_early deep_compact_check_floorplan
+CI_DEEP_STEPS := deep_schedule deep_bench deep_compare deep_assertion_faults deep_place_detail deep_equiv deep_early \
+	deep_check_floorplan bench_random
+CI_DEEP_COMPACT_STEPS := deep_compact_place_detail deep_compact_equiv deep_compact_early deep_compact_check_floorplan \
+	compact_place_detail compact_equiv compact_early compact_check_floorplan lowpower_bench lowpower_compare
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS) $(CI_DEEP_STEPS) $(CI_DEEP_COMPACT_STEPS)
 CI_LANE_THREADS = $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t > 0 ? t : 1 )))
 ci:

@@ -92,7 +92,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the source, flow, deep and compact deep lanes side by side, each with half of
+It runs the source, flow, deep and compact lanes side by side, each with half of
 `THREADS` (8 unless set). From a clean clone of commit 96f7258 it took 8.9
 minutes (run `ci_1_6`, 31 passed).
 
