@@ -1182,6 +1182,52 @@ of the north edge, now over the first and second pairs, about 126 um from the fa
 The scan enable is release 1.6's planned tree, built after global placement: leaves of 32 enable
 pins (304 BUFx6f), branches of 20 (16 BUFx12f) and one BUFx16f root, three levels for the 9,723
 enable pins. The spare clusters keep release 1.6's grid pitch of about 20 um, 12 columns by 6 rows
-on this core; grid points over the bank rows find no free row within 10 um and are dropped, and the
-36 clusters left in the strip and the column reach every placed cell within 14.42 um of the 15 um
-bound (run ``deep_compact_first``), a margin of 0.58 um at the east pin buffers.
+on this core; grid points over the bank rows find no free row near them and are dropped. Without
+the pin-edge keep-out the 36 clusters left in the strip and the column reached every placed cell
+within 14.42 um of the 15 um bound (run ``deep_compact_first``). The keep-out pushed the free rows
+of the four grid points over the memories' pin edges 10 to 12 um away, beyond release 1.6's search
+of 10 um, so those clusters were dropped and cells in front of the pins stood 17.54 um from a
+cluster (run ``deep_compact_keepout``, 32 clusters). The search now reaches 12 um
+(``spare_search`` in the settings), and the 36 clusters reach every placed cell within 14.34 um
+(run ``deep_compact_spares``).
+
+.. image:: layout_deep_compact.png
+
+Results
+~~~~~~~
+
+=========================================  ==========================  ===================
+Figure                                     Run ``deep_compact_first``  Run ``release_1_7``
+=========================================  ==========================  ===================
+Floorplan utilization                      64.99 %                     64.99 %
+Setup at SS                                +18.9 ps (the flow's ECO    +20.1 ps
+                                           stage)
+Hold at SS and FF                          +6.1 ps at FF (the flow's   +12.4 and +3.8 ps
+                                           ECO stage)
+Port register skew at SS                   not recorded                24.6 ps
+Clock-pin slew at TT                       not recorded                41.9 ps
+Workload power (``power_mw``)              not recorded                73.05 mW
+Drop                                       not recorded                0.34 %
+Hold buffers                               333 of at most 600          294 of at most 600
+Every placed cell from a spare cluster     14.42 um                    14.34 um
+Lowest bank path (read, address, write)    not recorded                +75.5 ps
+Scan enable levels                         not recorded                3 of at most 3
+Global route, tightest 4 x 4 gcells        107 %                       98 %
+=========================================  ==========================  ===================
+
+The port margins at SS on the release layout (``make deep_compact_port_margins``) are: west inputs
++46.2 ps, tag inputs +134.3 ps, register port inputs +1,064.1 ps and outputs +1,955.1 ps, east
+outputs +196.7 ps, south outputs +139.1 ps (release 1.6: +61.6, +141.6, +1,060.5, +2,087.5, +229.3
+and +118.2 ps). The tag inputs, which now run about 48 um from their pins over the north bank row
+to the tracker, keep a margin of +134.3 ps against their 490 ps budget, 7.3 ps less than in release
+1.6, and their hold at FF is the block's thinnest at +3.8 ps (``eq_tag[43]`` to
+``u_delay_tracker.tag_q[43]``). The west inputs lose 15.4 ps on ``samp_in_valid`` into the sample
+input unit, whose cells centre at x 139 um in the strip (run ``deep_compact_first``), far from their
+pins between the tap memories. Every bank's read, read address and write paths keep positive slack
+at SS and hold at FF, lowest +75.5 ps (bank 0's write hold; release 1.6: +81.6 ps). The farthest
+bank's read bus, bank 13's, leaves +539.0 ps of read slack, the least of the sixteen banks' reads.
+
+The worst setup path at SS runs from a tap memory's shadow register into a filter product
+(``u_tap_store.shadow_q[321]`` to ``u_trigger_fir.product_low_q[5][2][12]``, +20.1 ps); release
+1.6's was inside the filter's adder (+20.3 ps). runs/deep_compact.rst has every run and the
+comparison with release 1.6 figure by figure.
