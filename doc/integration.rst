@@ -511,6 +511,155 @@ The GDS and the SPEF files of each corner are not committed. Take them from ``bu
 of the release build. Their sizes and SHA-256 sums, and those of the committed files, are in the
 release notes (Trigger aligner releases, Release 1.6).
 
+The compact deep derivative
+---------------------------
+
+Release 1.7 is release 1.6 on a compact outline: the same sources, function, ID (0x5445_0008),
+registers, ports, clocks, port budgets, constraints and latencies in cycles, laid out afresh on a
+die of 80 % of release 1.6's (Trigger aligner specification, The compact deep derivative). Its
+abstract follows the rules of the sections above: a BLOCK with its origin at the lower left corner,
+the pins on release 1.6's layers and edges in release 1.6's order, every third M7 track free and the
+supply pins on M9. Use the views in ``views/deep_compact``, which hold the same kinds of file as
+``views/deep`` (Views of the deep derivative). Every figure of release 1.7 here is from run
+``release_1_7`` and every figure of release 1.6 from run ``release_1_6``.
+
+A chip that takes release 1.7 in place of a release 1.6 instance changes these items:
+
+===========================  ================================  ==========================================
+Item                         Release 1.6                       Release 1.7
+===========================  ================================  ==========================================
+Outline                      279.936 by 139.590 um             250.560 by 124.740 um (31,254.9 um2)
+                             (39,076.3 um2)
+Instance pitch in a row      281.664 um                        252.288 um (146 times 1.728 um)
+Reserved M7 tracks           1,458                             1,305
+Supply pins on M9            26 VDD and 25 VSS straps          23 VDD and 23 VSS straps
+Pins                         release 1.6's positions           the same edges, layers and order; the
+                                                               ``samp_in_*``, ``acq_*`` and ``trig_*``
+                                                               groups move to new spans (below)
+``clk_core`` insertion, SS   272.9 to 332.6 ps (view check)    296.8 to 349.7 ps (sign-off's parasitics)
+Power for the drop analysis  73.23 mW                          73.05 mW
+Worst static drop            0.35 % (VSS)                      0.34 % (VSS)
+Spare clusters               58, every cell within 14.01 um    36, every cell within 14.34 um
+Scan chains                  980 or 979 flops, and 794         980 or 979 flops, and 794 (the same)
+===========================  ================================  ==========================================
+
+- Give each instance the new outline. The view check placed four instances in a row at x = 3.456 +
+  N x 252.288 um, 1.728 um apart, so the reserved tracks stay on the chip's 0.192 um grid and the
+  cells on whole sites. As before, do not abut the instances.
+- Route every port to its new pin. The north pins keep their fractions of the edge, so they move
+  with the shorter edge but keep their order; the tag inputs now come down over the north bank row.
+- Balance your tree to the new clock arrivals (below).
+- Take the new power, supply pins and spare positions into the chip's budgets. The registers, the
+  driver software and the test program's chains are release 1.6's.
+
+Pins of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table compares the pin centres of ``views/deep/trigger_aligner.lef`` with those of
+``views/deep_compact/trigger_aligner.lef``. The pin order file is
+``flow/trigger_aligner_deep_compact/pin_order.txt``, equal in order to release 1.6's, and sign-off's
+``frozen`` check holds the order against release 1.6's final DEF.
+
+=====  =====  ==================================================  =====  ====================  ====================
+Edge   Layer  Ports, in order                                     Pins   Span, release 1.6     Span, release 1.7
+                                                                         (um)                  (um)
+=====  =====  ==================================================  =====  ====================  ====================
+West   M4     ``samp_in_*``                                       66     y 11.676 to 76.284    y 50.076 to 74.652
+North  M5     ``reg_*``                                           83     x 98.124 to 123.036   x 87.852 to 110.124
+North  M5     ``clk_reg``, ``rst_reg_n``                          2      x 126.684, 128.076    x 113.388, 114.636
+North  M5     ``clk_core``, ``rst_core_n``                        2      x 140.652, 142.044    x 125.916, 127.164
+North  M5     ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``    21     x 151.692 to 173.004  x 135.756 to 154.860
+North  M5     ``eq_tag_valid``, ``eq_tag[0:47]``                  49     x 253.596 to 276.876  x 226.956 to 247.836
+East   M4     ``acq_*``                                           203    y 4.524 to 135.084    y 44.988 to 79.740
+South  M5     ``trig_*``                                          69     x 14.508 to 83.484    x 37.836 to 73.644
+=====  =====  ==================================================  =====  ====================  ====================
+
+The sample inputs come in between the two tap memories, the east outputs over the centre strip
+between the bank rows, and the south outputs under the filter column. The east pins stand at least
+0.144 um apart.
+
+Supply of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserved M7 tracks keep their rule, at x = 0.016 um and every 0.192 um from each instance's
+origin, so the block keeps 1,305 of its 3,915 M7 tracks free. The supply pins are 1.6 um wide
+straps on M9, every 10.8 um, from y = 1.071 to 123.669 um: ``VDD`` has 23 of them from x = 2.928 um
+and ``VSS`` 23 from x = 8.328 um. The pitch of 252.288 um is not a multiple of 10.8 um, so the pins
+of neighbouring instances do not share one strap grid.
+
+Clocks, margins and power of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, uncertainties and port budgets are release 1.6's. The arrivals are the compact
+derivative's own, timed on sign-off's parasitics of each corner (``make deep_compact_clock_arrival`` and
+``make deep_compact_clock_levels`` for the insertion delays; sign-off's clock check for the mean
+and the skew, which it measures its own way, so the two sources need not bracket each other). Release 1.6's
+insertion delays in its own section come from the flat timing of its view check, so compare the
+means.
+
+========================================  ========  ===============  ===============  ===============
+Figure (ps), release 1.7                  Clock     SS               TT               FF
+========================================  ========  ===============  ===============  ===============
+Insertion delay, rising edge, least to    clk_core  296.8 to 349.7   211.0 to 244.9   162.0 to 185.1
+largest, registers and macros             clk_reg   248.6 to 262.9   174.7 to 185.8   132.0 to 141.6
+Mean arrival at the registers, the        clk_core  297.0            209.0            158.9
+budgets' reference                        clk_reg   238.6            168.0            127.6
+Port register skew from that mean         clk_core  24.6             15.6             10.4
+                                          clk_reg   5.5              4.5              4.4
+========================================  ========  ===============  ===============  ===============
+
+Release 1.6's mean arrival at SS was 312.8 ps on ``clk_core`` and 267.6 ps on ``clk_reg``, with a
+port register skew of 26.7 ps. The clock pins stand about 126 um from the farthest sink in x,
+against about 139 um, and the core tree has 5 to 7 levels (Trigger aligner layout, The compact deep
+derivative).
+
+Setup in the functional mode has +20.1 ps at SS and hold +3.8 ps at FF. Every port budget is met
+at every corner in both modes. The worst path of each port class at SS, on sign-off's layout and
+slow parasitics (``make deep_compact_port_margins``), leaves these margins:
+
+===================================  ============  ============
+Ports                                Release 1.6   Release 1.7
+===================================  ============  ============
+West inputs, ``samp_in_*``           +61.6 ps      +46.2 ps
+North tag inputs, ``eq_tag*``        +141.6 ps     +134.3 ps
+Register port inputs                 +1,060.5 ps   +1,064.1 ps
+Register port outputs                +2,087.5 ps   +1,955.1 ps
+East outputs, ``acq_*``              +229.3 ps     +196.7 ps
+South outputs, ``trig_*``            +118.2 ps     +139.1 ps
+===================================  ============  ============
+
+The west inputs lose 15.4 ps: their pins now stand between the tap memories, and the sample input
+unit's registers stand in the centre strip (``samp_in_valid`` to
+``u_sample_input.next_index_upper_q[47]``). Hold at FF is thinnest at a tag input (``eq_tag[43]``
+to ``u_delay_tracker.tag_q[43]``, +3.8 ps), whose pins now lie over the north bank row.
+
+Power is at TT on the workload run with the macro adders of the locked limits, as for release 1.6,
+and the drop is static with ideal supplies at the M9 pins:
+
+=======================================  ==================  ==================
+Figure                                   Release 1.6         Release 1.7
+=======================================  ==================  ==================
+Workload power without the adders        31.23 mW            31.05 mW
+Power for the drop                       73.23 mW            73.05 mW
+Cells' leakage / macros' leakage         0.055 / 2.320 mW    0.042 / 2.320 mW
+Worst drop, VDD                          2.38 mV (0.34 %)    2.22 mV (0.32 %)
+Worst drop, VSS                          2.44 mV (0.35 %)    2.35 mV (0.34 %)
+=======================================  ==================  ==================
+
+Four instances draw about 292 mW with the adders, every figure resting on the memories'
+typical-only views. The resets, the scan ports, the chains' clocks and patterns and the shift mode's
+rules are release 1.6's (Resets and scan of the deep derivative). The chains hold 980 or 979 flops on ``clk_core`` and 794 on ``clk_reg``, as in release 1.6; take
+their order from ``build/deep_compact/flow/scan/chain_N.txt`` of the release build. In the shift
+mode sign-off gives setup +497.9 ps at SS and hold +3.8 ps at FF.
+
+The 36 spare clusters hold release 1.6's set of 19 cells each (``spare_C_R_*``), with the two spare
+ID ties, on release 1.6's grid of about 20 um: every placed cell has a cluster within 14.34 um.
+A metal change made for release 1.6 does not apply to release 1.7, whose layers are all new.
+
+The GDS and the SPEF files of each corner are not committed. Take them from
+``build/deep_compact/views`` of the release build; their sizes and SHA-256 sums are in the release
+notes (Trigger aligner releases, Release 1.7).
+
 Release 1.5, the low-power base
 -------------------------------
 
