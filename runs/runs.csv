@@ -183,3 +183,40 @@ deep_final_drc_seed12,2026-12-22,deep sign-off drc,,,,,0,,
 deep_final_drc_seed20,2026-12-22,deep sign-off drc,,,,,0,,
 deep_final_drc_seed34,2026-12-22,deep sign-off drc,,,,,0,,
 ci_1_6,2026-12-22,ci,,,,,,,
+inhibit_cases_1,2026-12-22,inhibit cases on netlists,,,,,,,
+inhibit_faults_1,2026-12-22,inhibit cases on faulty netlists,,,,,,,
+deep_compact_first,2026-12-22,deep compact eco repair,18.9,0.0,6.1,0,0,,32806
+deep_compact_keepout_endcaps,2026-12-22,deep compact detailed placement,,,,,,,32806
+deep_compact_keepout,2026-12-22,deep compact sign-off,25.5,,4.8,0,0,,32806
+deep_compact_spares,2026-12-22,deep compact eco repair,13.1,0.0,4.0,0,0,,32806
+deep_compact_record,2026-12-22,deep compact sign-off,20.1,,3.8,,0,6421.35,32788
+inhibit_faults_2,2026-12-22,inhibit cases on faulty netlists,,,,,,,
+ci_1_7_lanes,2026-12-22,ci,,,,,,,
+release_1_7,2026-12-22,sign-off release,20.1,,3.8,0,0,6421.4,36577
+ci_1_7_release,2026-12-22,ci,,,,,,,
+ci_1_7,2026-12-22,ci,,,,,,,
+deep_compact_drc_seed45,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed6,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed44,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed33,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed37,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed12,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed23,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed15,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed9,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed42,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed56,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed2,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed16,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed31,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed4,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed7,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed28,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed35,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed50,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed14,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed60,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed3,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed10,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed11,2026-12-22,deep compact sign-off drc,,,,,0,,
+deep_compact_drc_seed29,2026-12-22,deep compact sign-off drc,,,,,0,,
