@@ -373,12 +373,12 @@ DC-1   medium    The plan gave the tap memories' pin edges 23 % of their       A
                  over the read pins full of pins, every edge over capacity at                                                                                                            and ``deep_compact_keepout``
                  x 34.2 to 38.2 um and the die's tightest window (107 %) at
                  memory 0's read pins
-DC-2   medium    All north pins, the tag inputs among them, lie over the       Stated in the specification and the layout notes; the tag      Sign-off's port budgets and the port      Tag margin from run ``release_1_7``
-                 north bank row, not over free spans as the plan said. A tag   inputs keep release 1.6's span and order, and their margin is   margin table of the release               (layout notes, The compact deep
-                 input runs 48.3 um on average to its first cell, against      taken from the release run                                                                                derivative)
-                 1.5 um in release 1.6
-DC-3   medium    The plan said the farthest bank's read bus is release 1.6's.  The plan restates the bus from the run; the bank paths' slack    The own bank timing check at SS           Bank path slack from run
-                 The tracker in the strip draws the crossbar 8.9 um west, and  comes from the release run                                                                                ``release_1_7``
+DC-2   medium    All north pins, the tag inputs among them, lie over the       Stated in the specification and the layout notes; the tag       Sign-off's port budgets and the port      Tag margin +134.3 ps and hold +3.8
+                 north bank row, not over free spans as the plan said. A tag   inputs keep release 1.6's span and order, and their margin is   margin table of the release               ps at FF at ``eq_tag[43]`` (run
+                 input runs 48.3 um on average to its first cell, against 1.5  taken from the release run                                                                                ``release_1_7``)
+                 um in release 1.6
+DC-3   medium    The plan said the farthest bank's read bus is release 1.6's.  The plan restates the bus from the run; the bank paths' slack   The own bank timing check at SS           Lowest bank path +75.5 ps, bank 13's
+                 The tracker in the strip draws the crossbar 8.9 um west, and  comes from the release run                                                                                read +539.0 ps (run ``release_1_7``)
                  bank 13's read nets average 91.1 um against 79.2 um
 DC-4   medium    The plan put 65 % of the column's area and a third of the     The plan gives the placed split from the run (column 56 %,      Detailed placement of the first run       Run ``deep_compact_first``
                  strip's in their own units; placement put the sample input    strip 49 %) and where the units stand
@@ -419,8 +419,10 @@ DD-13  minor     Release 1.5's inhibit cases ran only in sign-off's coverage   T
                                                                                                                                                gate broken                               broken gates fail 4, 5 and 5 cases
                                                                                                                                                                                          (runs ``inhibit_faults_1`` and
                                                                                                                                                                                          ``inhibit_faults_2``)
-DD-14  minor     DRC draws reached the die's windows only after the release    On the new layout, from the start, draws chosen from screened   ``scripts/drc_windows.py --least`` with   See runs/drc_windows_deep_compact.rst
-                 layout of 1.6 was fixed; a new layout needs three quarters    seeds to judge at least three quarters of the windows, with     the needed windows
-                 of its windows, its congested gcells, channels, clock roots   every needed window, and the stock markers compared with
-                 and spare clusters judged, and the stock markers compared     release 1.6's by rule
+DD-14  minor     DRC draws reached the die's windows only after the release    On the new layout, from the start, draws chosen from screened   ``scripts/drc_windows.py --least`` with   254 of 338 windows (75.1 %) by 24
+                 layout of 1.6 was fixed; a new layout needs three quarters    seeds to judge at least three quarters of the windows, with     the needed windows                        draws and the release run's, 71 of
+                 of its windows, its congested gcells, channels, clock roots   every needed window, and the stock markers compared with                                                  71 needed groups, no judged marker;
+                 and spare clusters judged, and the stock markers compared     release 1.6's by rule                                                                                     stock markers 504.9 a window against
+                                                                                                                                                                                         534.3
+                                                                                                                                                                                         (runs/drc_windows_deep_compact.rst)
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
