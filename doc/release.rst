@@ -5,10 +5,196 @@ Release 1.1 adds the event hold-off to release 1.0 as a functional ECO on its si
 release 1.2 is the 1.2 GHz grade of release 1.1, laid out afresh, release 1.3 is release 1.1 on a
 compact outline, laid out afresh with spare cells, release 1.4 adds the trigger inhibit to
 release 1.3 in metal alone, release 1.5 is a low-power base of release 1.4, laid out afresh in its
-outline and pins, and release 1.6 is the deep derivative of release 1.5, with twice the delay in
-single-port banks on an outline of its own. Releases 1.0 to 1.5 stay buildable as they were: their
-RTL, bench, model, constraints and flow rebuild the same databases, and ``make signoff`` signs off
-all seven.
+outline and pins, release 1.6 is the deep derivative of release 1.5, with twice the delay in
+single-port banks on an outline of its own, and release 1.7 is release 1.6 laid out afresh on a
+compact outline of 80 % of its die. Releases 1.0 to 1.6 stay buildable as they were: their RTL,
+bench, model, constraints and flow rebuild the same databases, and ``make signoff`` signs off all
+eight.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 09a9f86 of this repository, signed off in run ``release_1_7``. It is release
+1.6, the deep derivative, laid out afresh on a compact outline of 250.560 by 124.740 um, 31,254.9
+um2, 80.0 % of release 1.6's die (Trigger aligner specification, The compact deep derivative). Its
+sources are release 1.6's exactly (``make deep_sources``, RTL frozen at ceaee16, ID 0x5445_0008),
+and so are its constraints (``constraints/deep``), its testbench and its own targets. Its layout is
+built by the flow with the settings and floorplan script of ``flow/trigger_aligner_deep_compact``
+(Trigger aligner layout, The compact deep derivative; runs/deep_compact.rst), and every flow target
+runs for it as ``deep_compact_TARGET``. Every figure of release 1.7 in this section, the hand-off
+files included, is from run ``release_1_7`` (runs/release_1_7.rst), unless the table Closed and open
+names another run. Its DEF, GDS and views are byte-equal to those of run ``deep_compact_spares``,
+the SPEF date lines aside. Every figure of release 1.6 is from run ``release_1_6``.
+
+What changed
+~~~~~~~~~~~~
+
+- The die is 250.560 by 124.740 um (31,254.9 um2) against release 1.6's 279.936 by 139.590 um
+  (39,076.3 um2), 145 times 1.728 um wide so that every third M7 track from the origin stays on the
+  chip's grid. The core is 247.104 by 122.580 um in 454 rows, and the same synthesized cells, taps
+  and macros fill 64.99 % of it at the floorplan (release 1.6: 51.88 %).
+- The tap memories stand on the west edge one above the other with their pins facing east, each
+  feeding its half of the filter, and the bank rows run to the core's east edge with release 1.6's
+  pairs, orientations and channels. A 3 um strip free of cells lies along each tap memory's pin
+  edge, beyond its halo and the rows' end caps. The tracker, event queue and east registers take
+  the east end of the centre strip.
+- Every signal pin keeps release 1.6's edge, layer and place in the order (``frozen`` on
+  ``pin_order`` against release 1.6's final DEF). The sample inputs, the east outputs and the south
+  outputs move to the free spans of their edges; the north groups keep their fractions of the edge
+  (Trigger aligner integration notes, The compact deep derivative).
+- The supply rules, the clock trees, the scan enable tree, the scan restitch by leaf and the ID
+  ties are release 1.6's. The spare clusters keep release 1.6's grid and set, searched up to 12 um
+  from each grid point, 36 clusters.
+- The committed views in ``views/deep_compact`` hold the LEF, the three timing models, the two
+  constraint files and the compressed final netlist, each naming the command that wrote it.
+- ``make signoff`` signs off eight configurations, and runs release 1.5's inhibit cases on the RTL
+  and on the final netlists of releases 1.5, 1.6 and 1.7. CI runs the compact derivative's flow
+  through placement, its equivalence, early sign-off and floorplan check, in four lanes.
+
+================================  ==================  ==================
+Figure                            Release 1.6         Release 1.7
+================================  ==================  ==================
+Die                               39,076.3 um2        31,254.9 um2
+Floorplan utilization             51.88 %             64.99 %
+Placed cells                      37,083              36,577
+``power_mw``                      73.23 mW            73.05 mW
+Power table without the adder     31.23 mW            31.05 mW
+Setup at SS, hold at SS and FF    +20.3, +21.0,       +20.1, +12.4,
+                                  +6.6 ps             +3.8 ps
+Port register skew at SS          26.7 ps             24.6 ps
+Clock-pin slew at TT              39.7 ps             41.9 ps
+Worst static drop                 0.35 %              0.34 %
+Hold buffers                      237                 294
+Spare cluster reach               14.01 um            14.34 um
+SLVT share                        12.1 %              9.6 %
+Lowest bank path                  +81.6 ps            +75.5 ps
+Lowest port margin                +61.6 ps (west)     +46.2 ps (west)
+Scan enable levels                3                   3
+Routed wire                       377,943 um          346,338 um
+================================  ==================  ==================
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+========================================  ========  ==========================================================
+Item                                      State     Figure and run
+========================================  ========  ==========================================================
+Sign-off of the final layout              closed    SIGNOFF PASS with 31 checks in both modes (``frozen``
+                                                    among them), all nine own scripts, release 1.6's
+                                                    targets with the scan enable depth, and with
+                                                    ``--release`` with nothing open
+Die at most 31,261 um2                    closed    31,254.9 um2 on ``die_area_um2`` in the locked limits' goal
+Pin order of release 1.6                  closed    ``frozen`` passed on ``pin_order`` against release 1.6's
+                                                    final DEF, rebuilt in the same run
+``make signoff`` with all eight           closed    SIGNOFF PASS for releases 1.0 to 1.7, every own
+                                                    script on all eight, releases 1.4 to 1.6 with
+                                                    byte-equal DEF and GDS (run ``release_1_7``)
+Own targets of release 1.6 on the new     closed    hold buffers 294 of 600, spare reach 14.34 um of 15 um
+layout                                              with all thirteen types in 36 clusters, scan enable three
+                                                    levels, chains of at most 980 flip-flops
+Own cases and inhibit cases on the final  closed    8 of 8 own cases (53,595 words checked in 75,272 core
+                                                    cycles) and 5 of 5 inhibit cases (34,732 core cycles) on
+                                                    the final netlist, in ``make signoff``
+netlist
+Final netlist proved equal to the RTL     closed    ``make deep_compact_equiv_final`` in ``make signoff``:
+                                                    proved equal, 2,386 of 2,386 compare points, in 16.4 s
+Hand-off views with four instances        closed    ``make view_check`` in the own checks: PASS, four
+                                                    instances in a row at a pitch of 252.288 um
+CI within 20 minutes                      closed    ``make ci`` with the compact derivative's flow,
+                                                    equivalence, early sign-off and floorplan check: 18.0
+                                                    minutes from a clean clone of 1e5aed2, 35 passed (run
+                                                    ``ci_1_7``)
+DRC draws to three quarters of the die    closed    254 of 338 windows (75.1 %) judged by 24 further
+                                                    draws and the release run's own, every needed window
+                                                    among them (the router's 3 congested windows at the tap
+                                                    memories, the 4 most wired windows of each bank pin
+                                                    channel, both clock roots, all 36 spare clusters), no
+                                                    judged marker; the 84 never reached hold 0.6 % of the
+                                                    signal wire segments; stock markers 504.9 a window
+                                                    against release 1.6's 534.3
+                                                    (runs/drc_windows_deep_compact.rst)
+Memories with typical-only views          stays     the kit has one Liberty view of ``fakeram_256x64``, so
+                                          open      timing, power and drop are estimates
+Core scan chains near their limit         stays     979 or 980 flip-flops of 1,000, as in release 1.6
+                                          open
+Sign-off's RTL check on random runs       stays     23 of 30,871 compare points left to 64 random runs of
+                                                    20,000 cycles (the late-event count and filter
+                                                    registers, as in release 1.6); the proof of the final
+                                                    netlist leaves none open
+                                          open
+Hold at FF                                stays     +3.8 ps at a tag input, against +6.6 ps in release 1.6:
+                                          thin      the tag pins now lie over the north bank row, about 48
+                                                    um from their first cell
+========================================  ========  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_7`` rebuilds everything from a clean clone of the release commit, placed beside
+the locked limits, with an empty build folder. ``make signoff`` builds and signs off release 1.0,
+the ECO of release 1.1, the grade, the compact outline, the inhibit ECO, the low-power base, the
+deep derivative and the compact deep derivative, each with its own checks. For the compact
+derivative these are the nine own scripts, release 1.6's targets with the scan enable depth,
+release 1.6's own cases and release 1.5's inhibit cases on its final netlist, and the proof of the
+final netlist. ``signoff run signoff/trigger_aligner_deep_compact.toml --release`` follows on the
+same build.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make deep_compact_views`` writes these into ``build/deep_compact/views``, and ``make
+deep_compact_netlist_view`` adds the compressed netlist. The sizes and SHA-256 sums are from the run
+that gives the figures above. ``make deep_compact_views_commit_all`` copies the LEF, the timing
+models, the constraints and the compressed netlist into ``views/deep_compact``; the committed files
+are byte-equal to the ones listed, and sign-off's ``rebuilt`` check compares them with those of
+every rebuild. Each SPEF file carries the time it was written in its ``*DATE`` line.
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             68,492,576   d1da4f3c955c4a3f6493997a460ae318397a2c8387ac14f4a483107c3af9eabf
+``trigger_aligner.v``               15,000,286   06a68da5361fa960c3933b8fd1f327b144e80d4f71108f2dcdf38f1d6f290f6c
+``trigger_aligner.v.gz``            1,154,215    e6651c8d238859290ccbfc801f88246b2d0dc7d64a75fbe37e2633172861012e
+``trigger_aligner.lef``             162,808      27e6fe860ae5eaf82cc0dbbc5772d6f8cc11dd82be130ad4f0efde726d088aa8
+``trigger_aligner_slow.lib``        1,365,589    7b04880ac18d00a16f7511c54997da22711094e2c46a918fb06792a5de870f5c
+``trigger_aligner_typical.lib``     1,356,227    da84ec4d93b899a0ac63c8fe98e47ec09546be0633d6cf1597a192b6f1aec543
+``trigger_aligner_fast.lib``        1,352,689    ae8f9865e25f4553d1e3045e96479f20bef4a9636e33a8a160c99616f0a01021
+``trigger_aligner_SS.spef``         65,153,308   changes with the build date (see above)
+``trigger_aligner_TT.spef``         65,153,308   the same as SS: ASAP7 has one set of extraction rules
+``trigger_aligner_FF.spef``         65,153,308   the same as SS
+``trigger_aligner_func.sdc``        214,894      513332754b17fc478a575b8140f1ed336eac5e3214cdbca91cc7a2f8d29ad7ca
+``trigger_aligner_shift.sdc``       215,321      dee9a91e59c91c6f7376047f3301de16d0dcd9c81a041cdf9e4af1499c7d795d
+==================================  ===========  ================================================================
+
+The compressed netlist is ``trigger_aligner.v`` with one comment line in front, which names the
+commands that wrote it. The LEF, the timing models, the constraints and the compressed netlist are
+byte-equal to those committed at f667d4e.
+
+Known limits
+~~~~~~~~~~~~
+
+These limits are known:
+
+- The memories have typical-only views, as in every release, and the drop analysis adds 2.5 mW
+  for each ``fakeram_256x64``. Timing, power and drop that rest on them are estimates.
+- The core scan chains hold 979 or 980 flip-flops against the limit of 1,000, as in release 1.6.
+- Both modes hold ``scan_en`` by case analysis, so sign-off does not time the enable or its switch
+  between shift and capture.
+- Sign-off's RTL check leaves 23 of 30,871 compare points to 64 random runs of 20,000 cycles.
+  The proof of the final netlist leaves no compare point open, but its reference is the synthesis
+  tool's reading of the RTL, and it does not look for glitches on clocks and resets.
+- The own cases and the inhibit cases on the final netlist run at zero delay, without the RTL's
+  assertions and without the scan path.
+- Hold at FF is +3.8 ps, at a tag input whose pin lies over the north bank row; release 1.6 had
+  +6.6 ps. Sign-off's hold slack is positive at every corner, with the 8 ps hold uncertainty.
+- The west inputs keep +46.2 ps of their 355 ps budget's margin, 15.4 ps less than in release 1.6.
+- The DRC draws never reached 84 of the 338 windows, with 0.6 % of the signal wire segments,
+  among them 20 of the 80 windows that the bank pin channels cross, with 4 to 122 segments each
+  (runs/drc_windows_deep_compact.rst).
+- The least event delay stays D = 56, as in releases 1.5 and 1.6.
+- Power leaves out glitches, since the activity comes from a run without cell delays, and the
+  drop is static only.
+- A metal change made for release 1.6 does not carry over, since every layer is new.
 
 Release 1.6
 -----------
@@ -1248,22 +1434,25 @@ The test command, which CI runs through ``.ci/run``, is::
 
     make ci
 
-It runs three lanes side by side, each with half of ``THREADS`` (8 unless set). The source lane runs
+It runs four lanes side by side, each with half of ``THREADS`` (8 unless set). The source lane runs
 the testbench with coverage and mutants through the sign-off command, for release 1.0, for the ECO's
-patched copy, for the inhibit's and for the low-power base's (with its second inhibit testbench),
-and the comparison of release 1.1 at HOLDOFF 0 with release 1.0. The flow lane first compares
-release 1.4 at INHIBIT 0 with release 1.3 and release 1.5 with release 1.4, then runs the bench on
-the RTL from three random starts, the flow through detailed placement, equivalence of the placed
-netlist to the RTL, the early sign-off of the constraints on the placed design, and the floorplan
-and scan check, then the 1.2 GHz grade's flow through detailed placement, the equivalence of its
-placed netlist and its early sign-off, and last the same four steps for the compact outline (its
-flow through detailed placement with the spare cells, equivalence, early sign-off and its floorplan
-and scan check) and for the low-power base. The deep lane runs the exhaustive search of the deep
+patched copy and for the inhibit's, and the comparison of release 1.1 at HOLDOFF 0 with release 1.0.
+The flow lane first compares release 1.4 at INHIBIT 0 with release 1.3, then runs the flow through
+detailed placement, equivalence of the placed netlist to the RTL, the early sign-off of the
+constraints on the placed design, and the floorplan and scan check, then the 1.2 GHz grade's flow
+through detailed placement, the equivalence of its placed netlist and its early sign-off, and last
+the same four steps for the low-power base. The deep lane runs the exhaustive search of the deep
 derivative's write schedule, its testbench with coverage and mutants (with its own second testbench
 and release 1.5's inhibit cases), its comparison with release 1.5 on release 1.5's bench, the delay
-line's assertion faults (``make deep_assertion_faults``), and its flow through detailed placement,
-equivalence, early sign-off and floorplan and scan check. Each lane's log gives the time of each
-step. In one lane, with 4 threads, CI took 22 minutes (run ``ci_1_4_sequential``, commit adbc1e3,
+line's assertion faults (``make deep_assertion_faults``), its flow through detailed placement,
+equivalence, early sign-off and floorplan and scan check, and the bench on the RTL from three random
+starts. The compact lane runs the compact deep derivative's flow through detailed placement, the
+equivalence of its placed netlist, its early sign-off on the placed database and its floorplan and
+scan check, the same four steps for the compact outline (with the spare cells), the low-power base's
+testbench with coverage and mutants (with its second inhibit testbench), and the comparison of
+release 1.5 with release 1.4. Until commit 4207594 there were three lanes, the low-power base's
+steps in the source and flow lanes and the compact derivative's at the end of the deep lane. Each
+lane's log gives the time of each step. In one lane, with 4 threads, CI took 22 minutes (run ``ci_1_4_sequential``, commit adbc1e3,
 beside the release run's 8 threads). In two lanes it took 14 minutes from a clean clone of the
 commit that adds them, with ``THREADS=6`` (run ``ci_lanes``, beside the same release run): 844 s for
 the source lane and 849 s for the flow lane. With the default threads (4 a lane) and nothing else on
@@ -1280,7 +1469,17 @@ beside a whole ``make signoff`` run with 8 threads, 13.0 minutes (run ``ci_1_6_f
 failed). With the assertion faults in the deep lane, from a clean clone of the release commit
 e06b884 with ``THREADS=4`` beside the release run and DRC draws, it took 16.4 minutes (run
 ``ci_1_6_release``: 31 passed, 0 failed), and from a clean clone of commit 96f7258 with the default
-threads and nothing else on the machine, 8.9 minutes (run ``ci_1_6``: 31 passed, 0 failed).
+threads and nothing else on the machine, 8.9 minutes (run ``ci_1_6``: 31 passed, 0 failed). With
+the compact deep derivative's four steps at the end of the deep lane, CI's own run of commit
+09a9f86 took 1,564 s. With those steps in a lane of their own, from a clean clone of commit 4207594
+with the default threads beside the release run and DRC screens, it took 29.2 minutes (run
+``ci_1_7_lanes``: 35 passed, 0 failed, lanes of 1,658, 1,733, 1,222 and 483 s). The steps were then
+spread over the four lanes by those times (source, flow, deep and compact lanes). From a clean clone
+of commit 2abdd2e, beside the last 36 minutes of the release run's ``--release`` sign-off and six to
+eight DRC draws of 2 threads, a load of about 30 on 15 cores, it took 37.2 minutes (run
+``ci_1_7_release``: 35 passed, 0 failed, lanes of 2,065, 2,009, 2,033 and 2,229 s, each within 11 % of
+the others). From a clean clone of commit 1e5aed2 with the default threads and nothing else on the machine it took
+18.0 minutes (run ``ci_1_7``: 35 passed, 0 failed, lanes of 982, 983, 996 and 1,074 s).
 
 ``make signoff`` rebuilds every stage from a clean checkout to GDS and the views for the chip (GDS,
 LEF, Liberty, netlist, SPEF and SDC under ``build/views``), runs the whole sign-off in both modes,
@@ -1309,8 +1508,12 @@ the low-power patches on top of the inhibit's, builds the low-power base in ``bu
 figures). Last it builds the deep derivative in ``build/deep`` from ``make deep_sources`` (``make
 deep_gds deep_views``), signs it off under ``signoff/trigger_aligner_deep.toml``, and runs the own
 checks on it, its own cases on the RTL and the final netlist, the same own targets with the scan
-enable's depth, and the proof of its final netlist. It took 89 minutes with 8 threads in run
-``release_1_6``. It took 88 minutes with 8 threads in run ``release_1_4``, before the low-power
+enable's depth, and the proof of its final netlist. Last it builds the compact deep derivative in
+``build/deep_compact`` from the same patched copy (``make deep_compact_gds deep_compact_views``),
+signs it off under ``signoff/trigger_aligner_deep_compact.toml``, and runs the own checks on it,
+release 1.6's own cases and release 1.5's inhibit cases on its final netlist, release 1.6's own
+targets and the proof of its final netlist. It took 235 minutes with 8 threads in run
+``release_1_7``, beside DRC draws of 6 threads, and 89 minutes in run ``release_1_6``. It took 88 minutes with 8 threads in run ``release_1_4``, before the low-power
 base. Every flow target runs for the derivative as ``compact_TARGET``, and ``make
 compact_congestion_map``, ``make compact_clock_levels`` and ``make compact_hold_chains`` draw its
 congestion map, break down its clock tree and trace its scan-input hold buffers.
