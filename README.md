@@ -27,20 +27,20 @@ macros' typical-only Liberty view and are estimates.
 
 | Target | Specification | Release 1.5, run `release_1_5` | Release 1.6, run `release_1_6` | Release 1.7, run `release_1_7` |
 |---|---|---|---|---|
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release` | SIGNOFF PASS (30 checks), and with `--release` | (pending) |
-| Core clock: setup at SS; hold at SS and FF | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5 % OCV | +30.5 ps; +16.1 and +6.9 ps | +20.3 ps; +21.0 and +6.6 ps | (pending) |
-| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on `clk_reg` | met; lowest output slack +126.3 ps at SS (`trig_index[34]`, run `lowpower_signoff`, the same layout) | met; lowest margin +61.6 ps (west inputs) | (pending) |
-| Port register skew | 5 % of the period or 30 ps of the mean | 17.1 ps | 26.7 ps | (pending) |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 39.7 ps | (pending) |
-| Throughput | 8 samples per cycle | 8.000 | 8.000 | (pending) |
-| Latency | at most 13 cycles to an immediate event; 7 cycles from read-address launch to the east port, equal for all 16 banks | 12, and 13 with one invalid cycle after the row; 7 for every bank at D = 9 and 16,376 | as release 1.5; 7 for every bank at D = 33 and 32,703 | (pending) |
-| Bank read paths | positive slack for all 16 banks | lowest +84.3 ps at SS | lowest +81.6 ps at SS | (pending) |
-| SLVT share | at most 32 % of cells | 7.3 % | 12.1 % | (pending) |
-| Static IR drop | 3 % per rail | 0.59 % | 0.35 % | (pending) |
-| Workload power | at most 73.1 mW for 1.5; no goal for 1.6 and 1.7 | 72.34 mW (30.34 mW without the 42 mW of macro adders) | 73.23 mW (31.23 mW without the adders) | (pending) |
-| Die | release 1.4's outline for 1.5; 39,076 to 39,077 um2 for 1.6; at most 31,261 um2 for 1.7 | 200.448 x 100.980 um, 20,241.2 um2 | 279.936 x 139.590 um, 39,076.3 um2 | (pending) |
-| Cells | at most 64,000 | 35,310 placed | 37,083 placed | (pending) |
-| Hand-off views | read by a top level | PASS, four instances in a row | PASS, four instances in a row | (pending) |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release` | SIGNOFF PASS (30 checks), and with `--release` | SIGNOFF PASS (31 checks), and with `--release` |
+| Core clock: setup at SS; hold at SS and FF | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5 % OCV | +30.5 ps; +16.1 and +6.9 ps | +20.3 ps; +21.0 and +6.6 ps | +20.1 ps; +12.4 and +3.8 ps |
+| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on `clk_reg` | met; lowest output slack +126.3 ps at SS (`trig_index[34]`, run `lowpower_signoff`, the same layout) | met; lowest margin +61.6 ps (west inputs) | met; lowest margin +46.2 ps (west inputs) |
+| Port register skew | 5 % of the period or 30 ps of the mean | 17.1 ps | 26.7 ps | 24.6 ps |
+| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 39.7 ps | 41.9 ps |
+| Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 |
+| Latency | at most 13 cycles to an immediate event; 7 cycles from read-address launch to the east port, equal for all 16 banks | 12, and 13 with one invalid cycle after the row; 7 for every bank at D = 9 and 16,376 | as release 1.5; 7 for every bank at D = 33 and 32,703 | as release 1.6 (same RTL; own cases on the RTL and the final netlist) |
+| Bank read paths | positive slack for all 16 banks | lowest +84.3 ps at SS | lowest +81.6 ps at SS | lowest +75.5 ps at SS |
+| SLVT share | at most 32 % of cells | 7.3 % | 12.1 % | 9.6 % |
+| Static IR drop | 3 % per rail | 0.59 % | 0.35 % | 0.34 % |
+| Workload power | at most 73.1 mW for 1.5; no goal for 1.6 and 1.7 | 72.34 mW (30.34 mW without the 42 mW of macro adders) | 73.23 mW (31.23 mW without the adders) | 73.05 mW (31.05 mW without the adders) |
+| Die | release 1.4's outline for 1.5; 39,076 to 39,077 um2 for 1.6; at most 31,261 um2 for 1.7 | 200.448 x 100.980 um, 20,241.2 um2 | 279.936 x 139.590 um, 39,076.3 um2 | 250.560 x 124.740 um, 31,254.9 um2 (80.0 % of 1.6) |
+| Cells | at most 64,000 | 35,310 placed | 37,083 placed | 36,577 placed |
+| Hand-off views | read by a top level | PASS, four instances in a row | PASS, four instances in a row | PASS, four instances in a row |
 
 Earlier releases stay signed off and buildable:
 
@@ -56,26 +56,31 @@ known limits, and the table of all releases are in the release notes,
 
 ## Status
 
+- Release 1.7: signed off, with figures from commit 09a9f86 (run `release_1_7`).
 - Release 1.6: signed off, with figures from commit e06b884 (run `release_1_6`).
 - Release 1.5: signed off, with figures from commit b279384 (run `release_1_5`).
-- Release 1.7: (pending)
 
-In run `release_1_6`, `make signoff` also rebuilt releases 1.0 to 1.5 with the
-same figures, and `signoff/pending` is empty. These items stay open for
-releases 1.5 and 1.6:
+In run `release_1_7`, `make signoff` also rebuilt releases 1.0 to 1.6 with the
+same sign-off figures, releases 1.4 to 1.6 with byte-equal DEF and GDS, and
+`signoff/pending` is empty. These items stay open for releases 1.5 to 1.7:
 
 - The memories have typical-only Liberty views, so timing, power and drop that
   rest on them are estimates.
-- The core scan chains of release 1.6 hold up to 980 flip-flops against the
-  limit of 1,000.
+- The core scan chains of releases 1.6 and 1.7 hold up to 980 flip-flops
+  against the limit of 1,000.
 - Sign-off's RTL check leaves 30 of 31,000 compare points of release 1.5 (run
-  `lowpower_signoff`) and 24 of 30,871 of release 1.6 to random runs. Release
-  1.6's final netlist is proved equal to its RTL.
-- Release 1.5's second inhibit testbench runs only in sign-off's coverage and
-  mutant checks, so a release run leaves control mutant 90 alive (95 % of the
-  control mutants caught).
+  `lowpower_signoff`), 24 of 30,871 of release 1.6 and 23 of 30,871 of release
+  1.7 to random runs. The final netlists of 1.6 and 1.7 are proved equal to
+  their RTL.
+- Release 1.5's second inhibit testbench binds at a release run only through
+  sign-off's coverage and mutant checks, so such a run leaves control mutant 90
+  alive (95 % of the control mutants caught); `make signoff` runs its cases on
+  the RTL and the final netlists of 1.5, 1.6 and 1.7.
 - `make deep_compare` compares release 1.6 with release 1.5 only up to the first
   setting that the two releases take differently.
+- Release 1.7's hold at FF is +3.8 ps, at a tag input over the north bank row.
+- Release 1.7's DRC draws judged 254 of its 338 windows (75.1 %) with no
+  judged marker; the 84 never reached hold 0.6 % of the signal wire.
 
 The release notes list the rest.
 
@@ -93,14 +98,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the source, flow, deep and compact lanes side by side, each with half of
-`THREADS` (8 unless set). From a clean clone of commit 96f7258 it took 8.9
-minutes (run `ci_1_6`, 31 passed).
+`THREADS` (8 unless set). From a clean clone of commit 1e5aed2 it took 18.0
+minutes (run `ci_1_7`, 35 passed).
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Rebuilds all seven configurations from a clean checkout to GDS and the hand-off views, signs each off in both modes and runs the own checks of `signoff.mk` (89 minutes with 8 threads in run `release_1_6`) |
+| `make signoff` | Rebuilds all eight configurations from a clean checkout to GDS and the hand-off views, signs each off in both modes and runs the own checks of `signoff.mk` (235 minutes with 8 threads in run `release_1_7`) |
 | `make ci` | The test command above |
-| `make grade_TARGET`, `compact_TARGET`, `lowpower_TARGET`, `deep_TARGET` | Any flow target for the 1.2 GHz grade, the compact outline, the low-power base or the deep derivative, each in its own build folder |
+| `make grade_TARGET`, `compact_TARGET`, `lowpower_TARGET`, `deep_TARGET`, `deep_compact_TARGET` | Any flow target for the 1.2 GHz grade, the compact outline, the low-power base, the deep derivative or the compact deep derivative, each in its own build folder |
 | `make eco_TARGET`, `inhibit_TARGET` | The ECO steps of release 1.1 and release 1.4 on a copy of their base's final database |
 | `make deep_sources` | Lays `deep/` over release 1.5's patched sources in `build/deep/src` |
 | `make versions` | Prints the installed tools' versions |
