@@ -16,7 +16,7 @@ registers.
 Edge   Port                      Width  Direction   Clock      Budget and meaning
 =====  ========================  =====  ==========  =========  ===========================================
 West   ``samp_in_data``          64     in          clk_core   355 ps input delay. Lane i in bits 8i+7 to 8i, lane 0 oldest
-West   ``samp_in_valid``         1      in          clk_core   355 ps. The row is valid. Low for single cycles only
+West   ``samp_in_valid``         1      in          clk_core   355 ps. The row is valid. Low for single cycles while the deinterleaver runs, and for any number of cycles while it is stopped
 West   ``samp_in_sync``          1      in          clk_core   355 ps. Lane 0 of this valid row is sample 0 of an acquisition
 North  ``eq_tag``                48     in          clk_core   490 ps. Index of the first input sample of a corrected block
 North  ``eq_tag_valid``          1      in          clk_core   490 ps. ``eq_tag`` holds a tag
@@ -79,8 +79,8 @@ Register port
 
 The port is a request and acknowledge slave on ``clk_reg``. You hold
 ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``
-is high. ``reg_ack`` is high for exactly one cycle, one cycle after the request
-is first sampled, and ``reg_rdata`` carries the read data in that cycle. A write
+is high. ``reg_ack`` rises at the edge that first samples the request and is
+high for that one cycle, and ``reg_rdata`` carries the read data in that cycle. A write
 takes effect at the edge that raises ``reg_ack``. A request that is still high
 in the cycle after the acknowledge is a new request, so you drop ``reg_req``
 with the acknowledge unless you want the access repeated.
@@ -103,7 +103,7 @@ Address   Name            Access  Reset         Fields
 0x0014    TAP_COMMIT      RW      0             bits 5:0 SET. A write starts a commit of the staging row
 0x0018    STATUS          RO/W1C  see below     register-domain and core status
 0x001C    DELAY_STATUS    RO      core          bits 13:0 D in force, bits 30:16 accepted M, bit 31 in reset
-0x0020    ACTIVE_SET      RO      core          bits 5:0 set in force, bit 8 PASS in force, bit 31 in reset
+0x0020    ACTIVE_SET      RO      core          bits 5:0 SET of the switch in force, also with PASS (0 after a core reset), bit 8 PASS in force, bit 31 in reset
 0x0024    EVENT_COUNT     RO      core          bits 15:0 late events, bits 30:16 overflow events (15 bits), bit 31 in reset
 0x0028    OTHER_COUNT     RO      core          bits 15:0 unreported crossings, bits 30:16 rejected tags (15 bits), bit 31 in reset
 0x002C    HOLDOFF         RW      0             bits 15:0 hold-off length N in rows (release 1.1)
@@ -117,7 +117,7 @@ STATUS fields:
 =====  =================  ====================================================================
 Bit    Name               Meaning
 =====  =================  ====================================================================
-0      CORE_IN_RESET      the core is in reset now, as seen through the synchronizer
+0      CORE_IN_RESET      the core is in reset now, as seen through the synchronizer, within four register cycles and two core cycles of the core's internal reset, in both directions
 1      CORE_RESET_SEEN    sticky, set when a core reset is seen, cleared by writing 1
 2      COMMIT_BUSY        a commit is pending
 3      SWITCH_BUSY        a switch is pending or waiting to be sent
@@ -192,39 +192,39 @@ and D stays as it is (Trigger aligner specification, The deep derivative).
 Where requests meet
 -------------------
 
-=========================================================  =====================================================================
-Case                                                       Outcome
-=========================================================  =====================================================================
-Commit and switch in the same block                        The commit slot (row 64) comes before the read slot (row 124): a switch at that read slot sees the new contents
-Commit to set k pending, switch to set k at a read slot    The next-set register loads the staging row, not the memories. The commit is written at the next commit slot
-Staging write while a commit is pending                    Refused: acknowledged, not written, REFUSED set
-TAP_COMMIT write while a commit is pending                 Refused: acknowledged, not started, REFUSED set
-TAP_SELECT write while a switch is pending                 Stored. The last value is sent when the pending switch completes
-Settings write while a settings transfer is pending        Stored. The group is sent again when the transfer completes
-Settings and switch in flight together                     Independent, order free. Each is in force from its own boundary
-A tag accepted against a boundary                          A tag in cycle c moves the delay from the first boundary row in cycle c + 3 or later
-Event arriving at a full queue                             Dropped and counted, even if an entry leaves in the same cycle
-Event on a sample skipped by a delay move                  Dropped and counted as late
-Register access while the core is in reset                 Acknowledged. Core registers read 0 with bit 31 set. Settings, switches and commits are held and carried out when the core leaves reset
-Core reset while a commit is pending                       The commit stays pending and is written after the reset
-Register reset while a commit is pending                   The commit is cancelled and never written. The staging row keeps its contents
-Core access while the register domain is in reset          The core keeps its settings and set until the register domain sends its reset values again
-HOLDOFF written during a hold-off                          The hold-off in progress keeps the length of its event row. The new N is in force from its boundary row and applies to events from that row on
-A hold-off ending on a boundary row                        The boundary row is held and puts the new settings in force. The next row is the first that can arm the detector, under those settings
-Polarity and HOLDOFF changed in one transfer               Both are in force from the same boundary row. An event on that row or later has the new polarity and the new length. A hold-off started before it keeps the old length, and re-arming after it uses the new polarity
-Core reset during a hold-off                               The hold-off ends and the detector is disarmed. N in force is 0 until the first boundary row after the core takes the settings group again
-Register reset during a hold-off                           The hold-off in progress runs to its end. HOLDOFF reads 0, and N = 0 is in force from the first boundary after the group is sent again
-Event row followed by a gap in ``samp_in_valid``           Cycles without a row do not count. The hold-off covers the next N accepted rows whenever they arrive
-INHIBIT set with events in flight or queued                Rows ahead of the first inhibited row fire as before, and their events leave ``trig_*`` 12 or 13 cycles after their rows. Queued events leave the east port with their samples
-INHIBIT set during a hold-off                              The hold-off counts its N rows and ends as it would without the inhibit. Rows stay inhibited after it while INHIBIT = 1 is in force
-INHIBIT cleared during a hold-off                          The hold-off runs to its end. The first row after both have ended starts disarmed
-INHIBIT cleared with the signal already past the level     No event. The first event needs an output beyond the re-arm threshold of the polarity in force, then a crossing
-INHIBIT with polarity, LEVEL or HOLDOFF in one transfer    All are in force from the same boundary row. When the inhibit ends, re-arming uses the polarity, level and hysteresis in force then, and an event's hold-off the N in force for its row
-INHIBIT set and cleared again before its boundary row      Only the group in the core at the boundary row counts. A transfer that arrives in time replaces the earlier one, so the inhibit may never come into force
-Core reset while inhibited                                 The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again. That is row 128 (own count 1,024), counting the first row after the reset as row 0, when that first row comes in cycle 25 or earlier, and the first row itself when it comes in cycle 117 or later, with the cycles counted as in the specification's Core reset section. A transfer still pending when the core left reset brings it back from the first boundary after the reset
-Register reset while inhibited                             CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
-CONTROL written in the first cycle after a register reset  Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
-Register access in the first cycle after a core reset      Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset
-A bank read and a buffered write to it in one cycle (1.6)  The read goes. The write waits in its buffer for a cycle in which the bank is not read, at most 5 cycles in all
-New target at a boundary under 4 rows after a move (1.6)   The boundary keeps D in force. The target is taken at the first boundary at least 4 rows after the move
-=========================================================  =====================================================================
+==========================================================================  =====================================================================
+Case                                                                        Outcome
+==========================================================================  =====================================================================
+Commit and switch in the same block                                         The commit slot (row 64) comes before the read slot (row 124): a switch at that read slot sees the new contents
+Commit to set k pending, switch to set k at a read slot                     The next-set register loads the staging row, not the memories. The commit is written at the next commit slot
+Staging write while a commit is pending                                     Refused: acknowledged, not written, REFUSED set
+TAP_COMMIT write while a commit is pending                                  Refused: acknowledged, not written or started, REFUSED set
+TAP_SELECT write while a switch is pending                                  Stored. The last value is sent when the pending switch completes
+Settings write while a settings transfer is pending                         Stored. The group is sent again when the transfer completes
+Settings and switch in flight together                                      Independent, order free. Each is in force from its own boundary
+A tag accepted against a boundary                                           A tag in cycle c moves the delay from the first boundary row in cycle c + 3 or later
+Event arriving at a full queue                                              Dropped and counted, even if an entry leaves in the same cycle
+Event on a sample skipped by a delay move                                   Dropped and counted as late
+Register access while the core is in reset                                  Acknowledged. Core registers read 0 with bit 31 set. Settings, switches and commits are held and carried out when the core leaves reset
+Core reset while a commit is pending                                        The commit stays pending and is written after the reset
+Register reset while a commit is pending                                    The commit is cancelled and never written. The staging row keeps its contents
+Core access while the register domain is in reset                           The core keeps its settings and set until the register domain sends its reset values again
+HOLDOFF written during a hold-off                                           The hold-off in progress keeps the length of its event row. The new N is in force from its boundary row and applies to events from that row on
+A hold-off ending on a boundary row                                         The boundary row is held and puts the new settings in force. The next row is the first that can arm the detector, under those settings
+Polarity and HOLDOFF changed in one transfer                                Both are in force from the same boundary row. An event on that row or later has the new polarity and the new length. A hold-off started before it keeps the old length, and re-arming after it uses the new polarity
+Core reset during a hold-off                                                The hold-off ends and the detector is disarmed. N in force is 0 until the first boundary row after the core takes the settings group again
+Register reset during a hold-off                                            The hold-off in progress runs to its end. HOLDOFF reads 0, and N = 0 is in force from the first boundary after the group is sent again
+Event row followed by a gap in ``samp_in_valid``                            Cycles without a row do not count. The hold-off covers the next N accepted rows whenever they arrive
+INHIBIT set with events in flight or queued                                 Rows ahead of the first inhibited row fire as before, and their events leave ``trig_*`` 12 or 13 cycles after their rows. Queued events leave the east port with their samples
+INHIBIT set during a hold-off                                               The hold-off counts its N rows and ends as it would without the inhibit. Rows stay inhibited after it while INHIBIT = 1 is in force
+INHIBIT cleared during a hold-off                                           The hold-off runs to its end. The first row after both have ended starts disarmed
+INHIBIT cleared with the signal already past the level                      No event. The first event needs an output beyond the re-arm threshold of the polarity in force, then a crossing
+INHIBIT with polarity, LEVEL or HOLDOFF in one transfer                     All are in force from the same boundary row. When the inhibit ends, re-arming uses the polarity, level and hysteresis in force then, and an event's hold-off the N in force for its row
+INHIBIT set and cleared again before its boundary row                       Only the group in the core at the boundary row counts. A transfer that arrives in time replaces the earlier one, so the inhibit may never come into force
+Core reset while inhibited                                                  The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again. That is row 128 (own count 1,024), counting the first row after the reset as row 0, when that first row comes in cycle 25 or earlier, and the first row itself when it comes in cycle 117 or later, with the cycles counted as in the specification's Core reset section. A transfer still pending when the core left reset brings it back from the first boundary after the reset
+Register reset while inhibited                                              CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
+CONTROL written in the first cycle after a register reset                   Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
+Register access in the first cycle after a core reset                       Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset
+A bank read and a buffered write to it in one cycle (1.6)                   The read goes. The write waits in its buffer for a cycle in which the bank is not read, at most 5 cycles in all
+New target under 4 rows after the last boundary that took the target (1.6)  The boundary keeps D in force. The target is taken at the first boundary at least 4 rows after the last boundary that took it
+==========================================================================  =====================================================================

@@ -294,8 +294,9 @@ lanes' arm, fire and keep terms and the state flop.
 If row n + 1 follows row n directly, an event of row n is on ``trig_*`` 12
 cycles after row n was on ``samp_in_*``. One invalid cycle between the two rows
 makes it 13, the requirement's limit. The deinterleaver drops ``samp_in_valid``
-for single cycles only. After a longer stop an event leaves 11 cycles after the
-row that completes its filter window.
+for single cycles while it runs, and for any number of cycles while it is
+stopped. After a longer stop an event leaves 11 cycles after the row that
+completes its filter window.
 
 When ``trig_valid`` is low, every other ``trig_*`` output is 0.
 
@@ -371,9 +372,10 @@ deinterleaver gives the same marker to both.
 Latency measurement
 ~~~~~~~~~~~~~~~~~~~
 
-For a tag in cycle c the tracker forms M = N(c) - tag, where N(c) is the own
-count that a valid row without marker would get in cycle c (the own count of
-the last valid row plus 8). A tag is *ignored* when any of these holds:
+For a tag in cycle c the tracker forms M = (N(c) - tag) mod 2^48, where N(c)
+is the own count that a valid row without marker would get in cycle c (the own
+count of the last valid row plus 8). A tag is *ignored* when any of these
+holds:
 
 * own count is not synchronized (no sync row before cycle c since the core
   reset), or cycle c carries a sync row
@@ -409,7 +411,8 @@ At every boundary row, D takes the target value:
 K = 64 makes a sample p leave the east port in the same cycle as a tag equal
 to p reaches ``eq_tag`` when the latency stays M. D resets to the manual
 delay's reset value (1,024). Turning tracking off clears the tracker (not
-locked, count 0) at the boundary where the setting takes effect.
+locked, count 0, accepted M kept) at the boundary where the setting takes
+effect.
 
 Events on the east port
 -----------------------
@@ -466,9 +469,10 @@ A setting is therefore in force from the first boundary row that is at least
 A switch sends the set number (or pass-through). The core carries it out at
 the next read slot: it reads the set from both tap memories into the next-set
 register, or loads the pass-through set, and then acknowledges. The shadow
-register takes the next set at the next boundary row, and the set is in force
-for that row's outputs onwards. A switch waits for at most one read slot, and
-commits never delay it.
+register takes the next set at the first boundary row on ``samp_in_*`` at least
+three cycles after the read slot, and the set is in force for that row's
+outputs onwards. A switch waits for at most one read slot, and commits never
+delay it.
 
 A commit sends the set number, and the staging row itself is its data. At the
 next commit slot the core writes the staging row to both memories and then
@@ -479,10 +483,15 @@ row instead of the memories, so a switch never loads the old contents of a set
 that the host has already committed. The commit itself is written at the next
 commit slot.
 
+A switch or commit acknowledged at least 64 core cycles before a slot of its
+kind, with none pending before it, is carried out at that slot at the latest.
+SWITCH_BUSY and COMMIT_BUSY fall within 16 register cycles after the core
+carries it out.
+
 The core sends a status snapshot (synchronization, lock, delay in force,
 accepted latency, set in force and the four event and tag counters) over the
-status handshake, over and over. The copy in the register domain is at most
-about 20 register cycles old.
+status handshake, over and over. The copy in the register domain is at most 20
+register cycles and 8 core cycles old.
 
 Resets
 ------
@@ -515,10 +524,12 @@ The tap memories keep their contents. All outputs on ``trig_*`` and ``acq_*``
 are 0 during the reset, and ``acq_valid`` stays low afterwards until the delay
 line has filled. The register domain sees the reset through a synchronizer,
 sets the sticky status bit CORE_RESET_SEEN, and, once the core is out of reset,
-sends the settings group and the selected set again. The core takes that group
-between 8 and 100 core cycles after it leaves reset, so a boundary row on
-``samp_in_*`` in cycle 25 or earlier runs with the reset values of the group,
-and one in cycle 117 or later runs with the values sent again. A boundary row
+sends the settings group and the selected set again, each as a transfer of its
+own after any transfer of its kind in flight. A write that is not yet sent goes
+with it. The core takes that group between 8 and 100 core cycles after it
+leaves reset, so a boundary row on ``samp_in_*`` in cycle 25 or earlier runs
+with the reset values of the group, and one in cycle 117 or later runs with
+the values sent again. A boundary row
 in between can run with either. If the first row after the reset comes in cycle
 25 or earlier, the group is therefore in force from row 128 of the own count
 (own count 1,024), counting that first row as row 0, unless a marker comes
@@ -665,8 +676,7 @@ Crossings
 Every crossing between ``clk_core`` and ``clk_reg`` and each reset pin's wire
 into its synchronizer is bounded to one core period, 833 ps. The handshakes
 hold their data for several core cycles, so the shorter bound changes no
-protocol. The copy of the status in the register domain is at most about 20
-register cycles old, as before.
+protocol, and the age of the status copy is as at 1.125 GHz.
 
 Where the margin comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -860,10 +870,11 @@ read and a write in one cycle. The RTL asserts this, and it asserts that no
 row arrives at a full buffer from which no row leaves in the same cycle.
 
 D moves at boundary rows as in release 1.5, with one restriction. A boundary
-row that comes fewer than 4 valid rows after the row at which D last moved
-keeps D in force, and the TRACKING status with it, and the target is taken at
-the first boundary row at least 4 rows after that move. After a core reset the
-first move can come at any boundary. Boundaries are 128 rows apart unless a row
+row that comes fewer than 4 valid rows after the last boundary row that took the
+target, whether D changed there or not, keeps D in force, and the TRACKING
+status with it, and the target is taken at the first boundary row at least 4
+rows after that boundary. After a core reset the first move can come at any
+boundary. Boundaries are 128 rows apart unless a row
 with ``samp_in_sync`` starts a new block, so the rule acts only where two
 boundaries with different targets fall within 4 rows. Without it, two moves 2
 rows apart can make a row wait under one delay and be read under the next
