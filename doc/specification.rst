@@ -900,8 +900,8 @@ whose word is not filled as rows that read nothing and hold back nothing, and
 it passes with the same figures. Its state is the delay, each buffered row's distance behind
 the input and the cycles it has waited, whether the last word was filled, and
 the rows since the last move. From every state it takes a valid row, a cycle
-without one (in any pattern, although the deinterleaver drops
-``samp_in_valid`` for single cycles only), a row whose word is not yet filled
+without one (in any pattern, since the deinterleaver can stop for any number
+of cycles), a row whose word is not yet filled
 (after a core reset, or after a move to a longer delay within the first 4,088
 rows), and a move to any k from 5 to 22 at a row at least 4 rows after the
 last move. A delay acts on the schedule as k modulo 16 once k - 1 lies beyond
