@@ -68,14 +68,15 @@ built = "build/deep_compact/views/trigger_aligner.v.gz"
 
 # The derivative's own cases: every bank at the least and the greatest delay, D swept over one rotation
 # of 16 rows at every lane offset near both ends, delay moves with rows waiting in the write buffer,
-# the buffer at its bound, boundaries close to a move, and each reset alone in mid-traffic. Sign-off
-# runs an extra bench in coverage and mutants only, and not at a release.
+# the buffer at its bound, boundaries close to a move, each reset alone in mid-traffic, and shift mode
+# with moving inputs before a reset. Sign-off runs an extra bench in coverage and mutants only, and not
+# at a release.
 [[extra_bench]]
 top = "deep_cases_tb"
 files = ["build/deep/src/model/trigger_aligner_model.sv", "build/deep/src/macros/fakeram_256x64.sv",
          "build/deep/src/macros/fakeram7_64x256.sv", "build/deep/src/tb/deep_cases_tb.sv"]
 plusargs = ["+test=banks", "+test=sweep_low", "+test=sweep_high", "+test=moves", "+test=bound", "+test=close_sync",
-            "+test=core_reset_refill", "+test=reg_reset_running"]
+            "+test=core_reset_refill", "+test=reg_reset_running", "+test=shift_moving"]
 
 # Release 1.5's inhibit cases, which the derivative carries unchanged
 [[extra_bench]]
