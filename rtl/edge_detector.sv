@@ -6,6 +6,7 @@ module edge_detector
   input  logic core_reset,
 
   input  settings_t settings,
+  input  logic row_boundary,
 
   input  logic sum_valid,
   input  logic sum_boundary,
@@ -42,7 +43,10 @@ module edge_detector
   } thresholds_t;
 
   thresholds_t received;
-  thresholds_t received_q;
+  thresholds_t history_thresholds_q;
+  thresholds_t thresholds_1_q;
+  thresholds_t thresholds_2_q;
+  thresholds_t thresholds_3_q;
   thresholds_t force_q;
   thresholds_t used;
 
@@ -168,14 +172,24 @@ module edge_detector
     received.rearm_never = received.rearm_base > 10'sd126;
   end
 
-  // Register the prepared thresholds to keep the adders off the compare path. A transfer that lands in the
-  // last cycle before a boundary's compare waits for the next boundary, which the 64-cycle rule allows.
+  // Take the thresholds of a block with its boundary row
+  // The row waits in the filter's history until the next row arrives, so the thresholds wait
+  // beside it and then follow its sums through the three fixed stages to the compare. A transfer
+  // taken while the row waits therefore starts at the next boundary row, as the delay does.
   always_ff @(posedge clk) begin
-    received_q <= received;
+    if (row_boundary) begin
+      history_thresholds_q <= received;
+    end
   end
 
-  // Take new thresholds with the first sums of a block
-  assign used = (sum_valid && sum_boundary) ? received_q : force_q;
+  always_ff @(posedge clk) begin
+    thresholds_1_q <= history_thresholds_q;
+    thresholds_2_q <= thresholds_1_q;
+    thresholds_3_q <= thresholds_2_q;
+  end
+
+  // Put the thresholds in force with the first sums of a block
+  assign used = (sum_valid && sum_boundary) ? thresholds_3_q : force_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -188,7 +202,7 @@ module edge_detector
       force_q.rearm_always <= 1'b0;
       force_q.rearm_never <= 1'b0;
     end else if (sum_valid && sum_boundary) begin
-      force_q <= received_q;
+      force_q <= thresholds_3_q;
     end
   end
 

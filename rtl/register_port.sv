@@ -73,8 +73,15 @@ module register_port
   logic settings_request_q;
   logic switch_pending_q;
   logic switch_request_q;
+  logic commit_pending_q;
   logic commit_request_q;
   logic status_acknowledge_q;
+
+  // Acknowledges cut off by a register reset
+  logic [2:0] reset_history_q;
+  logic settings_acknowledge_wait_q;
+  logic switch_acknowledge_wait_q;
+  logic commit_acknowledge_wait_q;
   logic status_stale_q;
 
   // Handshake data, register side
@@ -89,6 +96,7 @@ module register_port
   logic switch_acknowledge_q;
   logic commit_acknowledge_q;
   logic status_request_q;
+  logic [1:0] status_reset_history_q;
   settings_t received_q;
   status_t status_transfer_q;
 
@@ -121,6 +129,9 @@ module register_port
   logic switch_idle;
   logic switch_send;
   logic commit_start;
+  logic commit_idle;
+  logic commit_send;
+  logic reset_settled;
   logic status_capture;
   logic core_hidden;
   logic [31:0] status_word;
@@ -177,7 +188,8 @@ module register_port
 
   // Decode the access
   // A request counts once per acknowledge, so a request still high after the acknowledge is a new one.
-  assign access = reg_req && !reg_ack_q;
+  // A request presented in reset is never taken, because the staging row has no reset to undo it.
+  assign access = reg_req && !reg_ack_q && !reg_reset;
   assign write_access = access && reg_write;
   assign address_valid = reg_addr[15:7] == '0 && reg_addr[1:0] == 2'b00;
   assign register_address = reg_addr[5:2];
@@ -191,7 +203,8 @@ module register_port
   assign status_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_STATUS;
 
   // Refuse staging and commit writes while a commit is pending
-  assign commit_busy = commit_request_q || commit_acknowledged;
+  // An acknowledge left over from a commit that a register reset cancelled does not count.
+  assign commit_busy = commit_pending_q || commit_request_q || (commit_acknowledged && !commit_acknowledge_wait_q);
   assign refusal = commit_busy && (commit_write || (write_access && staging_address));
   assign commit_start = commit_write && !commit_busy;
 
@@ -323,10 +336,39 @@ module register_port
     end
   end
 
+  // Wait out the acknowledges of requests that a register reset cut off
+  // Such an acknowledge can still be high in the core, or on its way through the synchronizer, when
+  // the reset ends. Each handshake therefore raises no request until its synchronized acknowledge is
+  // seen low three register cycles or more after the reset, which covers the core's reply to the
+  // fallen request and both crossings at their 889 ps bound.
+  always_ff @(posedge clk_reg) begin
+    reset_history_q <= {reset_history_q[1:0], reg_reset};
+  end
+
+  assign reset_settled = !reg_reset && reset_history_q == '0;
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset) begin
+      settings_acknowledge_wait_q <= 1'b1;
+      switch_acknowledge_wait_q <= 1'b1;
+      commit_acknowledge_wait_q <= 1'b1;
+    end else begin
+      if (reset_settled && !settings_acknowledged) begin
+        settings_acknowledge_wait_q <= 1'b0;
+      end
+      if (reset_settled && !switch_acknowledged) begin
+        switch_acknowledge_wait_q <= 1'b0;
+      end
+      if (reset_settled && !commit_acknowledged) begin
+        commit_acknowledge_wait_q <= 1'b0;
+      end
+    end
+  end
+
   // Send the settings group
   // Every settings write marks the group, so the last values written always arrive. The group is
   // marked again while the core is in reset and sent once the core is seen out of it.
-  assign settings_idle = !settings_request_q && !settings_acknowledged;
+  assign settings_idle = !settings_request_q && !settings_acknowledged && !settings_acknowledge_wait_q;
   assign settings_send = settings_idle && settings_pending_q && !core_in_reset;
 
   always_ff @(posedge clk_reg) begin
@@ -363,7 +405,7 @@ module register_port
   end
 
   // Send the selected set
-  assign switch_idle = !switch_request_q && !switch_acknowledged;
+  assign switch_idle = !switch_request_q && !switch_acknowledged && !switch_acknowledge_wait_q;
   assign switch_send = switch_idle && switch_pending_q && !core_in_reset;
 
   always_ff @(posedge clk_reg) begin
@@ -398,34 +440,49 @@ module register_port
 
   // Start a commit
   // A commit is started even while the core is in reset, and the core carries it out afterwards.
+  // A commit accepted while an old acknowledge is waited out is held and sent after it.
+  assign commit_idle = !commit_request_q && !commit_acknowledged && !commit_acknowledge_wait_q;
+  assign commit_send = commit_idle && (commit_start || commit_pending_q);
+
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
+      commit_pending_q <= 1'b0;
       commit_request_q <= 1'b0;
-    end else if (commit_start) begin
-      commit_request_q <= 1'b1;
-    end else if (commit_acknowledged) begin
-      commit_request_q <= 1'b0;
+    end else begin
+      if (commit_send) begin
+        commit_pending_q <= 1'b0;
+      end else if (commit_start) begin
+        commit_pending_q <= 1'b1;
+      end
+      if (commit_send) begin
+        commit_request_q <= 1'b1;
+      end else if (commit_acknowledged) begin
+        commit_request_q <= 1'b0;
+      end
     end
   end
 
   clock_gate u_commit_transfer_gate (
     .clk(clk_reg),
-    .enable(commit_start),
+    .enable(commit_send),
     .test_enable(scan_en),
     .gated_clk(commit_transfer_clock)
   );
 
   always_ff @(posedge commit_transfer_clock) begin
-    commit_set_transfer_q <= reg_wdata[5:0];
+    commit_set_transfer_q <= commit_pending_q ? commit_number_q : reg_wdata[5:0];
   end
 
   // Receive the status snapshot
   // The copy is marked stale while the core is in reset, so that no value from before the reset
   // is shown. The core reset seen here is what clears the mark, not the register reset.
-  assign status_capture = status_requested && !status_acknowledge_q && !reg_reset;
+  // A request answered just before a register reset can still be in the synchronizer while the
+  // core loads the next snapshot, so none is taken or acknowledged until three cycles after the
+  // reset. Waiting for the request to fall instead would stall a request not yet answered.
+  assign status_capture = status_requested && !status_acknowledge_q && reset_settled;
 
   always_ff @(posedge clk_reg) begin
-    if (reg_reset) begin
+    if (!reset_settled) begin
       status_acknowledge_q <= 1'b0;
     end else begin
       status_acknowledge_q <= status_requested;
@@ -589,7 +646,13 @@ module register_port
   assign status_snapshot.unreported_crossings = status_unreported_crossings;
   assign status_snapshot.rejected_tags = status_rejected_tags;
 
-  assign status_load = !status_request_q && !status_acknowledged && !core_reset;
+  // Hold the first status request until two cycles after a core reset
+  // Request down at reset entry, answer seen at core edge 18 (889 ps, 3 clk_reg, 889 ps, 2 clk_core)
+  always_ff @(posedge clk_core) begin
+    status_reset_history_q <= {status_reset_history_q[0], core_reset};
+  end
+
+  assign status_load = !status_request_q && !status_acknowledged && !core_reset && status_reset_history_q == '0;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin

@@ -38,15 +38,10 @@ module sample_input (
   logic [47:3] index_before_q;
   logic [47:3] gap_index_q;
   logic synced_q;
-  logic idle_active_q;
-  logic [6:0] idle_position_q;
+  logic [6:0] slot_position_q;
 
   logic sync_row;
   logic [47:3] index;
-  logic idle_slot;
-  logic [6:0] idle_position;
-  logic [6:0] slot_position;
-  logic slot_row;
 
   // Stretch the core reset to 16 cycles after release
   always_ff @(posedge clk) begin
@@ -65,15 +60,16 @@ module sample_input (
   assign sync_row = samp_in_valid && samp_in_sync;
   assign index = sync_row ? '0 : next_index_q;
 
-  // Number the idle cycles
-  // The first invalid cycle of a run has no position, the second has position 0. Cycles in
-  // reset carry no row, so an invalid first cycle after reset already has position 0.
-  assign idle_slot = !samp_in_valid && !row_valid_q;
-  assign idle_position = idle_active_q ? idle_position_q + 7'd1 : 7'd0;
-
-  // Choose the block position that sets the slots
-  assign slot_row = samp_in_valid || idle_slot;
-  assign slot_position = samp_in_valid ? index[9:3] : idle_position;
+  // Count the slot positions
+  // The first cycle out of reset has position 0, and every later cycle adds one whatever arrives,
+  // so markers and gaps never hold the slots off.
+  always_ff @(posedge clk) begin
+    if (core_reset_q) begin
+      slot_position_q <= '0;
+    end else begin
+      slot_position_q <= slot_position_q + 7'd1;
+    end
+  end
 
   // Capture the row
   // The row count starts one below zero, so that the first row after reset gets 0.
@@ -96,8 +92,8 @@ module sample_input (
         row_count_q <= row_count_q + 13'd1;
       end
       row_boundary_q <= samp_in_valid && index[9:3] == 7'd0;
-      commit_slot_q <= slot_row && slot_position == COMMIT_POSITION;
-      read_slot_q <= slot_row && slot_position == READ_POSITION;
+      commit_slot_q <= slot_position_q == COMMIT_POSITION;
+      read_slot_q <= slot_position_q == READ_POSITION;
     end
   end
 
@@ -121,17 +117,6 @@ module sample_input (
       if (sync_row) begin
         synced_q <= 1'b1;
       end
-    end
-  end
-
-  // Count idle positions
-  always_ff @(posedge clk) begin
-    if (core_reset_q) begin
-      idle_active_q <= 1'b0;
-      idle_position_q <= '0;
-    end else begin
-      idle_active_q <= idle_slot;
-      idle_position_q <= idle_position;
     end
   end
 

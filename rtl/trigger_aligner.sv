@@ -187,6 +187,7 @@ module trigger_aligner
     .clk(clk_core),
     .core_reset(core_reset),
     .settings(received_settings),
+    .row_boundary(row_boundary),
     .sum_valid(sum_valid),
     .sum_boundary(sum_boundary),
     .sums(sums),

@@ -244,9 +244,11 @@ module delay_line
 
   // Check the schedule
   // Each check looks three edges back and only outside reset, because core_reset is three
-  // registers behind its pin and the state is random until a reset reaches it.
+  // registers behind its pin and the state is random until a reset reaches it. Shift mode opens
+  // the write buffer's gates at every edge, so the checks also rest while scan_en is high and for
+  // the three edges after it falls.
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (!core_reset && !scan_en && !$past(scan_en, 1) && !$past(scan_en, 2) && !$past(scan_en, 3)) begin
       assert (($past(read_enable_q, 3) & $past(write_enable_q, 3)) == '0)
         else $error("delay line: a bank was asked for a read and a write in one cycle");
       assert (!$past(overflow[0], 3))

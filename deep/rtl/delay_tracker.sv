@@ -336,9 +336,11 @@ module delay_tracker
 
   // Judge each accept three edges later. core_reset is three registers behind its pin and is random
   // until a reset reaches it, so the delay lets that reset disable the check of a queue that was
-  // never cleared.
-  assert property (@(posedge clk) disable iff (core_reset)
-                   $past(event_accepted, 3) |-> !$past(entry_valid_q[tail_q], 3));
+  // never cleared. Shift mode opens the entry gates at every edge, so the check also rests while
+  // scan_en is high and for the three edges after it falls.
+  assert property (@(posedge clk) disable iff (core_reset || scan_en)
+                   !$past(scan_en, 1) && !$past(scan_en, 2) && !$past(scan_en, 3) && $past(event_accepted, 3)
+                   |-> !$past(entry_valid_q[tail_q], 3));
 
   assign new_entry.index = event_data.index;
   assign new_entry.fraction = event_data.fraction;

@@ -1,6 +1,6 @@
 --- a/rtl/edge_detector.sv
 +++ b/rtl/edge_detector.sv
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
  
    // Thresholds T - 1 of the tests y >= T, and their saturation flags
    typedef struct packed {
@@ -8,7 +8,7 @@
      logic falling;
      logic signed [7:0] level;
      logic signed [9:0] level_base;
-@@ -70,6 +71,12 @@
+@@ -74,6 +75,12 @@
    logic [7:0] fire;
    logic armed_q;
  
@@ -21,7 +21,7 @@
    logic [7:0] fire_q;
    logic [7:0][7:0] output_5_q;
    logic signed [7:0] previous_5_q;
-@@ -151,6 +158,7 @@
+@@ -155,6 +162,7 @@
  
    // Prepare thresholds from the received settings
    always_comb begin
@@ -29,7 +29,7 @@
      received.falling = settings.falling;
      received.level = settings.level;
      if (settings.falling) begin
-@@ -179,6 +187,7 @@
+@@ -193,6 +201,7 @@
  
    always_ff @(posedge clk) begin
      if (core_reset) begin
@@ -37,7 +37,7 @@
        force_q.falling <= SETTINGS_RESET.falling;
        force_q.level <= SETTINGS_RESET.level;
        force_q.level_base <= 10'(SETTINGS_RESET.level) - 10'sd1;
-@@ -254,14 +263,36 @@
+@@ -268,14 +277,36 @@
      end
    end
  
@@ -103,7 +103,7 @@
    logic [5:0] select_set_q;
    logic select_pass_q;
    logic [5:0] commit_number_q;
-@@ -111,6 +113,7 @@
+@@ -119,6 +121,7 @@
    logic control_write;
    logic level_write;
    logic delay_write;
@@ -111,7 +111,7 @@
    logic select_write;
    logic commit_write;
    logic status_write;
-@@ -129,6 +132,7 @@
+@@ -140,6 +143,7 @@
    logic control_clock;
    logic level_clock;
    logic delay_clock;
@@ -119,7 +119,7 @@
    logic select_clock;
    logic commit_number_clock;
    logic settings_transfer_clock;
-@@ -186,6 +190,7 @@
+@@ -198,6 +202,7 @@
    assign control_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_CONTROL;
    assign level_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_LEVEL;
    assign delay_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_DELAY;
@@ -127,7 +127,7 @@
    assign select_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_TAP_SELECT;
    assign commit_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_TAP_COMMIT;
    assign status_write = write_access && address_valid && !reg_addr[6] && register_address == ADDRESS_STATUS;
-@@ -270,6 +275,21 @@
+@@ -283,6 +288,21 @@
      end
    end
  
@@ -149,7 +149,7 @@
    clock_gate u_select_gate (
      .clk(clk_reg),
      .enable(select_write | reg_reset),
-@@ -334,7 +354,7 @@
+@@ -376,7 +396,7 @@
        settings_pending_q <= 1'b1;
        settings_request_q <= 1'b0;
      end else begin
@@ -158,7 +158,7 @@
          settings_pending_q <= 1'b1;
        end else if (settings_send) begin
          settings_pending_q <= 1'b0;
-@@ -360,6 +380,7 @@
+@@ -402,6 +422,7 @@
      settings_transfer_q.level <= level_q[7:0];
      settings_transfer_q.hysteresis <= level_q[15:8];
      settings_transfer_q.manual_delay <= delay_q;
@@ -166,7 +166,7 @@
    end
  
    // Send the selected set
-@@ -485,6 +506,7 @@
+@@ -542,6 +563,7 @@
          ADDRESS_ACTIVE_SET: read_data = core_hidden ? 32'h8000_0000 : {23'd0, status_copy_q.active_pass, 2'd0, status_copy_q.active_set};
          ADDRESS_EVENT_COUNT: read_data = core_hidden ? 32'h8000_0000 : {1'b0, status_copy_q.overflow_events, status_copy_q.late_events};
          ADDRESS_OTHER_COUNT: read_data = core_hidden ? 32'h8000_0000 : {1'b0, status_copy_q.rejected_tags, status_copy_q.unreported_crossings};

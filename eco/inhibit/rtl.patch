@@ -1,6 +1,6 @@
 --- a/rtl/edge_detector.sv
 +++ b/rtl/edge_detector.sv
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
  
    // Thresholds T - 1 of the tests y >= T, and their saturation flags
    typedef struct packed {
@@ -8,7 +8,7 @@
      logic [15:0] holdoff;
      logic falling;
      logic signed [7:0] level;
-@@ -158,6 +159,7 @@
+@@ -162,6 +163,7 @@
  
    // Prepare thresholds from the received settings
    always_comb begin
@@ -16,7 +16,7 @@
      received.holdoff = settings.holdoff;
      received.falling = settings.falling;
      received.level = settings.level;
-@@ -187,6 +189,7 @@
+@@ -201,6 +203,7 @@
  
    always_ff @(posedge clk) begin
      if (core_reset) begin
@@ -24,7 +24,7 @@
        force_q.holdoff <= SETTINGS_RESET.holdoff;
        force_q.falling <= SETTINGS_RESET.falling;
        force_q.level <= SETTINGS_RESET.level;
-@@ -269,13 +272,15 @@
+@@ -283,13 +286,15 @@
    assign held = holding_q || (fired && holdoff_count_q != '0);
  
    // Arm-and-fire loop
@@ -62,7 +62,7 @@
    logic [15:0] level_q;
    logic [13:0] delay_q;
    logic [15:0] holdoff_q;
-@@ -241,7 +241,7 @@
+@@ -254,7 +254,7 @@
      if (reg_reset) begin
        control_q <= '0;
      end else begin
@@ -71,7 +71,7 @@
      end
    end
  
-@@ -381,6 +381,7 @@
+@@ -423,6 +423,7 @@
      settings_transfer_q.hysteresis <= level_q[15:8];
      settings_transfer_q.manual_delay <= delay_q;
      settings_transfer_q.holdoff <= holdoff_q;
@@ -79,7 +79,7 @@
    end
  
    // Send the selected set
-@@ -496,7 +497,7 @@
+@@ -553,7 +554,7 @@
      end else if (address_valid) begin
        case (register_address)
          ADDRESS_ID: read_data = BLOCK_ID;

@@ -244,7 +244,7 @@
    // Follow the source of the delay in force
    always_ff @(posedge clk) begin
      if (core_reset) begin
-@@ -339,14 +421,42 @@
+@@ -341,14 +423,42 @@
    always_ff @(posedge clk) begin
      if (core_reset) begin
        late_mask_q <= '0;
@@ -292,7 +292,7 @@
      end
    end
  
-@@ -376,14 +486,46 @@
+@@ -378,14 +488,46 @@
        acq_valid_q <= 1'b0;
        acq_evt0_valid_q <= 1'b0;
        acq_evt1_valid_q <= 1'b0;
@@ -350,11 +350,11 @@
 +  input  logic scan_en,
  
    input  settings_t settings,
-+  input  logic settings_load,
++  input  logic row_valid,
+   input  logic row_boundary,
  
    input  logic sum_valid,
-   input  logic sum_boundary,
-@@ -14,6 +16,7 @@
+@@ -15,6 +17,7 @@
    input  logic filtered_valid,
    input  logic [63:0] filtered_data,
    input  logic [47:3] filtered_index,
@@ -362,20 +362,24 @@
    input  logic [12:0] filtered_count,
  
    output logic trig_valid,
-@@ -48,6 +51,12 @@
+@@ -52,6 +55,16 @@
    thresholds_t force_q;
    thresholds_t used;
  
-+  logic settings_loaded_q;
-+  logic received_load;
++  logic boundary_waiting_q;
++  logic [2:1] boundary_moving_q;
++  logic boundary_leaving;
++  logic history_thresholds_clock;
++  logic thresholds_1_clock;
++  logic thresholds_2_clock;
++  logic thresholds_3_clock;
 +  logic force_load;
-+  logic received_clock;
 +  logic force_clock;
 +
    // Compare stage
    logic signed [20:0] level_threshold;
    logic signed [20:0] rearm_threshold;
-@@ -77,13 +86,16 @@
+@@ -81,13 +94,16 @@
    logic held;
    logic holding_q;
    logic [15:0] holdoff_count_q;
@@ -393,7 +397,7 @@
    logic [12:0] count_5_q;
  
    // Select stage
-@@ -105,9 +117,12 @@
+@@ -109,9 +125,12 @@
    logic falling_6_q;
    logic [7:0] divisor_6_q;
    logic [7:0] numerator_6_q;
@@ -407,7 +411,7 @@
  
    // Division stages
    logic [10:0] difference_7 [4];
-@@ -123,7 +138,8 @@
+@@ -127,7 +146,8 @@
    logic [10:0] divisor_7_7_q;
    logic [7:0] remainder_7_q;
    logic [1:0] quotient_7_q;
@@ -417,7 +421,7 @@
    logic [12:0] count_7_q;
  
    logic [10:0] multiple_8 [8];
-@@ -140,7 +156,8 @@
+@@ -144,7 +164,8 @@
    logic [10:0] divisor_7_8_q;
    logic [7:0] remainder_8_q;
    logic [4:0] quotient_8_q;
@@ -427,7 +431,7 @@
    logic [12:0] count_8_q;
  
    logic [10:0] multiple_9 [8];
-@@ -152,11 +169,34 @@
+@@ -156,11 +177,34 @@
    logic falling_9_q;
    logic [7:0] divisor_9_q;
    logic [7:0] quotient_9_q;
@@ -463,37 +467,75 @@
    // Prepare thresholds from the received settings
    always_comb begin
      received.inhibit = settings.inhibit;
-@@ -178,16 +218,45 @@
-     received.rearm_never = received.rearm_base > 10'sd126;
-   end
- 
-+  // Follow the settings loads of the register port
-+  // The register port loads its settings in reset and at each transfer, so the prepared
-+  // thresholds can change only at the edge after one of these.
-+  always_ff @(posedge clk) begin
-+    settings_loaded_q <= core_reset || settings_load;
-+  end
-+
-+  assign received_load = core_reset || settings_loaded_q;
-+
-+  // Sign-off's power table of release 1.4 shows the prepared thresholds loading unchanged values in
-+  // the workload, so they are clocked only after the settings change.
-+  clock_gate u_received_gate (
+@@ -186,22 +230,81 @@
+   // The row waits in the filter's history until the next row arrives, so the thresholds wait
+   // beside it and then follow its sums through the three fixed stages to the compare. A transfer
+   // taken while the row waits therefore starts at the next boundary row, as the delay does.
++  clock_gate u_history_thresholds_gate (
 +    .clk(clk),
-+    .enable(received_load),
++    .enable(row_boundary),
 +    .test_enable(scan_en),
-+    .gated_clk(received_clock)
++    .gated_clk(history_thresholds_clock)
 +  );
 +
-   // Register the prepared thresholds to keep the adders off the compare path. A transfer that lands in the
-   // last cycle before a boundary's compare waits for the next boundary, which the 64-cycle rule allows.
--  always_ff @(posedge clk) begin
-+  always_ff @(posedge received_clock) begin
-     received_q <= received;
++  always_ff @(posedge history_thresholds_clock) begin
++    history_thresholds_q <= received;
++  end
++
++  // Follow the boundary row from the history to the compare
+   always_ff @(posedge clk) begin
+-    if (row_boundary) begin
+-      history_thresholds_q <= received;
++    if (core_reset) begin
++      boundary_waiting_q <= 1'b0;
++      boundary_moving_q <= '0;
++    end else begin
++      if (row_valid) begin
++        boundary_waiting_q <= row_boundary;
++      end
++      boundary_moving_q <= {boundary_moving_q[1], boundary_leaving};
+     end
    end
  
-   // Take new thresholds with the first sums of a block
-   assign used = (sum_valid && sum_boundary) ? received_q : force_q;
+-  always_ff @(posedge clk) begin
++  assign boundary_leaving = row_valid && boundary_waiting_q;
++
++  // Clock each stage only when a boundary row's thresholds move into it
++  clock_gate u_thresholds_1_gate (
++    .clk(clk),
++    .enable(boundary_leaving),
++    .test_enable(scan_en),
++    .gated_clk(thresholds_1_clock)
++  );
++
++  always_ff @(posedge thresholds_1_clock) begin
+     thresholds_1_q <= history_thresholds_q;
++  end
++
++  clock_gate u_thresholds_2_gate (
++    .clk(clk),
++    .enable(boundary_moving_q[1]),
++    .test_enable(scan_en),
++    .gated_clk(thresholds_2_clock)
++  );
++
++  always_ff @(posedge thresholds_2_clock) begin
+     thresholds_2_q <= thresholds_1_q;
++  end
++
++  clock_gate u_thresholds_3_gate (
++    .clk(clk),
++    .enable(boundary_moving_q[2]),
++    .test_enable(scan_en),
++    .gated_clk(thresholds_3_clock)
++  );
++
++  always_ff @(posedge thresholds_3_clock) begin
+     thresholds_3_q <= thresholds_2_q;
+   end
+ 
+   // Put the thresholds in force with the first sums of a block
+   assign used = (sum_valid && sum_boundary) ? thresholds_3_q : force_q;
  
 -  always_ff @(posedge clk) begin
 +  assign force_load = core_reset || (sum_valid && sum_boundary);
@@ -511,16 +553,16 @@
      if (core_reset) begin
        force_q.inhibit <= SETTINGS_RESET.inhibit;
        force_q.holdoff <= SETTINGS_RESET.holdoff;
-@@ -199,7 +268,7 @@
+@@ -213,7 +316,7 @@
        force_q.level_never <= 1'b0;
        force_q.rearm_always <= 1'b0;
        force_q.rearm_never <= 1'b0;
 -    end else if (sum_valid && sum_boundary) begin
 +    end else begin
-       force_q <= received_q;
+       force_q <= thresholds_3_q;
      end
    end
-@@ -285,7 +354,19 @@
+@@ -299,7 +402,19 @@
    end
  
    // Count the held rows from the length in force for the firing row
@@ -541,7 +583,7 @@
      if (!held) begin
        holdoff_count_q <= force_q.holdoff;
      end else if (filtered_valid) begin
-@@ -306,7 +387,7 @@
+@@ -320,7 +435,7 @@
      previous_5_q <= last_output_q;
      falling_5_q <= falling_4_q;
      level_5_q <= level_4_q;
@@ -550,7 +592,7 @@
      count_5_q <= filtered_count;
    end
  
-@@ -357,7 +438,7 @@
+@@ -371,7 +486,7 @@
      falling_6_q <= falling_5_q;
      divisor_6_q <= minuend - subtrahend;
      numerator_6_q <= level_minuend - level_subtrahend;
@@ -559,7 +601,7 @@
      count_6_q <= count_5_q;
    end
  
-@@ -369,10 +450,21 @@
+@@ -383,10 +498,21 @@
      end
    end
  
@@ -583,7 +625,7 @@
        unreported_q <= unreported_q + 16'(fire_count - 4'd1);
      end
    end
-@@ -407,7 +499,7 @@
+@@ -421,7 +547,7 @@
      divisor_7_7_q <= {divisor_6_q, 3'b000} - 11'(divisor_6_q);
      remainder_7_q <= difference_7[digit_7][7:0];
      quotient_7_q <= digit_7;
@@ -592,7 +634,7 @@
      count_7_q <= count_6_q;
    end
  
-@@ -449,7 +541,7 @@
+@@ -463,7 +589,7 @@
      divisor_7_8_q <= divisor_7_7_q;
      remainder_8_q <= difference_8[digit_8][7:0];
      quotient_8_q <= {quotient_7_q, digit_8};
@@ -601,7 +643,7 @@
      count_8_q <= count_7_q;
    end
  
-@@ -484,30 +576,127 @@
+@@ -498,30 +624,127 @@
      falling_9_q <= falling_8_q;
      divisor_9_q <= divisor_8_q;
      quotient_9_q <= {quotient_8_q, digit_9};
@@ -732,7 +774,7 @@
    // Copy towards the event queue
    always_ff @(posedge clk) begin
      if (core_reset) begin
-@@ -518,13 +707,31 @@
+@@ -532,13 +755,31 @@
    end
  
    always_ff @(posedge clk) begin
@@ -787,7 +829,7 @@
  
    // Register word addresses
    localparam logic [3:0] ADDRESS_ID = 4'h0;
-@@ -127,6 +128,7 @@
+@@ -138,6 +139,7 @@
    logic status_capture;
    logic core_hidden;
    logic [31:0] status_word;
@@ -795,7 +837,7 @@
    logic [31:0] read_data;
  
    logic control_clock;
-@@ -473,6 +475,15 @@
+@@ -530,6 +532,15 @@
      status_copy_q <= status_transfer_q;
    end
  
@@ -811,7 +853,7 @@
    // Assemble the read data
    assign core_hidden = core_in_reset || status_stale_q;
  
-@@ -496,7 +507,7 @@
+@@ -553,7 +564,7 @@
        read_data = staging_row[32 * register_address +: 32];
      end else if (address_valid) begin
        case (register_address)
@@ -820,7 +862,7 @@
          ADDRESS_CONTROL: read_data = {29'd0, control_q};
          ADDRESS_LEVEL: read_data = {16'd0, level_q};
          ADDRESS_DELAY: read_data = {18'd0, delay_q};
-@@ -636,6 +647,7 @@
+@@ -699,6 +710,7 @@
    end
  
    assign received_settings = received_q;
@@ -838,7 +880,7 @@
    input  logic [63:0] samp_in_data,
    input  logic samp_in_valid,
    input  logic samp_in_sync,
-@@ -29,20 +30,34 @@
+@@ -29,19 +30,33 @@
    logic row_valid_q;
    logic row_sync_q;
    logic [63:0] row_data_q;
@@ -857,8 +899,7 @@
 +  logic [47:11] index_before_upper_q;
    logic [47:3] gap_index_q;
    logic synced_q;
-   logic idle_active_q;
-   logic [6:0] idle_position_q;
+   logic [6:0] slot_position_q;
  
    logic sync_row;
 +  logic [47:3] next_row_index;
@@ -873,10 +914,10 @@
 +  logic next_index_clock;
 +  logic index_before_clock;
 +  logic gap_index_clock;
-   logic idle_slot;
-   logic [6:0] idle_position;
-   logic [6:0] slot_position;
-@@ -63,7 +78,9 @@
+ 
+   // Stretch the core reset to 16 cycles after release
+   always_ff @(posedge clk) begin
+@@ -58,7 +73,9 @@
  
    // Form the own count of the incoming row
    assign sync_row = samp_in_valid && samp_in_sync;
@@ -885,9 +926,9 @@
 +  assign index = sync_row ? '0 : next_row_index;
 +  assign index_after = index + 45'd1;
  
-   // Number the idle cycles
-   // The first invalid cycle of a run has no position, the second has position 0. Cycles in
-@@ -82,7 +99,7 @@
+   // Count the slot positions
+   // The first cycle out of reset has position 0, and every later cycle adds one whatever arrives,
+@@ -78,7 +95,7 @@
        row_valid_q <= 1'b0;
        row_sync_q <= 1'b0;
        row_data_q <= '0;
@@ -896,7 +937,7 @@
        row_count_q <= '1;
        row_boundary_q <= 1'b0;
        commit_slot_q <= 1'b0;
-@@ -91,7 +108,7 @@
+@@ -87,7 +104,7 @@
        row_valid_q <= samp_in_valid;
        row_sync_q <= sync_row;
        row_data_q <= samp_in_valid ? samp_in_data : '0;
@@ -905,7 +946,7 @@
        if (samp_in_valid) begin
          row_count_q <= row_count_q + 13'd1;
        end
-@@ -101,23 +118,95 @@
+@@ -97,23 +114,95 @@
      end
    end
  
@@ -1011,7 +1052,7 @@
        if (sync_row) begin
          synced_q <= 1'b1;
        end
-@@ -139,13 +228,13 @@
+@@ -124,13 +213,13 @@
    assign row_valid = row_valid_q;
    assign row_sync = row_sync_q;
    assign row_data = row_data_q;
@@ -1093,16 +1134,17 @@
      .filtered_count(filtered_count)
    );
  
-@@ -186,13 +192,16 @@
+@@ -186,7 +192,9 @@
    edge_detector u_edge_detector (
      .clk(clk_core),
      .core_reset(core_reset),
 +    .scan_en(scan_en),
      .settings(received_settings),
-+    .settings_load(settings_load),
++    .row_valid(row_valid),
+     .row_boundary(row_boundary),
      .sum_valid(sum_valid),
      .sum_boundary(sum_boundary),
-     .sums(sums),
+@@ -194,6 +202,7 @@
      .filtered_valid(filtered_valid),
      .filtered_data(filtered_data),
      .filtered_index(filtered_index),
@@ -1110,7 +1152,7 @@
      .filtered_count(filtered_count),
      .trig_valid(trig_valid),
      .trig_lane(trig_lane),
-@@ -264,6 +273,7 @@
+@@ -265,6 +274,7 @@
      .gap_index(gap_index),
      .track_enable(received_settings.track_enable),
      .manual_delay(received_settings.manual_delay),
@@ -1118,7 +1160,7 @@
      .event_valid(event_valid),
      .event_data(event_data),
      .event_row_count(event_row_count),
-@@ -304,6 +314,7 @@
+@@ -305,6 +315,7 @@
      .clk_core(clk_core),
      .core_reset(core_reset),
      .received_settings(received_settings),
