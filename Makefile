@@ -400,17 +400,17 @@ bench_random:
 	echo "bench random: PASS, $$total runs from seeds $(BENCH_RANDOM_SEEDS)"
 
 # Sign-off of the final layout, then the project's own checks of signoff.mk, then the same for the
-# ECO's layout, the 1.2 GHz grade's, the compact outline's, the inhibit's, the low-power base's, the
-# deep derivative's and the compact deep derivative's; every part always runs
+# 1.2 GHz grade's layout, the compact outline's, the low-power base's, the deep derivative's and the
+# compact deep derivative's; every part always runs. The layout steps of the two ECOs (eco_signoff
+# and inhibit_signoff) edit the databases of release 1.0 and release 1.3, which the present sources
+# no longer build, so they are not part of it.
 signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	if [ -z "$(SIGNOFF_OWN_CHECKS)" ]; then echo "signoff: signoff.mk lists no own checks"; status=1; \
 	else $(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; fi; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory grade_signoff || status=1; \
 	$(MAKE) --no-print-directory compact_signoff || status=1; \
-	$(MAKE) --no-print-directory inhibit_signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
 	$(MAKE) --no-print-directory deep_signoff || status=1; \
 	$(MAKE) --no-print-directory deep_compact_signoff || status=1; \
@@ -844,7 +844,8 @@ deep_compare: deep_sources
 	SIM_ZERO="$(SIM_ZERO)" scripts/deep_compare.sh
 
 # The derivative's own cases, those of its extra bench, on its RTL and on its final netlist with the
-# kit's cell models. Both start from unknown registers and memories, and scan_en and scan_in stay at 0.
+# kit's cell models. Both start from unknown registers and memories. scan_en and scan_in stay at 0 but
+# in the shift-mode case, which shifts with moving inputs before its checked run.
 DEEP_CASES_DIR := build/checks-$(DEEP)
 DEEP_CASES = BENCH_TOP=deep_cases_tb DESIGN_FILE=$(DEEP_DIR)/design.json SIGNOFF_CONFIG=$(DEEP_CONFIG) \
 	scripts/bench_cases.sh

@@ -13,11 +13,12 @@ synth = "build/1200mhz/flow/1_synth/trigger_aligner.v"
 def = "build/1200mhz/flow/final.def"
 gds = "build/1200mhz/flow/final.gds"
 
-# The grade is laid out afresh, and keeps only the outline and the pins of release 1.1
+# The grade is laid out afresh, and keeps only the outline and the pins of release 1.1, which the
+# base layout has from the same floorplan and pin order
 [frozen]
-start = "build/eco/holdoff/final.def"
+start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the 1.2 GHz grade replaces release 1.1 in the chip's floorplan, so its views must fit the same place and pins"
+reason = "the 1.2 GHz grade replaces release 1.1 in the chip's floorplan, so its views must fit the same place and pins, which release 1.1 took unchanged from the base layout"
 
 # Functional and scan shift modes
 [[mode]]

@@ -13,11 +13,12 @@ synth = "build/compact/flow/1_synth/trigger_aligner.v"
 def = "build/compact/flow/final.def"
 gds = "build/compact/flow/final.gds"
 
-# The derivative is laid out afresh on a smaller die, and keeps only release 1.1's pin order
+# The derivative is laid out afresh on a smaller die, and keeps only release 1.1's pin order, which
+# the base layout has from the same pin order file
 [frozen]
-start = "build/eco/holdoff/final.def"
+start = "build/flow/final.def"
 keep = ["pin_order"]
-reason = "the chip's routes to the neighbouring channels keep release 1.1's pin order, so every pin stays on its edge and in its place in the order"
+reason = "the chip's routes to the neighbouring channels keep release 1.1's pin order, so every pin stays on its edge and in its place in the order, and release 1.1 took that order unchanged from the base layout"
 
 # Functional and scan shift modes
 [[mode]]

@@ -13,11 +13,12 @@ synth = "build/lowpower/flow/1_synth/trigger_aligner.v"
 def = "build/lowpower/flow/final.def"
 gds = "build/lowpower/flow/final.gds"
 
-# The base is laid out afresh inside release 1.4's outline and pins
+# The base is laid out afresh inside release 1.4's outline and pins, which release 1.4 kept from
+# the compact outline's layout as a metal-only change
 [frozen]
-start = "build/eco/inhibit/final.def"
+start = "build/compact/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "a drop-in base for the chip's four instances: release 1.4's outline, pins and pin order stay as they are, so the chip takes release 1.5 without a change"
+reason = "a drop-in base for the chip's four instances: release 1.4's outline, pins and pin order, which are those of the compact outline's layout, stay as they are, so the chip takes the base without a change"
 
 # Functional and scan shift modes
 [[mode]]
