@@ -59,8 +59,9 @@ Case   Severity  Failing case                                                  F
 3      serious   One gap in ``samp_in_valid`` lowered M by 8 for the           Tags for samples before the last gap are ignored                ``test=tracker``
                  following tags and moved the delay by 8 samples although the
                  latency was unchanged
-4      serious   With samples stopped, the commit and read slots never came    After two invalid cycles an idle counter runs the commit and    ``test=taps``
-                 round and a waiting driver hung                               read slots
+4      serious   With samples stopped, the commit and read slots never came    A slot counter that counts every core cycle runs the commit     ``test=taps``
+                 round and a waiting driver hung                               and read slots, so neither stopped samples nor markers hold
+                                                                               them off
 5      serious   Settings without reset values were sent after power-up, and   Settings have reset values, transfers use separate reset-free   ``test=reg_reset``, ``test=core_reset``
                  a register reset lost a selected set                          registers, and every setting is sent again after a reset of
                                                                                either domain

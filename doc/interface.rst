@@ -195,8 +195,9 @@ Where requests meet
 ==========================================================================  =====================================================================
 Case                                                                        Outcome
 ==========================================================================  =====================================================================
-Commit and switch in the same block                                         The commit slot (row 64) comes before the read slot (row 124): a switch at that read slot sees the new contents
+Commit and switch pending together                                          Every read slot comes 60 cycles after a commit slot, so a switch at that read slot sees the contents that the commit wrote
 Commit to set k pending, switch to set k at a read slot                     The next-set register loads the staging row, not the memories. The commit is written at the next commit slot
+Two switches carried out before a boundary takes the first                  The second replaces the first in the next-set register, so the first never comes into force
 Staging write while a commit is pending                                     Refused: acknowledged, not written, REFUSED set
 TAP_COMMIT write while a commit is pending                                  Refused: acknowledged, not written or started, REFUSED set
 TAP_SELECT write while a switch is pending                                  Stored. The last value is sent when the pending switch completes
@@ -207,7 +208,10 @@ Event arriving at a full queue                                              Drop
 Event on a sample skipped by a delay move                                   Dropped and counted as late
 Register access while the core is in reset                                  Acknowledged. Core registers read 0 with bit 31 set. Settings, switches and commits are held and carried out when the core leaves reset
 Core reset while a commit is pending                                        The commit stays pending and is written after the reset
-Register reset while a commit is pending                                    The commit is cancelled and never written. The staging row keeps its contents
+Register reset while a commit is pending                                    The commit is cancelled unless the core has already reached its commit slot, and then it is written. The staging row keeps its contents
+Register reset while a switch or commit is in flight                        The next request of that kind, the pass-through set sent again or a write after the reset, is raised once the old acknowledge has fallen. SWITCH_BUSY or COMMIT_BUSY stays set until the core carries it out
+Core register read in the first cycles after a register reset               The last snapshot taken before the reset, until the first one after it, which the register domain takes from three register cycles after the reset
+Staging write in the first cycle after a register reset                     Written, since the reset leaves no commit pending
 Core access while the register domain is in reset                           The core keeps its settings and set until the register domain sends its reset values again
 HOLDOFF written during a hold-off                                           The hold-off in progress keeps the length of its event row. The new N is in force from its boundary row and applies to events from that row on
 A hold-off ending on a boundary row                                         The boundary row is held and puts the new settings in force. The next row is the first that can arm the detector, under those settings

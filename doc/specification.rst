@@ -67,16 +67,15 @@ A sync row is therefore always a boundary. Settings from the register domain,
 coefficient set switches and moves of the delay all take effect at boundary
 rows, so that every block is processed with one set of values.
 
-The row's place in its block, own count bits 9 to 3, also fixes two slots for
-the tap memories: the commit slot at row 64 and the read slot at row 124. When
-samples stop, the slots must still come round, because the host may stop the
-deinterleaver to load coefficients. After two consecutive cycles without a
-valid row the block runs the slots from an idle counter instead: the second
-invalid cycle of a run has idle position 0, each further invalid cycle adds one
-(modulo 128), and idle positions 64 and 124 are commit and read slots. Idle
-positions are never boundaries. A valid row ends the idle run. The cycles of a
-core reset count as invalid cycles, so if no row arrives when the core leaves
-reset, cycle 18 (see Resets) has idle position 0.
+The two slots of the tap memories come from a slot counter that rows, gaps
+and markers never move, so they come round however often markers arrive and
+also when samples stop (the host may stop the deinterleaver to load
+coefficients). The counter gives every core cycle a slot position, whether or
+not it carries a row: cycle 18 after a core reset (see Resets) has position 0,
+and each later cycle adds one, modulo 128. The cycle at position 64 is the
+commit slot and the cycle at position 124 the read slot. Commit slots are
+therefore cycles 82 + 128k after a core reset and read slots cycles
+142 + 128k, and every read slot comes 60 cycles after a commit slot.
 
 Trigger path
 ------------
@@ -462,17 +461,25 @@ polarity, level, hysteresis, manual delay, from release 1.1 the hold-off
 length, and from release 1.4 the inhibit). A write to any of them marks the
 group for sending, and the register domain sends it as soon as the handshake is
 idle, so the last values written always arrive. The core takes each transfer
-when it sees the request and puts the values in force at the next boundary row.
-A setting is therefore in force from the first boundary row that is at least
-64 core cycles after the acknowledge of the last settings write.
+when it sees the request and puts the values in force at the next boundary row
+on ``samp_in_*``. The detector and the tracking enable take the group that the
+core holds at the end of the boundary row's cycle. The delay target is
+registered one cycle after a transfer is taken, so a transfer taken in the
+boundary row's own cycle reaches the delay only at the next boundary. Every
+row of a block is judged with the values of its boundary row, however long
+``samp_in_valid`` stays low behind that row and however soon the next boundary
+follows, and a transfer taken after the boundary row waits for the next one. A
+setting is therefore in force from the first boundary row that is at least 64
+core cycles after the acknowledge of the last settings write.
 
 A switch sends the set number (or pass-through). The core carries it out at
 the next read slot: it reads the set from both tap memories into the next-set
 register, or loads the pass-through set, and then acknowledges. The shadow
 register takes the next set at the first boundary row on ``samp_in_*`` at least
 three cycles after the read slot, and the set is in force for that row's
-outputs onwards. A switch waits for at most one read slot, and commits never
-delay it.
+outputs onwards. A switch carried out at a read slot replaces a next set that
+the shadow register has not yet taken. A switch waits for at most one read
+slot, and commits never delay it.
 
 A commit sends the set number, and the staging row itself is its data. At the
 next commit slot the core writes the staging row to both memories and then
@@ -484,14 +491,16 @@ that the host has already committed. The commit itself is written at the next
 commit slot.
 
 A switch or commit acknowledged at least 64 core cycles before a slot of its
-kind, with none pending before it, is carried out at that slot at the latest.
+kind, with none pending before it and no core reset in between, is carried out
+at that slot at the latest, so within 192 core cycles of the acknowledge.
 SWITCH_BUSY and COMMIT_BUSY fall within 16 register cycles after the core
 carries it out.
 
 The core sends a status snapshot (synchronization, lock, delay in force,
 accepted latency, set in force and the four event and tag counters) over the
 status handshake, over and over. The copy in the register domain is at most 20
-register cycles and 8 core cycles old.
+register cycles and 8 core cycles old, except in the first cycles after a
+register reset (see Register reset).
 
 Resets
 ------
@@ -535,10 +544,11 @@ in between can run with either. If the first row after the reset comes in cycle
 (own count 1,024), counting that first row as row 0, unless a marker comes
 first. If the first row comes in cycle 117 or later, the group is in force from
 that row. A commit that was pending stays pending and is carried out after the
-reset. Likewise a settings
-transfer or a switch whose request is still up when the core leaves reset is
-taken at once, so the values last written by the host can be in force from the
-first boundary after the reset, ahead of the transfer that is sent again. If
+reset, at the commit slot of cycle 82. Likewise a settings transfer whose
+request is still up when the core leaves reset is taken at once, so the values
+last written by the host can be in force from the first boundary after the
+reset, ahead of the transfer that is sent again, and such a switch is carried
+out at the read slot of cycle 142. If
 that boundary is the row of cycle 18 itself, the detector and tracking settings
 of the transfer are in force from it, while the delay keeps its reset value of
 1,024 until the next boundary, because the delay target is registered one cycle
@@ -556,6 +566,23 @@ theirs), cancels a pending commit before it is written, and, once over, sends
 the settings group and the selected set (pass-through after a reset) again, so
 the core returns to the reset settings at its next boundary. The core keeps
 filtering and delaying samples throughout.
+
+A request that the reset cuts off can leave the core's acknowledge high, or on
+its way through the acknowledge synchronizer, when the register domain leaves
+reset. The register domain therefore raises no request on a handshake, and
+counts no acknowledge, until it has seen that handshake's acknowledge low at
+least three register cycles after the reset. The
+transfers sent again, and a switch or commit written in the first cycles after
+the reset, wait for it and are then carried out as usual, with SWITCH_BUSY and
+COMMIT_BUSY set until the core has done so. A cut-off switch or commit is
+carried out only if the core reached its slot before it saw the request fall.
+
+The status handshake runs the other way. After a register reset the register
+domain takes no snapshot for three register cycles, and after a core reset the
+core holds its first snapshot for two cycles, so the other side has answered
+the request that the reset cut off before a new one counts. Until the first
+snapshot after a register reset, the status copy is the last one taken before
+it.
 
 Test
 ----
