@@ -427,3 +427,46 @@ DD-14  minor     DRC draws reached the die's windows only after the release    O
                                                                                                                                                                                          534.3
                                                                                                                                                                                          (runs/drc_windows_deep_compact.rst)
 =====  ========  ============================================================  ==============================================================  ========================================  ====================================
+
+Review of the mended slots, handshakes and detector settings
+------------------------------------------------------------
+
+The specification's changes for the five RTL mends of releases 1.5.1, 1.6.1 and 1.7.1 (the tap
+slot counter, the wait for the acknowledge of a request that a register reset cut off, and the
+detector settings taken with the boundary row) were reviewed against the requirements and the
+plan alone, without the RTL. The review worked register resets at every edge of a transfer,
+markers at short spacing and stops behind a boundary row cycle by cycle.
+
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+Case   Severity  Failing case                                                  Fix                                                             Covered by                                Result
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
+RM-1   serious   A register reset at one edge just after the core raised a     The register domain judges each acknowledge only three          ``test=reg_reset`` (resets of 1 to 3      Passes on the mended RTL of every
+                 switch acknowledge left the synchronizer's second flop low    register cycles or more after the reset, which covers the       register cycles from 16 core cycles       layer; the present RTL failed 25 of
+                 at the first edge after the reset, so the pass-through        core's reply and both crossings at their bounds                 before a slot to 8 after it)              25 commit and 3 of 25 switch offsets
+                 request was raised and the old acknowledge then counted for
+                 it, and set 5 stayed in force
+RM-2   serious   Boundaries at rows 100 and 103 with a transfer taken in       The thresholds are taken with the boundary row and carried      ``test=detector`` (stop behind a          0 mismatches in 101 boundary and
+                 cycle 101, or a marker row, a stop with a transfer and a      beside its sums, a word per stage, to the compare               boundary row); the close-marker and       4,221 block compares (close
+                 marker row after it: one prepared register loaded at the                                                                      every-row cases ran in a separate         markers), 80 and 4,947 (stops),
+                 compare would judge the first block with the later values                                                                     testbench only                            2,525 (every row), where the present
+                                                                                                                                                                                         RTL gave 21, 151 and 210
+RM-3   minor     A group taken in a boundary row's own cycle reaches the       The specification gives both timings                            Documentation                             No run
+                 detector at that boundary and the delay at the next one, so
+                 "the detector and the delay alike" was false
+RM-4   minor     The core takes the group sent again up to 100 cycles after    Not changed: the figure was not worked through against the RTL  Open                                      No run
+                 it leaves reset, so a boundary row in cycle 117 may come
+                 before the take, against "cycle 117 or later runs with the
+                 values sent again"
+RM-5   minor     A second switch read at a read slot one cycle before the      The specification and the interface say that the later switch   Documentation                             No run
+                 boundary that would take the first overwrites the next-set    replaces a next set not yet taken
+                 register
+RM-6   minor     A core reset restarts the slot counter, so the 192-cycle      The bound excludes a core reset in between, and the             Documentation, ``test=core_reset``        No separate run
+                 bound fails across it, and a switch pending over a core       specification gives the first slots after a reset (cycles 82
+                 reset waits for the read slot of cycle 142                    and 142)
+RM-7   minor     After either reset the status handshake could take the other  The register domain takes no snapshot for three register        A separate testbench with 150 register    The present RTL dropped 3 to 4
+                 side's old request or acknowledge as new and capture a mixed  cycles after a register reset, and the core holds its first     resets and a crossing delay               snapshots a run, the mended RTL none
+                 snapshot                                                      request two cycles after a core reset
+RM-8   minor     A core register read and a staging write in the first cycle   Rows in the interface's table of requests that meet             ``test=reg_reset`` (staging write inside  Passes on the mended RTL of every
+                 after a register reset had no stated outcome                                                                                  the reset, TAP_COMMIT as the first        layer
+                                                                                                                                               access)
+=====  ========  ============================================================  ==============================================================  ========================================  ====================================
