@@ -79,6 +79,21 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Returns 1 if a flop's clock passes a buffer that delays it on purpose (clock.tcl's write clock
+# delays), else 0.
+proc behind_clock_delay {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "" && $net ne "NULL"} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match write_clock_delay* [[$iterm getInst] getName]]} {
+                return 1
+            }
+        }
+        set net [parent_clock_net $net]
+    }
+    return 0
+}
+
 # Returns the summed Manhattan distance between neighbours of a flop list, in um.
 proc chain_length {flops} {
     set length 0.0
@@ -215,6 +230,22 @@ foreach chain_file $chain_files {
                 set left [lreplace $left $best $best]
             }
         }
+    }
+
+    # End the chain on a flop whose clock is not delayed on purpose
+    # The last flop drives scan_out, whose functional budget makes it a port register, and a
+    # write-data copy's clock arrives about 70 ps after the mean, past the port register skew limit.
+    # The last undelayed flop, which came just before the delayed ones, moves to the end.
+    if {[behind_clock_delay [lindex $order end]]} {
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            set flop [lindex $order $index]
+            if {![behind_clock_delay $flop] && ![regexp {\.(meta|sync)_q\$} [$flop getName]]} break
+        }
+        if {$index < 0} {
+            error "scan restitch: chain $chain has no flop on an undelayed clock to end on"
+        }
+        set order [concat [lreplace $order $index $index] [list $flop]]
+        puts "stage scan restitch: chain $chain ends on [$flop getName], since its last flop's clock is delayed"
     }
     if {[llength $order] != [llength $flops] || [lsort $order] ne [lsort $flops]} {
         error "scan restitch: chain $chain lost or gained flops"
