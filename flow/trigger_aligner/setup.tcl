@@ -4,6 +4,10 @@
 set site asap7sc7p5t
 set utilization 0.52
 set aspect_ratio 0.5
+# The outline that the 52 % utilization fixed at RTL freeze; later RTL changes keep it
+set core_size {221.184 110.700}
+# The pins of release 1.1's abstract, which release 1.0's trial floorplan set one track off for ten pins
+set pin_abstract views/holdoff/trigger_aligner.lef
 # Core margins: x on a multiple of the site (0.054) and of three M7 tracks (0.192), y on whole rows.
 set core_margin_x 1.728
 set core_margin_y 1.08
