@@ -13,6 +13,10 @@ WORK=${WORK:-build/checks/holdoff_compare}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 DESIGN=build/eco/holdoff/design.json
 RUNS=("+test=workload" "+test=detector" "+test=random +seed=1")
+# A case that writes a nonzero hold-off announces it with this line, and the compare ends there,
+# since release 1.0 has no hold-off to take it (the detector run's settings behind a stopped
+# boundary row write HOLDOFF 3)
+CUT='HOLDOFF [1-9][0-9]* written'
 
 # Check the inputs
 [ -n "${SIM_ZERO:-}" ] || fail "SIM_ZERO is not set"
@@ -70,13 +74,28 @@ for run in "${RUNS[@]}"; do
         [ $status -eq 124 ] && fail "$build build, $name timed out"
         grep "^TRACE " "$log" > "$WORK/$build.$name.trace"
         [ -s "$WORK/$build.$name.trace" ] || fail "$build build, $name wrote no trace"
-        [ "$(tail -1 "$WORK/$build.$name.trace")" = "TRACE end" ] || fail "$build build, $name did not finish (exit $status)"
+        if [ $build = old ] && grep -q "$CUT" "$WORK/new.$name.log"; then
+            grep -q "$CUT" "$log" || fail "old build, $name stopped before its first nonzero hold-off (exit $status)"
+        else
+            [ "$(tail -1 "$WORK/$build.$name.trace")" = "TRACE end" ] || fail "$build build, $name did not finish (exit $status)"
+        fi
     done
+
+    # Cut both traces at the first nonzero hold-off, where the run has one
+    cut=no
+    if grep -q "$CUT" "$WORK/new.$name.log"; then
+        cut=yes
+        for build in new old; do
+            awk -v cut="$CUT" '$0 ~ cut {exit} /^TRACE / {print}' "$WORK/$build.$name.log" > "$WORK/$build.$name.trace"
+        done
+        say "$name compared up to its first nonzero hold-off, at line $(grep -n "$CUT" "$WORK/new.$name.log" | head -1 | cut -d: -f1) of its log"
+    fi
     # Compare the traces line by line. A line may differ only where both carry the acknowledge of a read of
-    # address 0000 (ID), with 5445_0002 from 1.1 and 5445_0001 from 1.0.
-    python3 - "$WORK/new.$name.trace" "$WORK/old.$name.trace" "$name" << 'EOF'
+    # address 0000 (ID), with 5445_0002 from 1.1 and 5445_0001 from 1.0. A cut trace may end before the
+    # run's ID read, and the other runs show that the builds differ.
+    python3 - "$WORK/new.$name.trace" "$WORK/old.$name.trace" "$name" "$cut" << 'EOF'
 import sys
-new_path, old_path, name = sys.argv[1:4]
+new_path, old_path, name, cut = sys.argv[1:5]
 new = open(new_path).read().splitlines()
 old = open(old_path).read().splitlines()
 if len(new) != len(old):
@@ -100,7 +119,7 @@ for number, (line_new, line_old) in enumerate(zip(new, old), 1):
     print(f"holdoff compare:   1.1: {line_new}")
     print(f"holdoff compare:   1.0: {line_old}")
     sys.exit(1)
-if identity == 0:
+if identity == 0 and cut == "no":
     print(f"holdoff compare: {name}: no ID read differs, so both builds may hold one release")
     sys.exit(1)
 print(f"holdoff compare: {name}: {cycles['core']} core and {cycles['reg']} register cycles compared, "
