@@ -705,8 +705,9 @@ LOWPOWER_SIGNOFF_DIR := build/signoff-$(LOWPOWER)
 LOWPOWER_PATCHES = $(INHIBIT_PATCHES) $(sort $(wildcard eco/$(LOWPOWER)/*.patch))
 LOWPOWER_SOURCE_VARIABLES = ECO=$(LOWPOWER) ECO_PATCHES="$(LOWPOWER_PATCHES)"
 LOWPOWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOWPOWER_SOURCE_DIR)/design.json"))["files"]))' 2>/dev/null)
-# Utilization of the base's floorplan database: release 1.5's cells, taps and macros on the compact core
-LOWPOWER_UTILIZATION_PCT := 65.8
+# Utilization of the base's floorplan database: the mended sources' cells, taps and macros on the
+# compact core
+LOWPOWER_UTILIZATION_PCT := 66.3
 LOWPOWER_VARIABLES = BUILD=$(LOWPOWER_DIR)/flow BLOCK_DIR=flow/$(DESIGN)_$(LOWPOWER) RTL_FILES="$(LOWPOWER_RTL)" \
 	VIEW_DIR=$(LOWPOWER_DIR)/views VIEW_COMMIT_DIR=views/$(LOWPOWER) SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) \
 	EARLY_DIR=build/signoff-early-$(LOWPOWER) SIGNOFF_DIR=$(LOWPOWER_SIGNOFF_DIR) CHECK_DIR=build/checks-$(LOWPOWER) \

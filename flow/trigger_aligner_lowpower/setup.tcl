@@ -2,8 +2,9 @@
 
 source flow/trigger_aligner_compact/setup.tcl
 
-# Floorplan: the compact's core, which release 1.5's cells, taps and macros fill to 65.8 %
-set utilization 0.658
+# Floorplan: the compact's core, which the cells, taps and macros of the mended sources fill to
+# 66.26 % (release 1.5's to 65.8 %)
+set utilization 0.663
 
 # Spare cells: the compact's set, with the cells that release 1.4's metal change had to build from
 # smaller spares. The kit has no two-input multiplexer, so an AO22 with a cluster inverter on its
