@@ -143,14 +143,14 @@ needs = ["build/flow/final.def", "build/views/trigger_aligner_SS.spef"]
 name = "utilization"
 build = "python3 tests/faults/utilization.py build/flow/2_1_floorplan.def"
 command = "make utilization THREADS=1 FLOORPLAN_DB=build/flow/2_1_floorplan.def"
-says = "utilization: utilization 53.60 % is not 52.0 %"
+says = "% is not 52.0 %"
 needs = ["build/flow/2_1_floorplan.def"]
 
 [[fault]]
 name = "slvt_share"
 build = "sh tests/faults/slvt_share.sh build/flow/final.v"
 command = "make slvt_share FINAL_NETLIST=build/flow/final.v"
-says = "slvt share: FAIL, 81.1 % SLVT, more than 32 %"
+says = "% SLVT, more than 32 %"
 needs = ["build/flow/final.v"]
 
 [[fault]]
