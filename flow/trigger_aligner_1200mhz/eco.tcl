@@ -37,6 +37,11 @@ if {!$widened} {
 }
 repair_timing -hold -hold_margin $hold_margin
 read_constraints
+
+# Mend the slew that hold buffers leave behind. A BUFx2 that the hold repair put on a bank's write
+# data drove the bank's pin at 0.41 ns at SS, past the 0.32 ns limit, since hold repair does not
+# look at slew.
+repair_design
 detailed_placement
 foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
