@@ -56,7 +56,7 @@ trigger_aligner-deep,max_delays_ns,0.889
 trigger_aligner-deep,period_ns,0.889
 trigger_aligner-deep,power_mw,73.2277
 trigger_aligner-deep,setup_slack_ns,0.02028
-trigger_aligner-deep,synth_cells,32788
+trigger_aligner-deep,synth_cells,33484
 trigger_aligner-deep,timed_endpoints,42710
 trigger_aligner-deep,wire_length_um,377943
 trigger_aligner-deep-compact,bench_cycles,9819
@@ -71,7 +71,7 @@ trigger_aligner-deep-compact,max_delays_ns,0.889
 trigger_aligner-deep-compact,period_ns,0.889
 trigger_aligner-deep-compact,power_mw,73.0459
 trigger_aligner-deep-compact,setup_slack_ns,0.020075
-trigger_aligner-deep-compact,synth_cells,32788
+trigger_aligner-deep-compact,synth_cells,33484
 trigger_aligner-deep-compact,timed_endpoints,42710
 trigger_aligner-deep-compact,wire_length_um,346338
 trigger_aligner-holdoff,bench_cycles,9819
@@ -116,6 +116,6 @@ trigger_aligner-lowpower,max_delays_ns,0.889
 trigger_aligner-lowpower,period_ns,0.889
 trigger_aligner-lowpower,power_mw,72.3405
 trigger_aligner-lowpower,setup_slack_ns,0.030527
-trigger_aligner-lowpower,synth_cells,32249
+trigger_aligner-lowpower,synth_cells,32917
 trigger_aligner-lowpower,timed_endpoints,41562
 trigger_aligner-lowpower,wire_length_um,307923
