@@ -220,3 +220,5 @@ deep_compact_drc_seed3,2026-12-22,deep compact sign-off drc,,,,,0,,
 deep_compact_drc_seed10,2026-12-22,deep compact sign-off drc,,,,,0,,
 deep_compact_drc_seed11,2026-12-22,deep compact sign-off drc,,,,,0,,
 deep_compact_drc_seed29,2026-12-22,deep compact sign-off drc,,,,,0,,
+release_mends,2026-12-23,sign-off (partial),20.5,,6.0,0,0,,36604
+ci_mends,2026-12-23,ci,,,,,,,
