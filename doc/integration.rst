@@ -9,6 +9,31 @@ given in the Trigger aligner interface. Every figure names the run in ``runs/`` 
 ``signoff_clock_hold`` is the whole sign-off of the final database, and run ``view_check_resets``
 is ``make view_check`` on the views written from that database.
 
+The folders ``views/``, ``views/1200mhz``, ``views/compact``, ``views/lowpower``, ``views/deep``
+and ``views/deep_compact`` hold the views that the present sources build, with the five RTL mends of
+releases 1.5.1, 1.6.1 and 1.7.1. Where a section below names one of them for release 1.0, 1.2,
+1.3, 1.5, 1.6 or 1.7, take it from that release's commit (Trigger aligner releases).
+``views/holdoff`` and ``views/inhibit`` hold the views of releases 1.1 and 1.4.
+
+Releases 1.5.1, 1.6.1 and 1.7.1
+-------------------------------
+
+Releases 1.5.1, 1.6.1 and 1.7.1 replace releases 1.5, 1.6 and 1.7 with five RTL mends (Trigger
+aligner releases). Each abstract is byte-equal to that of the release it replaces, so the outline,
+the pins and their order, the reserved tracks, the supply pins and the pitch of the four
+instances stay as they are. These are the changes that you make:
+
+- Take the timing models, the constraint files and, for releases 1.6.1 and 1.7.1, the compressed
+  netlist from ``views/lowpower``, ``views/deep`` and ``views/deep_compact``. The reference
+  registers of the budgets and the insertion delays are those of the new layouts.
+- Take the scan chains' lengths, polarities and orders from ``build/lowpower/flow/scan``,
+  ``build/deep/flow/scan`` and ``build/deep_compact/flow/scan`` of a build of the present commit,
+  since every chain is stitched anew.
+- Give software the new timing of set switches and commits: each is carried out at a slot of a
+  counter of every core cycle, within 192 core cycles of its acknowledge, and a driver that waits
+  for SWITCH_BUSY and COMMIT_BUSY needs no change.
+- Take the power and drop figures of the release notes into the chip's budgets.
+
 Release 1.1
 -----------
 

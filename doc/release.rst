@@ -7,9 +7,68 @@ compact outline, laid out afresh with spare cells, release 1.4 adds the trigger 
 release 1.3 in metal alone, release 1.5 is a low-power base of release 1.4, laid out afresh in its
 outline and pins, release 1.6 is the deep derivative of release 1.5, with twice the delay in
 single-port banks on an outline of its own, and release 1.7 is release 1.6 laid out afresh on a
-compact outline of 80 % of its die. Releases 1.0 to 1.6 stay buildable as they were: their RTL,
-bench, model, constraints and flow rebuild the same databases, and ``make signoff`` signs off all
-eight.
+compact outline of 80 % of its die. Releases 1.5.1, 1.6.1 and 1.7.1 are releases 1.5 to 1.7 with
+five RTL mends, laid out again. Releases 1.0 to 1.7 are built at their release commits, and ``make
+signoff`` at the present commit signs off the six configurations that the mended sources lay out.
+
+Releases 1.5.1, 1.6.1 and 1.7.1
+-------------------------------
+
+Releases 1.5.1, 1.6.1 and 1.7.1 are releases 1.5 (the low-power base), 1.6 (the deep derivative)
+and 1.7 (the compact deep derivative) with five RTL mends, each laid out again from synthesis with
+its own flow settings (runs/rtl_mends.rst). Their outlines, pins, pin order, register maps, ID
+values, constraints and port budgets are those of the releases that they replace, and their
+abstracts are byte-equal to those releases' abstracts, so a chip takes them in place of an instance
+without a floorplan change. Every figure in this section is from run ``release_mends``
+(runs/release_mends.rst) unless it names another.
+
+What changed
+~~~~~~~~~~~~
+
+- **Register reset and the handshakes.** After a register reset, no switch, commit or settings
+  request is raised, and no acknowledge is counted, until the acknowledge of any request that the
+  reset cut off has been seen low three register cycles after the reset. A switch or commit
+  written in the first cycles after a register reset is therefore carried out, where the earlier
+  releases could drop it with its busy bit clear (Trigger aligner specification, Register reset).
+  The status handshake follows the same rule in both directions.
+- **Tap slots.** The commit and read slots come from a slot counter of every core cycle (commit at
+  position 64, read at 124, cycle 18 after a core reset at 0), where the earlier releases took them
+  from the own count's row in its block. Markers more often than every 125 rows held them off for
+  good. A switch or commit acknowledged at least 64 core cycles before its slot is now carried out
+  at that slot, within 192 core cycles.
+- **Detector settings.** Every row of a block is judged with the polarity, level and hysteresis in
+  force at its boundary row, however long ``samp_in_valid`` stays low behind that row.
+- **Shift mode.** No RTL assertion fires in shift mode with moving functional inputs (the deep
+  derivative's delay line and the event queue).
+- **Requests in register reset.** A write presented while the register domain is in reset changes
+  no register and no staging word.
+
+Software that waits for SWITCH_BUSY and COMMIT_BUSY needs no change. Software that timed a switch to
+the own count's row 124 now sees the set change at the first boundary at least three cycles after a
+read slot of the counter (Trigger aligner interface, Where requests meet).
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.7 carry the first three faults and the fifth as released. The shift-mode
+assertions are in releases 1.6 and 1.7 only (and in simulation only). The layout steps of the two
+ECOs (``eco/holdoff/*.tcl`` and ``eco/inhibit/*.tcl``, ``make eco_signoff`` and ``make
+inhibit_signoff``) edit the final databases of releases 1.0 and 1.3, which the mended sources no
+longer build. They stay in the tree and run at commit 09a9f86. ``views/holdoff`` and
+``views/inhibit`` keep the views of releases 1.1 and 1.4. The other folders under ``views/`` hold
+the views that the present sources build, and the views of releases 1.0, 1.2, 1.3, 1.5, 1.6 and 1.7
+are those of their release commits.
+
+State
+~~~~~
+
+The three releases are not yet signed off. In run ``release_mends`` the low-power base and the deep
+derivative failed sign-off only on the recorded cell count, which runs/signoff.csv now holds, and
+passed their own checks, cases, targets and proof; the compact deep derivative's sign-off had not
+finished, and no ``--release`` run was made. Setup at SS, hold at SS and FF were +20.5, +17.6 and
++6.0 ps for release 1.5.1 and +30.5, +17.3 and +6.1 ps for release 1.6.1, power 72.40 and
+73.17 mW, drop 0.55 % and 0.35 % (runs/release_mends.rst). Releases 1.5, 1.6 and 1.7 stay signed
+off at their commits.
 
 Release 1.7
 -----------

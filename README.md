@@ -56,13 +56,20 @@ known limits, and the table of all releases are in the release notes,
 
 ## Status
 
+- Releases 1.5.1, 1.6.1 and 1.7.1 (releases 1.5 to 1.7 with five RTL mends,
+  laid out again with the same abstracts): not yet signed off. In run
+  `release_mends` the base and the compact outline gave SIGNOFF PASS, the
+  low-power base and the deep derivative failed only on the recorded cell
+  count (since updated), the compact deep derivative did not finish, and the
+  1.2 GHz grade's two faults are mended but not signed off again
+  (runs/release_mends.rst).
 - Release 1.7: signed off, with figures from commit 09a9f86 (run `release_1_7`).
 - Release 1.6: signed off, with figures from commit e06b884 (run `release_1_6`).
 - Release 1.5: signed off, with figures from commit b279384 (run `release_1_5`).
 
-In run `release_1_7`, `make signoff` also rebuilt releases 1.0 to 1.6 with the
-same sign-off figures, releases 1.4 to 1.6 with byte-equal DEF and GDS, and
-`signoff/pending` is empty. These items stay open for releases 1.5 to 1.7:
+Releases 1.0 to 1.7 carry the five faults that releases 1.5.1 to 1.7.1 mend
+(release notes). The two ECOs' layout steps run at commit 09a9f86. These items
+stay open for releases 1.5 to 1.7:
 
 - The memories have typical-only Liberty views, so timing, power and drop that
   rest on them are estimates.
@@ -98,12 +105,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the source, flow, deep and compact lanes side by side, each with half of
-`THREADS` (8 unless set). From a clean clone of commit 1e5aed2 it took 18.0
-minutes (run `ci_1_7`, 35 passed).
+`THREADS` (8 unless set). From a clean clone of commit ef5ef15 it took 21.1
+minutes beside two release runs (run `ci_mends`, 35 passed).
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Rebuilds all eight configurations from a clean checkout to GDS and the hand-off views, signs each off in both modes and runs the own checks of `signoff.mk` (235 minutes with 8 threads in run `release_1_7`) |
+| `make signoff` | Rebuilds the six configurations of the present sources from a clean checkout to GDS and the hand-off views, signs each off in both modes and runs the own checks of `signoff.mk` |
 | `make ci` | The test command above |
 | `make grade_TARGET`, `compact_TARGET`, `lowpower_TARGET`, `deep_TARGET`, `deep_compact_TARGET` | Any flow target for the 1.2 GHz grade, the compact outline, the low-power base, the deep derivative or the compact deep derivative, each in its own build folder |
 | `make eco_TARGET`, `inhibit_TARGET` | The ECO steps of release 1.1 and release 1.4 on a copy of their base's final database |
