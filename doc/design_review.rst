@@ -453,10 +453,10 @@ RM-2   serious   Boundaries at rows 100 and 103 with a transfer taken in       T
 RM-3   minor     A group taken in a boundary row's own cycle reaches the       The specification gives both timings                            Documentation                             No run
                  detector at that boundary and the delay at the next one, so
                  "the detector and the delay alike" was false
-RM-4   minor     The core takes the group sent again up to 100 cycles after    Not changed: the figure was not worked through against the RTL  Open                                      No run
-                 it leaves reset, so a boundary row in cycle 117 may come
-                 before the take, against "cycle 117 or later runs with the
-                 values sent again"
+RM-4   minor     The core takes the group sent again up to 100 cycles after    The specification gives cycle 119 for the whole group and       A separate testbench on the base RTL      Takes in cycles 28 to 33 at 889 ps
+                 it leaves reset, so a boundary row in cycle 117 may come      cycle 118 for the detector and tracking settings, which follow  (run ``rm4_take_window``) with the phase  and 29 to 34 at 833 ps, 43 to 49
+                 before the take, against "cycle 117 or later runs with the    a take in cycle 118 at the latest by the rule of RM-3           of ``clk_reg`` swept                      with a transfer in flight, all
+                 values sent again"                                                                                                                                                      within the bound
 RM-5   minor     A second switch read at a read slot one cycle before the      The specification and the interface say that the later switch   Documentation                             No run
                  boundary that would take the first overwrites the next-set    replaces a next set not yet taken
                  register

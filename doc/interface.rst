@@ -225,7 +225,7 @@ INHIBIT cleared during a hold-off                                           The 
 INHIBIT cleared with the signal already past the level                      No event. The first event needs an output beyond the re-arm threshold of the polarity in force, then a crossing
 INHIBIT with polarity, LEVEL or HOLDOFF in one transfer                     All are in force from the same boundary row. When the inhibit ends, re-arming uses the polarity, level and hysteresis in force then, and an event's hold-off the N in force for its row
 INHIBIT set and cleared again before its boundary row                       Only the group in the core at the boundary row counts. A transfer that arrives in time replaces the earlier one, so the inhibit may never come into force
-Core reset while inhibited                                                  The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again. That is row 128 (own count 1,024), counting the first row after the reset as row 0, when that first row comes in cycle 25 or earlier, and the first row itself when it comes in cycle 117 or later, with the cycles counted as in the specification's Core reset section. A transfer still pending when the core left reset brings it back from the first boundary after the reset
+Core reset while inhibited                                                  The core's copies of the group return to their reset values, so the detector runs uninhibited and disarmed from the first row after the reset, with LEVEL 0, HYST 16 and N = 0. INHIBIT = 1 is back in force from the first boundary row after the core takes the group again. That is row 128 (own count 1,024), counting the first row after the reset as row 0, when that first row comes in cycle 25 or earlier, and the first row itself when it comes in cycle 118 or later, with the cycles counted as in the specification's Core reset section. A transfer still pending when the core left reset brings it back from the first boundary after the reset
 Register reset while inhibited                                              CONTROL reads 0 at once. The core stays inhibited until the group that the register domain sends after its reset comes into force, at the first boundary at least 64 core cycles after that transfer
 CONTROL written in the first cycle after a register reset                   Acknowledged and written as any write. The group sent after the reset carries the written INHIBIT if the write precedes the transfer, and a second transfer follows otherwise
 Register access in the first cycle after a core reset                       Acknowledged as any access. CONTROL reads the register domain's value. The core takes the group again once the register domain sees it out of reset

@@ -537,12 +537,13 @@ sends the settings group and the selected set again, each as a transfer of its
 own after any transfer of its kind in flight. A write that is not yet sent goes
 with it. The core takes that group between 8 and 100 core cycles after it
 leaves reset, so a boundary row on ``samp_in_*`` in cycle 25 or earlier runs
-with the reset values of the group, and one in cycle 117 or later runs with
-the values sent again. A boundary row
-in between can run with either. If the first row after the reset comes in cycle
+with the reset values of the group, and one in cycle 119 or later runs with
+the values sent again (the detector and tracking settings from cycle 118, since
+the delay target is registered one cycle after the take). A boundary row in
+between can run with either. If the first row after the reset comes in cycle
 25 or earlier, the group is therefore in force from row 128 of the own count
 (own count 1,024), counting that first row as row 0, unless a marker comes
-first. If the first row comes in cycle 117 or later, the group is in force from
+first. If the first row comes in cycle 119 or later, the group is in force from
 that row. A commit that was pending stays pending and is carried out after the
 reset, at the commit slot of cycle 82. Likewise a settings transfer whose
 request is still up when the core leaves reset is taken at once, so the values

@@ -102,6 +102,24 @@ mismatches of the detector's thresholds on the mended RTL against 21, 151 and 21
 one. 150 register resets with the crossing delay dropped 3 to 4 status snapshots a run on the
 unmended RTL and none on the mended one.
 
+Run ``rm4_take_window`` answered the review's open case RM-4 with a separate testbench on the base
+RTL (``rtl/``), outside the project. It put a group other than the reset values in force, reset the
+core and swept the phase of ``clk_reg`` against the core's exit from reset in 200 steps a case,
+at 889 and 833 ps, with pulses of one and sixty core cycles, with and without a settings transfer
+in flight, and with a boundary row on every cycle or one row at a chosen cycle::
+
+    probe summary: period 0.889 ns, mode normal, pulse 1, rows every: take of the group sent again in cycles 28 to 33
+    probe summary: period 0.833 ns, mode normal, pulse 60, rows every: take of the group sent again in cycles 29 to 34
+    probe summary: period 0.833 ns, mode inflight, pulse 1, rows every: take of the group sent again in cycles 45 to 49
+
+Every take falls within the specification's 8 to 100 cycles after the core leaves reset (cycles 26
+to 118). In 4,400 single-row trials the detector took the new group at a boundary row in the take's
+own cycle and the delay one row later, so a take in cycle 118 puts the group in force from cycle
+119, and the detector's settings from cycle 118. The specification and the interface said cycle
+117. They now say 119 and 118, with the bound unchanged. Timed crossings were worked by hand, not
+simulated (the latest take grows to cycle 56 at 833 ps with a transfer in flight), and the other
+layers' register ports were read, not run.
+
 Cost
 ----
 

@@ -222,3 +222,4 @@ deep_compact_drc_seed11,2026-12-22,deep compact sign-off drc,,,,,0,,
 deep_compact_drc_seed29,2026-12-22,deep compact sign-off drc,,,,,0,,
 release_mends,2026-12-23,sign-off (partial),20.5,,6.0,0,0,,36604
 ci_mends,2026-12-23,ci,,,,,,,
+rm4_take_window,2026-12-23,core reset take window (separate testbench),,,,,,,
