@@ -23,11 +23,13 @@ Low-power base (1.5.1)  FAIL: record only; own checks, targets and   +20.5   +17
                         inhibit cases on RTL and netlist PASS
 Deep (1.6.1)            FAIL: record only; own checks, 9 own cases,  +30.5   +17.3  +6.1   28.6   73.17   0.35
                         inhibit cases, targets and proof PASS
-Compact deep (1.7.1)    not finished when the work landed
+Compact deep (1.7.1)    FAIL: record only; own checks, 9 own cases,  +28.1   +16.4  +4.7   13.2   72.97   0.32
+                        inhibit cases, targets and proof PASS
 ======================  ===========================================  ======  =====  =====  =====  ======  =====
 
 The ``record`` check failed on the synthesized cell count alone (32,917 and 33,484 against the
-recorded 32,249 and 32,788, 2.1 % above); runs/signoff.csv now holds the new counts. The deep
+recorded 32,249 and 32,788, 2.1 % above, the compact deep derivative's run finishing after the work
+had landed); runs/signoff.csv now holds the new counts. The deep
 derivative's final netlist is proved equal to its RTL in 19.0 s.
 
 Faults found and mended on the way
@@ -51,5 +53,5 @@ Faults found and mended on the way
 Not run
 -------
 
-The compact deep derivative's sign-off did not finish, the grade has not been signed off with its
-two fixes, and no ``--release`` run was made on releases 1.5.1, 1.6.1 or 1.7.1.
+The grade was not signed off with its two fixes, and no ``--release`` run was made on releases
+1.5.1, 1.6.1 or 1.7.1. Run ``release_mends_signoff`` did both (runs/release_mends_signoff.rst).

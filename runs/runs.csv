@@ -223,3 +223,9 @@ deep_compact_drc_seed29,2026-12-22,deep compact sign-off drc,,,,,0,,
 release_mends,2026-12-23,sign-off (partial),20.5,,6.0,0,0,,36604
 ci_mends,2026-12-23,ci,,,,,,,
 rm4_take_window,2026-12-23,core reset take window (separate testbench),,,,,,,
+release_mends_signoff,2026-12-23,sign-off release 1.5.1,20.5,,6.0,,0,6354.6,36604
+release_mends_signoff,2026-12-23,sign-off release 1.6.1,30.5,,6.1,,0,6623.8,38048
+release_mends_signoff,2026-12-23,sign-off release 1.7.1,28.1,,4.7,,0,6532.6,37441
+mends_drc_seed45,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_seed6,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_seed44,2026-12-23,1.7.1 sign-off drc,,,,,0,,
