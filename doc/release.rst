@@ -19,8 +19,9 @@ and 1.7 (the compact deep derivative) with five RTL mends, each laid out again f
 its own flow settings (runs/rtl_mends.rst). Their outlines, pins, pin order, register maps, ID
 values, constraints and port budgets are those of the releases that they replace, and their
 abstracts are byte-equal to those releases' abstracts, so a chip takes them in place of an instance
-without a floorplan change. Every figure in this section is from run ``release_mends``
-(runs/release_mends.rst) unless it names another.
+without a floorplan change. The three releases are commit 8621c22 of this repository, signed off in
+run ``release_mends_signoff`` (runs/release_mends_signoff.rst), and every figure in this section
+is from that run unless it names another.
 
 What changed
 ~~~~~~~~~~~~
@@ -59,16 +60,157 @@ longer build. They stay in the tree and run at commit 09a9f86. ``views/holdoff``
 the views that the present sources build, and the views of releases 1.0, 1.2, 1.3, 1.5, 1.6 and 1.7
 are those of their release commits.
 
-State
-~~~~~
+Figures
+~~~~~~~
 
-The three releases are not yet signed off. In run ``release_mends`` the low-power base and the deep
-derivative failed sign-off only on the recorded cell count, which runs/signoff.csv now holds, and
-passed their own checks, cases, targets and proof; the compact deep derivative's sign-off had not
-finished, and no ``--release`` run was made. Setup at SS, hold at SS and FF were +20.5, +17.6 and
-+6.0 ps for release 1.5.1 and +30.5, +17.3 and +6.1 ps for release 1.6.1, power 72.40 and
-73.17 mW, drop 0.55 % and 0.35 % (runs/release_mends.rst). Releases 1.5, 1.6 and 1.7 stay signed
-off at their commits.
+================================  ==================  ==================  ==================
+Figure                            Release 1.5.1       Release 1.6.1       Release 1.7.1
+================================  ==================  ==================  ==================
+Sign-off in both modes            SIGNOFF PASS, 31    SIGNOFF PASS, 30    SIGNOFF PASS, 31
+                                  checks              checks              checks
+Setup at SS, hold at SS and FF    +20.5, +17.6,       +30.5, +17.3,       +28.1, +16.4,
+                                  +6.0 ps             +6.1 ps             +4.7 ps
+``power_mw``                      72.40 mW            73.17 mW            72.97 mW
+Worst static drop                 0.55 %              0.35 %              0.32 %
+Port register skew at SS          15.9 ps             28.6 ps             13.2 ps
+Clock-pin slew at TT              40.1 ps             40.3 ps             42.9 ps
+Lowest port margin                +51.3 ps (west)     +75.2 ps (west)     +54.9 ps (west)
+Lowest bank path                  +92.0 ps            +80.0 ps            +82.4 ps
+SLVT share                        7.1 %               10.1 %              6.1 %
+Synthesized cells                 32,917              33,484              33,484
+Placed cells                      36,604              38,048              37,441
+Hold buffers                      282                 361                 432
+Spare cluster reach               14.72 um            13.92 um            14.62 um
+Longest scan chain                959                 997                 997
+Routed wire                       310,962 um          379,935 um          347,376 um
+================================  ==================  ==================  ==================
+
+Release 1.5.1 keeps release 1.5's power goal (at most 73.1 mW). Against releases 1.5 to 1.7
+(72.34, 73.23 and 73.05 mW), the mends add the detector's carried thresholds, 99 flip-flops in the
+main configuration and 152 in the deep derivative, and the power moves by +0.06, -0.06 and
+-0.08 mW. The lowest port margins are from ``make lowpower_port_margins``, ``make
+deep_port_margins`` and ``make deep_compact_port_margins`` on the release run's databases.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+========================================  ========  ==========================================================
+Item                                      State     Figure and run
+========================================  ========  ==========================================================
+Sign-off of the three final layouts       closed    SIGNOFF PASS in both modes, with all nine own scripts,
+                                                    the own targets, the inhibit cases on the RTL and the
+                                                    final netlists and the deep derivatives' own cases, and
+                                                    with ``--release`` with nothing open
+``make signoff`` with all six             closed    SIGNOFF PASS for the base, the 1.2 GHz grade, the
+                                                    compact outline, releases 1.5.1, 1.6.1 and 1.7.1, and
+                                                    every own script on all six
+Abstracts of releases 1.5 to 1.7          closed    the LEF files are byte-equal to those releases' LEF
+Final netlists proved equal to the RTL    closed    releases 1.6.1 and 1.7.1: 2,395 of 2,395 compare points,
+                                                    in 12.5 and 15.6 s
+CI within 20 minutes                      closed    ``make ci`` from a clean checkout of 8621c22: 871 s
+Memories with typical-only views          stays     timing, power and drop that rest on them are estimates
+                                          open
+Core scan chains near their limit         stays     up to 997 flip-flops of 1,000 in releases 1.6.1 and
+                                          open      1.7.1 (980 in releases 1.6 and 1.7)
+Sign-off's RTL check on random runs       stays     27 of 31,480 (1.5.1), 28 of 31,351 (1.6.1) and 25 of
+                                          open      31,351 (1.7.1) compare points left to random runs
+DRC draws                                 open      sign-off's draw judged 47 of 231, 79 of 392 and 68 of
+                                                    338 windows with no judged marker, and three further
+                                                    draws of 1.7.1 brought it to 148 of 338; the further
+                                                    draws of release 1.7 were not repeated
+Hold at FF of release 1.7.1               thin      +4.7 ps, against +3.8 ps in release 1.7
+========================================  ========  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_mends_signoff`` built commit 8621c22 from two clean clones, placed beside the locked
+limits, with empty build folders and 8 threads. ``make signoff`` in the first built and signed off
+the base, the 1.2 GHz grade, the compact outline and releases 1.5.1, 1.6.1 and 1.7.1, each with its
+own checks, and ``signoff run signoff/trigger_aligner_lowpower.toml --release`` followed on its
+build. The second ran ``make deep_signoff`` and ``make deep_compact_signoff``, each followed by
+``signoff run ... --release`` on its configuration. The GDS of releases 1.6.1 and 1.7.1 is
+byte-equal between the two clones.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make lowpower_views``, ``make deep_views`` and ``make deep_compact_views`` write these into the
+configurations' ``views`` build folders, and ``make deep_netlist_view`` and ``make
+deep_compact_netlist_view`` add the compressed netlists. The LEF files, the timing models, the
+constraints and the compressed netlists committed in ``views/lowpower``, ``views/deep`` and
+``views/deep_compact`` are byte-equal to the ones listed. The TT and FF SPEF files are the same as
+the SS file listed, since ASAP7 has one set of extraction rules, and each carries the time it was
+written in its ``*DATE`` line.
+
+Release 1.5.1:
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             59,295,274   94fee47a3a873a4deb7d5204f256c195dd73129a80aced50cf6280dab155e9cc
+``trigger_aligner.v``               10,980,538   55557613a8784f10fb6c76b8647b75d84068f72b9d83b14f935ab452bfe89f33
+``trigger_aligner.lef``             150,164      677a499dd6afcb2a88891f29a88c5b1dcf2dbb3418e6d7e0cd25f3b54a3597c3
+``trigger_aligner_slow.lib``        1,331,723    cdc895d06008531278cef5da1085000d01e26ed9ca98f72f003fb9bc3f116404
+``trigger_aligner_typical.lib``     1,346,871    4f23b8877f1aa7f4c5b9c4ac1d679ad3b7e1de31f963dc83f14868bddb11e392
+``trigger_aligner_fast.lib``        1,336,407    1e8ef5fa9941f1bef5ea009515a7ad35f500769d0d4c4b1d783542f088220753
+``trigger_aligner_SS.spef``         64,143,550   changes with the build date
+``trigger_aligner_func.sdc``        221,389      050e6677732b04d7ec0d2df2d72b65958f8f697f6233f16456a14c028031228b
+``trigger_aligner_shift.sdc``       221,832      3c198f66ab388352f690924bad4aa5ce5500756b70dd47b20e575839122ae6ea
+==================================  ===========  ================================================================
+
+Release 1.6.1:
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             88,679,250   4a2eb798ba5c6f4c63d4ac3511c65f38a4214b995c53343d5f3e0b3506f316a1
+``trigger_aligner.v``               25,047,057   d913cb68369f363710618d4ec9bb06d269daed0146eff4dffe630b1d5ae112c8
+``trigger_aligner.v.gz``            1,814,586    2e08b945c6a9ee5f8b1533620d0fff229180e1c618c9323755babe04c621206a
+``trigger_aligner.lef``             170,344      a711ced16e78163da727484b4158cc0665becafb0f32a8ece45bf4ec7ad57f9c
+``trigger_aligner_slow.lib``        1,277,458    50243a825c6b98c6e59207f153a2c25bed978402b4e9e6ac93c244e7757b93f4
+``trigger_aligner_typical.lib``     1,230,887    e49afd28167dd4a9c2c56961acf44765c4e72334664dc8cf1fd37fefc9269474
+``trigger_aligner_fast.lib``        1,217,371    51c94c5109135c3cb3bbe76e3104799db7408e240315771afb0e45512b6ffae8
+``trigger_aligner_SS.spef``         70,507,444   changes with the build date
+``trigger_aligner_func.sdc``        231,174      ef68125019120535e51b377374d478c3713582472e204eba81178c9c419b55eb
+``trigger_aligner_shift.sdc``       231,637      9acd5983ccb8157a9b0e475bf2772fbc7c3f2b692d015c609fda18fbc4ba5dc4
+==================================  ===========  ================================================================
+
+Release 1.7.1:
+
+==================================  ===========  ================================================================
+File                                Bytes        SHA-256
+==================================  ===========  ================================================================
+``trigger_aligner.gds``             67,417,122   316ffe78fabc7839878acce36d09573dcaac2cd4c9d13d0b8f29fb54467968da
+``trigger_aligner.v``               14,948,219   88da9c1583ed347863b7a56e6a2e10702989f885cbf08b2c0e483beb72cb299f
+``trigger_aligner.v.gz``            1,149,360    a827b066ee6b6e1c151295545666393942f0f6f5eea08579c9d37d1529b59bcf
+``trigger_aligner.lef``             162,808      27e6fe860ae5eaf82cc0dbbc5772d6f8cc11dd82be130ad4f0efde726d088aa8
+``trigger_aligner_slow.lib``        1,323,617    7fa2c69baf255fbc22dfd0b39d8845f235d940ca0d5d5bf140e12def832a5e5c
+``trigger_aligner_typical.lib``     1,341,565    16903596c0c247ec71733e95b7907f21c5d63768156637d1011b647a56b067f8
+``trigger_aligner_fast.lib``        1,427,498    feb817fcbfe9f3b43b2c02389f70b23ef76a232bcab8ccb109852a67df9b1cd8
+``trigger_aligner_SS.spef``         64,328,013   changes with the build date
+``trigger_aligner_func.sdc``        214,974      f0ce541a3a9ea7f53fb5be30686331cd4660940d4aa530f2a1712de0b6ea8298
+``trigger_aligner_shift.sdc``       215,397      7da04b27b4b06e4e32cb192b3a1d5203b9fde4d520dff2a4776ee4763ffc8c6d
+==================================  ===========  ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of releases 1.5, 1.6 and 1.7 hold for releases 1.5.1, 1.6.1 and 1.7.1, but for the
+figures above and these:
+
+- A staging write in the first register cycle after a register reset that cuts off a commit at
+  its slot is written, and at the crossings' bounds the core's write of the cut-off commit has
+  under 1 ns of margin against it.
+- A settings, switch or commit request still in the core's synchronizer when a core reset ends is
+  taken again, with the same values.
+- The close-marker and every-row cases of the detector's thresholds and the status handshake's
+  reset case ran in separate testbenches only, not in the project's own.
+- The ID values are those of releases 1.5 and 1.6, so software cannot tell a mended release from
+  the one that it replaces by the ID.
+- The DRC draws of releases 1.5 to 1.7 do not carry over, since every layer is new. The new
+  layouts had sign-off's own draw, and release 1.7.1 three further draws, 148 of its 338 windows
+  in all (runs/release_mends_signoff.rst).
 
 Release 1.7
 -----------
@@ -1310,7 +1452,7 @@ History
 Releases
 ~~~~~~~~
 
-There are six releases in two speed grades. Release 1.0 runs at 1.125 GHz. Release 1.1 adds an event
+The releases come in two speed grades. Release 1.0 runs at 1.125 GHz. Release 1.1 adds an event
 hold-off (register HOLDOFF) as a functional ECO on release 1.0's signed-off layout. Release 1.2 is
 the 1.2 GHz grade of release 1.1 for a 9.6 GS/s instrument: the same sources and function, laid out
 afresh at an 833 ps core period inside release 1.1's outline and pins. Release 1.3 is the compact
@@ -1324,7 +1466,9 @@ write-data copy for each group of four banks, a smaller clock tree, scan chains 
 tree leaf and a wider spare set, for 7.4 % less workload power. The deep derivative (release 1.6) holds twice the delay, up to 32,703 samples, in
 sixteen single-port ``fakeram_256x64`` banks behind a write buffer, on its own outline; its changed
 units are whole files in ``deep/``, laid over release 1.5's patched sources (Trigger aligner
-specification, The deep derivative). ``make signoff`` rebuilds and signs off all seven.
+specification, The deep derivative), and ``make signoff`` at its commit rebuilds and signs off
+all seven configurations of that time. Release 1.7 lays release 1.6 out on a compact outline, and
+releases 1.5.1, 1.6.1 and 1.7.1 are releases 1.5 to 1.7 with five RTL mends, laid out again.
 
 .. image:: layout_deep.png
    :alt: Release 1.6: the deep derivative, placed

@@ -7,39 +7,41 @@ six-tap FIR per lane, reports the first trigger crossing of each row to the
 trigger sequencer, and delays the raw samples in sixteen SRAM banks by the
 measured latency of the acquisition path, so that the acquisition-memory
 writer receives every delayed sample together with its trigger events. It is
-one flat ASAP7 block of 18 SRAM macros and about 32,000 synthesized cells,
-clocked at 1.125 GHz. Release 1.5 is the low-power base. Release 1.6, the deep
-derivative, holds twice the delay (up to 32,703 samples) in sixteen
-single-port `fakeram_256x64` banks behind a write buffer, and release 1.7 lays
-the deep derivative out on a compact outline of at most 80 % of release 1.6's
-die.
+one flat ASAP7 block of 18 SRAM macros and about 33,000 synthesized cells,
+clocked at 1.125 GHz. Release 1.5.1 is the low-power base. Release 1.6.1,
+the deep derivative, holds twice the delay (up to 32,703 samples) in sixteen
+single-port `fakeram_256x64` banks behind a write buffer, and release 1.7.1 lays
+the deep derivative out on a compact outline of at most 80 % of release 1.6.1's
+die. The three are releases 1.5 to 1.7 with five RTL mends, laid out again with
+the same abstracts.
 
-![Placed layout of the deep derivative](doc/layout_deep_compact_small.png)
+![Placed layout of release 1.7.1](doc/layout_mended_small.png)
 
 ## Targets and results
 
 The specification's targets are set against the releases that a chip would
-take today. Every figure comes from the release run named at the head of its
-column, which builds the release commit from a clean clone with `make signoff`
-and then runs `signoff run --release` on its configuration. A figure from
-another run names that run. Memory paths, power and IR drop rest on the
-macros' typical-only Liberty view and are estimates.
+take today, all three commit 8621c22. Every figure comes from run
+`release_mends_signoff`, which built that commit from clean clones with
+`make signoff` and ran `signoff run --release` on each of the three
+configurations (runs/release_mends_signoff.rst). A figure from another run
+names that run. Memory paths, power and IR drop rest on the macros'
+typical-only Liberty view and are estimates.
 
-| Target | Specification | Release 1.5, run `release_1_5` | Release 1.6, run `release_1_6` | Release 1.7, run `release_1_7` |
+| Target | Specification | Release 1.5.1 | Release 1.6.1 | Release 1.7.1 |
 |---|---|---|---|---|
 | Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release` | SIGNOFF PASS (30 checks), and with `--release` | SIGNOFF PASS (31 checks), and with `--release` |
-| Core clock: setup at SS; hold at SS and FF | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5 % OCV | +30.5 ps; +16.1 and +6.9 ps | +20.3 ps; +21.0 and +6.6 ps | +20.1 ps; +12.4 and +3.8 ps |
-| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on `clk_reg` | met; lowest output slack +126.3 ps at SS (`trig_index[34]`, run `lowpower_signoff`, the same layout) | met; lowest margin +61.6 ps (west inputs) | met; lowest margin +46.2 ps (west inputs) |
-| Port register skew | 5 % of the period or 30 ps of the mean | 17.1 ps | 26.7 ps | 24.6 ps |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 39.7 ps | 41.9 ps |
+| Core clock: setup at SS; hold at SS and FF | 889 ps, 27 ps setup and 8 ps hold uncertainty, 5 % OCV | +20.5 ps; +17.6 and +6.0 ps | +30.5 ps; +17.3 and +6.1 ps | +28.1 ps; +16.4 and +4.7 ps |
+| Port budgets | 355, 490 ps in; 400, 445 ps out; 1.6 ns on `clk_reg` | met; lowest margin +51.3 ps (west inputs) | met; lowest margin +75.2 ps (west inputs) | met; lowest margin +54.9 ps (west inputs) |
+| Port register skew | 5 % of the period or 30 ps of the mean | 15.9 ps | 28.6 ps | 13.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 40.1 ps | 40.3 ps | 42.9 ps |
 | Throughput | 8 samples per cycle | 8.000 | 8.000 | 8.000 |
-| Latency | at most 13 cycles to an immediate event; 7 cycles from read-address launch to the east port, equal for all 16 banks | 12, and 13 with one invalid cycle after the row; 7 for every bank at D = 9 and 16,376 | as release 1.5; 7 for every bank at D = 33 and 32,703 | as release 1.6 (same RTL; own cases on the RTL and the final netlist) |
-| Bank read paths | positive slack for all 16 banks | lowest +84.3 ps at SS | lowest +81.6 ps at SS | lowest +75.5 ps at SS |
-| SLVT share | at most 32 % of cells | 7.3 % | 12.1 % | 9.6 % |
-| Static IR drop | 3 % per rail | 0.59 % | 0.35 % | 0.34 % |
-| Workload power | at most 73.1 mW for 1.5; no goal for 1.6 and 1.7 | 72.34 mW (30.34 mW without the 42 mW of macro adders) | 73.23 mW (31.23 mW without the adders) | 73.05 mW (31.05 mW without the adders) |
-| Die | release 1.4's outline for 1.5; 39,076 to 39,077 um2 for 1.6; at most 31,261 um2 for 1.7 | 200.448 x 100.980 um, 20,241.2 um2 | 279.936 x 139.590 um, 39,076.3 um2 | 250.560 x 124.740 um, 31,254.9 um2 (80.0 % of 1.6) |
-| Cells | at most 64,000 | 35,310 placed | 37,083 placed | 36,577 placed |
+| Latency | at most 13 cycles to an immediate event; 7 cycles from read-address launch to the east port, equal for all 16 banks | 12, and 13 with one invalid cycle after the row; 7 for every bank at D = 9 and 16,376 | as release 1.5.1; 7 for every bank at D = 33 and 32,703 | as release 1.6.1 (same RTL) |
+| Bank read paths | positive slack for all 16 banks | lowest +92.0 ps at SS | lowest +80.0 ps at SS | lowest +82.4 ps at SS |
+| SLVT share | at most 32 % of cells | 7.1 % | 10.1 % | 6.1 % |
+| Static IR drop | 3 % per rail | 0.55 % | 0.35 % | 0.32 % |
+| Workload power | at most 73.1 mW for 1.5.1; no goal for 1.6.1 and 1.7.1 | 72.40 mW | 73.17 mW | 72.97 mW |
+| Die | release 1.4's outline for 1.5.1; 39,076 to 39,077 um2 for 1.6.1; at most 31,261 um2 for 1.7.1 | 200.448 x 100.980 um, 20,241.2 um2 | 279.936 x 139.590 um, 39,076.3 um2 | 250.560 x 124.740 um, 31,254.9 um2 (80.0 % of 1.6.1) |
+| Cells | at most 64,000 | 36,604 placed | 38,048 placed | 37,441 placed |
 | Hand-off views | read by a top level | PASS, four instances in a row | PASS, four instances in a row | PASS, four instances in a row |
 
 Earlier releases stay signed off and buildable:
@@ -49,6 +51,9 @@ Earlier releases stay signed off and buildable:
 - Release 1.2, the 1.2 GHz grade: commit 7503a67, run `release_1_2`.
 - Release 1.3, the compact outline with spare cells: commit fd85a93, run `release_1_3`.
 - Release 1.4, the trigger inhibit in metal alone: commit b95ad75, run `release_1_4`.
+- Release 1.5, the low-power base: commit b279384, run `release_1_5`.
+- Release 1.6, the deep derivative: commit e06b884, run `release_1_6`.
+- Release 1.7, the compact deep derivative: commit 09a9f86, run `release_1_7`.
 
 Their figures, the history, the RTL freeze, every release's hand-off files and
 known limits, and the table of all releases are in the release notes,
@@ -56,38 +61,30 @@ known limits, and the table of all releases are in the release notes,
 
 ## Status
 
-- Releases 1.5.1, 1.6.1 and 1.7.1 (releases 1.5 to 1.7 with five RTL mends,
-  laid out again with the same abstracts): not yet signed off. In run
-  `release_mends` the base and the compact outline gave SIGNOFF PASS, the
-  low-power base and the deep derivative failed only on the recorded cell
-  count (since updated), the compact deep derivative did not finish, and the
-  1.2 GHz grade's two faults are mended but not signed off again
-  (runs/release_mends.rst).
-- Release 1.7: signed off, with figures from commit 09a9f86 (run `release_1_7`).
-- Release 1.6: signed off, with figures from commit e06b884 (run `release_1_6`).
-- Release 1.5: signed off, with figures from commit b279384 (run `release_1_5`).
-
-Releases 1.0 to 1.7 carry the five faults that releases 1.5.1 to 1.7.1 mend
-(release notes). The two ECOs' layout steps run at commit 09a9f86. These items
-stay open for releases 1.5 to 1.7:
+Releases 1.5.1, 1.6.1 and 1.7.1 are signed off at commit 8621c22 (run
+`release_mends_signoff`). Releases 1.0 to 1.7 carry the five faults that they
+mend (release notes). The two ECOs' layout steps run at commit 09a9f86. These
+items stay open:
 
 - The memories have typical-only Liberty views, so timing, power and drop that
   rest on them are estimates.
-- The core scan chains of releases 1.6 and 1.7 hold up to 980 flip-flops
+- The core scan chains of releases 1.6.1 and 1.7.1 hold up to 997 flip-flops
   against the limit of 1,000.
-- Sign-off's RTL check leaves 30 of 31,000 compare points of release 1.5 (run
-  `lowpower_signoff`), 24 of 30,871 of release 1.6 and 23 of 30,871 of release
-  1.7 to random runs. The final netlists of 1.6 and 1.7 are proved equal to
-  their RTL.
-- Release 1.5's second inhibit testbench binds at a release run only through
-  sign-off's coverage and mutant checks, so such a run leaves control mutant 90
-  alive (95 % of the control mutants caught); `make signoff` runs its cases on
-  the RTL and the final netlists of 1.5, 1.6 and 1.7.
-- `make deep_compare` compares release 1.6 with release 1.5 only up to the first
-  setting that the two releases take differently.
-- Release 1.7's hold at FF is +3.8 ps, at a tag input over the north bank row.
-- Release 1.7's DRC draws judged 254 of its 338 windows (75.1 %) with no
-  judged marker; the 84 never reached hold 0.6 % of the signal wire.
+- Sign-off's RTL check leaves 27 of 31,480 compare points of release 1.5.1,
+  28 of 31,351 of release 1.6.1 and 25 of 31,351 of release 1.7.1 to random
+  runs. The final netlists of 1.6.1 and 1.7.1 are proved equal to their RTL.
+- Release 1.7.1's hold at FF is +4.7 ps.
+- Sign-off's DRC draw judged a fifth of each new layout's windows (47 of 231,
+  79 of 392 and 68 of 338). Three further draws of release 1.7.1 brought it to
+  148 of 338 with no judged marker (run `release_mends_signoff`). The draws
+  that covered three quarters of release 1.7's die were not repeated.
+- A staging write in the first register cycle after a register reset that
+  cuts off a commit at its slot has under 1 ns of margin at the crossings'
+  bounds.
+- The close-marker, every-row and status-reset cases of the mends ran only in
+  separate testbenches, not in the project's own.
+- `make deep_compare` compares release 1.6.1 with release 1.5.1 only up to the
+  first setting that the two releases take differently.
 
 The release notes list the rest.
 
@@ -105,8 +102,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the source, flow, deep and compact lanes side by side, each with half of
-`THREADS` (8 unless set). From a clean clone of commit ef5ef15 it took 21.1
-minutes beside two release runs (run `ci_mends`, 35 passed).
+`THREADS` (8 unless set). CI's run of commit 8621c22 passed in 871 s, and
+from a clean clone of ef5ef15 it took 21.1 minutes beside two release runs
+(run `ci_mends`, 35 passed).
 
 | Target | What it does |
 |---|---|
