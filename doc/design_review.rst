@@ -445,11 +445,12 @@ RM-1   serious   A register reset at one edge just after the core raised a     T
                  at the first edge after the reset, so the pass-through        core's reply and both crossings at their bounds                 before a slot to 8 after it)              25 commit and 3 of 25 switch offsets
                  request was raised and the old acknowledge then counted for
                  it, and set 5 stayed in force
-RM-2   serious   Boundaries at rows 100 and 103 with a transfer taken in       The thresholds are taken with the boundary row and carried      ``test=detector`` (stop behind a          0 mismatches in 101 boundary and
-                 cycle 101, or a marker row, a stop with a transfer and a      beside its sums, a word per stage, to the compare               boundary row); the close-marker and       4,221 block compares (close
-                 marker row after it: one prepared register loaded at the                                                                      every-row cases ran in a separate         markers), 80 and 4,947 (stops),
-                 compare would judge the first block with the later values                                                                     testbench only                            2,525 (every row), where the present
-                                                                                                                                                                                         RTL gave 21, 151 and 210
+RM-2   serious   Boundaries at rows 100 and 103 with a transfer taken in       The thresholds are taken with the boundary row and carried      ``test=detector`` (stop behind a          Passes on the mended RTL of every
+                 cycle 101, or a marker row, a stop with a transfer and a      beside its sums, a word per stage, to the compare               boundary row, close markers behind a      layer; the unmended RTL gave 402
+                 marker row after it: one prepared register loaded at the                                                                      stop) and ``test=reg_reset`` (every row   mismatches (close markers) and 84
+                 compare would judge the first block with the later values                                                                     a boundary through register resets); the  (every row) in the project's
+                                                                                                                                               separate testbench's cases as well        testbench, and 21, 151 and 210 in
+                                                                                                                                                                                         the separate one
 RM-3   minor     A group taken in a boundary row's own cycle reaches the       The specification gives both timings                            Documentation                             No run
                  detector at that boundary and the delay at the next one, so
                  "the detector and the delay alike" was false
@@ -463,9 +464,11 @@ RM-5   minor     A second switch read at a read slot one cycle before the      T
 RM-6   minor     A core reset restarts the slot counter, so the 192-cycle      The bound excludes a core reset in between, and the             Documentation, ``test=core_reset``        No separate run
                  bound fails across it, and a switch pending over a core       specification gives the first slots after a reset (cycles 82
                  reset waits for the read slot of cycle 142                    and 142)
-RM-7   minor     After either reset the status handshake could take the other  The register domain takes no snapshot for three register        A separate testbench with 150 register    The present RTL dropped 3 to 4
-                 side's old request or acknowledge as new and capture a mixed  cycles after a register reset, and the core holds its first     resets and a crossing delay               snapshots a run, the mended RTL none
-                 snapshot                                                      request two cycles after a core reset
+RM-7   minor     After either reset the status handshake could take the other  The register domain takes no snapshot for three register        ``test=reg_reset`` (42 register resets    The separate testbench: the unmended
+                 side's old request or acknowledge as new and capture a mixed  cycles after a register reset, and the core holds its first     against the status snapshots), and a      RTL dropped 3 to 4 snapshots a run,
+                 snapshot                                                      request two cycles after a core reset                           separate testbench with 150 register      the mended RTL none. The project's
+                                                                                                                                               resets and a crossing delay               test passes on both, since its
+                                                                                                                                                                                         crossings have no delay
 RM-8   minor     A core register read and a staging write in the first cycle   Rows in the interface's table of requests that meet             ``test=reg_reset`` (staging write inside  Passes on the mended RTL of every
                  after a register reset had no stated outcome                                                                                  the reset, TAP_COMMIT as the first        layer
                                                                                                                                                access)

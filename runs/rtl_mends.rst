@@ -74,7 +74,24 @@ cycles, 16 core cycles before the slot to 8 after)
 ``test=core_reset``, first block after a core reset    3 mismatches                           pass
 ``shift_moving`` (deep derivative)                     16 of 16 seeds fail on the write       16 of 16 seeds pass
                                                        buffer's assertion
+``test=reg_reset``, every row a boundary through       24 of 24 resets fail, 84 mismatches    pass
+register resets (LEVEL -34, 1 to 3 cycles, 8 phases)
+``test=detector``, close markers behind a stop         402 mismatches                         pass
+(2 to 8 rows apart, 28 cases)
+``test=reg_reset``, 42 register resets against the     pass (oldest snapshot 51 core          pass (oldest 56)
+status snapshots                                       cycles)
+Inhibit cases ``sweep``, the inhibit's transfer        5 mismatches (low-power base)          pass
+across a boundary row with the input stopped after it
 =====================================================  =====================================  ====================
+
+The last four rows came later (run ``mends_tests``, commits 3c26e7d and 04bdf2f), with the same
+before and after. For them the model judges a boundary row inside the arrival window of a transfer
+that changes only the polarity, level or hysteresis both ways, where it was a stimulus error: every
+row of a block must show one outcome, and no block after one that showed the new settings may show
+the old ones. The status test does not fail on the unmended RTL, since the testbench's crossings
+have no delay, so that fault is shown only by the separate testbench below. With these tests the
+main bench level takes 58.0 s against 51.9 s, and ``make bench``, ``eco_bench``,
+``inhibit_bench``, ``lowpower_bench`` and ``deep_bench`` pass with every mutant caught (4 threads).
 
 After the mends the main testbench passes 15 of 15 runs in 36 s of sign-off's bench level, the
 patched benches of releases 1.1 and 1.4 16 of 16, the low-power base's 16 of 16 and the deep
@@ -136,5 +153,10 @@ Left open
   under 1 ns of margin against it.
 - A settings, switch or commit request still in the core's synchronizer when a core reset ends is
   taken again. The repeated transfer carries the same values, so it was left.
-- The close-marker and every-row cases of the detector's thresholds and the status handshake's
-  reset case ran in the separate testbenches only, not in the project's own.
+- The status handshake's fault shows only in the separate testbench, whose crossings carry a
+  delay. The project's test of it passes on the unmended RTL too, and its limit on a snapshot's
+  age allows 1.5 register cycles for a read's return, a figure that the specification does not
+  give.
+- The every-row test judges the rows inside a transfer's arrival window only for one outcome per
+  block, and fails on the unmended RTL only through the rows before that window. The inhibit sweep
+  judges the old group strictly only in the 4 of its 36 steps whose writes start after the row.

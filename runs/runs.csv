@@ -229,3 +229,4 @@ release_mends_signoff,2026-12-23,sign-off release 1.7.1,28.1,,4.7,,0,6532.6,3744
 mends_drc_seed45,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_seed6,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_seed44,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_tests,2026-12-23,testbench tests of the mends (before and after),,,,,,,
