@@ -230,3 +230,39 @@ mends_drc_seed45,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_seed6,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_seed44,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_tests,2026-12-23,testbench tests of the mends (before and after),,,,,,,
+ci_s16,2026-12-23,ci,,,,,,,
+release_mends_tests,2026-12-23,sign-off release 1.5.1,20.5,,6.0,,0,6354.6,36604
+release_mends_tests,2026-12-23,sign-off release 1.6.1,30.5,,6.1,,0,6623.8,38048
+release_mends_tests,2026-12-23,sign-off release 1.7.1,28.1,,4.7,,0,6532.6,37441
+mends_drc_dc_seed79,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed19,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed44,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed77,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed37,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed101,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed68,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed96,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed81,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed22,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed4,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed98,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed86,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed89,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed24,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed28,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed76,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed58,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed93,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed7,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed9,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed15,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed35,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed42,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed56,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed66,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed97,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed2,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed11,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed12,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed16,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+mends_drc_dc_seed30,2026-12-23,1.7.1 sign-off drc,,,,,0,,
