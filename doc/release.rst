@@ -21,7 +21,9 @@ values, constraints and port budgets are those of the releases that they replace
 abstracts are byte-equal to those releases' abstracts, so a chip takes them in place of an instance
 without a floorplan change. The three releases are commit 8621c22 of this repository, signed off in
 run ``release_mends_signoff`` (runs/release_mends_signoff.rst), and every figure in this section
-is from that run unless it names another.
+is from that run unless it names another. Commit 04bdf2f adds four tests of the mends to the
+testbenches and changes nothing that is laid out. Run ``release_mends_tests`` signed it off in
+both modes with byte-equal layouts and views (runs/release_mends_tests.rst).
 
 What changed
 ~~~~~~~~~~~~
@@ -114,10 +116,11 @@ Core scan chains near their limit         stays     up to 997 flip-flops of 1,00
                                           open      1.7.1 (980 in releases 1.6 and 1.7)
 Sign-off's RTL check on random runs       stays     27 of 31,480 (1.5.1), 28 of 31,351 (1.6.1) and 25 of
                                           open      31,351 (1.7.1) compare points left to random runs
-DRC draws                                 open      sign-off's draw judged 47 of 231, 79 of 392 and 68 of
-                                                    338 windows with no judged marker, and three further
-                                                    draws of 1.7.1 brought it to 148 of 338; the further
-                                                    draws of release 1.7 were not repeated
+DRC draws of release 1.7.1                closed    285 of 338 windows (84.3 %) judged by 32 further draws
+                                                    and the default draw, every needed window among them,
+                                                    no judged marker (runs/drc_windows_mended.rst)
+DRC draws of releases 1.5.1 and 1.6.1     open      sign-off's own draw alone, 47 of 231 and 79 of 392
+                                                    windows, with no judged marker
 Hold at FF of release 1.7.1               thin      +4.7 ps, against +3.8 ps in release 1.7
 ========================================  ========  ==========================================================
 
@@ -131,6 +134,11 @@ own checks, and ``signoff run signoff/trigger_aligner_lowpower.toml --release`` 
 build. The second ran ``make deep_signoff`` and ``make deep_compact_signoff``, each followed by
 ``signoff run ... --release`` on its configuration. The GDS of releases 1.6.1 and 1.7.1 is
 byte-equal between the two clones.
+
+Run ``release_mends_tests`` built commit 04bdf2f from one clean clone in the same way, on a
+replaced machine. ``make signoff`` took 6,217 s with SIGNOFF PASS for all six configurations and
+every own script, and ``--release`` passed on releases 1.5.1, 1.6.1 and 1.7.1 in 1,412, 1,607 and
+997 s. The GDS of the three releases is byte-equal to that of run ``release_mends_signoff``.
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -204,13 +212,13 @@ figures above and these:
   under 1 ns of margin against it.
 - A settings, switch or commit request still in the core's synchronizer when a core reset ends is
   taken again, with the same values.
-- The close-marker and every-row cases of the detector's thresholds and the status handshake's
-  reset case ran in separate testbenches only, not in the project's own.
+- The status handshake's fault shows only in a separate testbench whose crossings carry a delay,
+  and the project's test of it passes on the unmended RTL too (runs/rtl_mends.rst).
 - The ID values are those of releases 1.5 and 1.6, so software cannot tell a mended release from
   the one that it replaces by the ID.
-- The DRC draws of releases 1.5 to 1.7 do not carry over, since every layer is new. The new
-  layouts had sign-off's own draw, and release 1.7.1 three further draws, 148 of its 338 windows
-  in all (runs/release_mends_signoff.rst).
+- The DRC draws of releases 1.5 to 1.7 do not carry over, since every layer is new. Draws judged
+  285 of release 1.7.1's 338 windows (runs/drc_windows_mended.rst), and releases 1.5.1 and 1.6.1
+  had only sign-off's own draw, 47 of 231 and 79 of 392 windows.
 
 Release 1.7
 -----------

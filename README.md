@@ -20,11 +20,13 @@ the same abstracts.
 ## Targets and results
 
 The specification's targets are set against the releases that a chip would
-take today, all three commit 8621c22. Every figure comes from run
-`release_mends_signoff`, which built that commit from clean clones with
-`make signoff` and ran `signoff run --release` on each of the three
-configurations (runs/release_mends_signoff.rst). A figure from another run
-names that run. Memory paths, power and IR drop rest on the macros'
+take today. Every figure comes from run `release_mends_signoff`, which built
+commit 8621c22 from clean clones with `make signoff` and ran `signoff run
+--release` on each of the three configurations (runs/release_mends_signoff.rst).
+Run `release_mends_tests` did the same for commit 04bdf2f, which adds four
+tests of the mends and changes nothing that is laid out, and built
+byte-equal layouts and views (runs/release_mends_tests.rst). A figure from
+another run names that run. Memory paths, power and IR drop rest on the macros'
 typical-only Liberty view and are estimates.
 
 | Target | Specification | Release 1.5.1 | Release 1.6.1 | Release 1.7.1 |
@@ -62,7 +64,8 @@ known limits, and the table of all releases are in the release notes,
 ## Status
 
 Releases 1.5.1, 1.6.1 and 1.7.1 are signed off at commit 8621c22 (run
-`release_mends_signoff`). Releases 1.0 to 1.7 carry the five faults that they
+`release_mends_signoff`) and again at commit 04bdf2f with the added tests
+(run `release_mends_tests`). Releases 1.0 to 1.7 carry the five faults that they
 mend (release notes). The two ECOs' layout steps run at commit 09a9f86. These
 items stay open:
 
@@ -74,15 +77,16 @@ items stay open:
   28 of 31,351 of release 1.6.1 and 25 of 31,351 of release 1.7.1 to random
   runs. The final netlists of 1.6.1 and 1.7.1 are proved equal to their RTL.
 - Release 1.7.1's hold at FF is +4.7 ps.
-- Sign-off's DRC draw judged a fifth of each new layout's windows (47 of 231,
-  79 of 392 and 68 of 338). Three further draws of release 1.7.1 brought it to
-  148 of 338 with no judged marker (run `release_mends_signoff`). The draws
-  that covered three quarters of release 1.7's die were not repeated.
+- DRC draws judged 285 of release 1.7.1's 338 windows (84.3 %), every needed
+  window among them, with no judged marker (runs/drc_windows_mended.rst).
+  Releases 1.5.1 and 1.6.1 had only sign-off's own draw, 47 of 231 and 79 of
+  392 windows.
 - A staging write in the first register cycle after a register reset that
   cuts off a commit at its slot has under 1 ns of margin at the crossings'
   bounds.
-- The close-marker, every-row and status-reset cases of the mends ran only in
-  separate testbenches, not in the project's own.
+- The status handshake's fault shows only in a separate testbench whose
+  crossings carry a delay. The project's test of it passes on the unmended
+  RTL too (runs/rtl_mends.rst).
 - `make deep_compare` compares release 1.6.1 with release 1.5.1 only up to the
   first setting that the two releases take differently.
 
