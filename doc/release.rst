@@ -109,7 +109,8 @@ Sign-off of the three final layouts       closed    SIGNOFF PASS in both modes, 
 Abstracts of releases 1.5 to 1.7          closed    the LEF files are byte-equal to those releases' LEF
 Final netlists proved equal to the RTL    closed    releases 1.6.1 and 1.7.1: 2,395 of 2,395 compare points,
                                                     in 12.5 and 15.6 s
-CI within 20 minutes                      closed    ``make ci`` from a clean checkout of 8621c22: 871 s
+CI within 20 minutes                      closed    ``make ci`` from a clean checkout of fb213ba: 555 s
+                                                    (run ``ci_final_s16``); of 8621c22: 871 s
 Memories with typical-only views          stays     timing, power and drop that rest on them are estimates
                                           open
 Core scan chains near their limit         stays     up to 997 flip-flops of 1,000 in releases 1.6.1 and

@@ -266,3 +266,4 @@ mends_drc_dc_seed11,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_dc_seed12,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_dc_seed16,2026-12-23,1.7.1 sign-off drc,,,,,0,,
 mends_drc_dc_seed30,2026-12-23,1.7.1 sign-off drc,,,,,0,,
+ci_final_s16,2026-12-23,ci,,,,,,,

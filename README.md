@@ -106,9 +106,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the source, flow, deep and compact lanes side by side, each with half of
-`THREADS` (8 unless set). CI's run of commit 8621c22 passed in 871 s, and
+`THREADS` (8 unless set). From a clean clone of commit fb213ba it passed 35
+of 35 steps in 555 s on an otherwise idle machine (run `ci_final_s16`), and
 from a clean clone of ef5ef15 it took 21.1 minutes beside two release runs
-(run `ci_mends`, 35 passed).
+(run `ci_mends`).
 
 | Target | What it does |
 |---|---|
